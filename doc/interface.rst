@@ -1,0 +1,443 @@
+Titicaca-RFC interface
+======================
+
+Titicaca-RFC takes the four pairs of one PHY port. Each pair brings a 10-bit
+differential sample and an 8-bit common-mode sample every cycle. The block
+returns a 12-bit corrected sample for each pair to the equalizer and takes the
+equalizer's 12-bit slicer error back. Configuration, coefficient access and
+capture read-back go over a byte-wide register ring on its own clock.
+
+This document gives what is seen at the ports and registers, fully enough to
+build a testbench from. The plan (see the plan document) gives the structure
+that produces it. All samples and coefficients are two's complement.
+
+Clocks and edges
+----------------
+
+``clk`` is the core clock (1.0 ns). ``ring_clk`` is the ring clock (10 ns),
+asynchronous to ``clk``. Every port except the ring ports and the resets is
+sampled on, or launched from, the rising edge of ``clk``. The ring ports are on
+the rising edge of ``ring_clk``.
+
+Timing below is counted in rising edges of the port's clock. "Edge n" of a
+sample is the n-th edge after the one at which the sample stands at its input
+pins, so the edge that captures it at the pin is edge 1.
+
+Top-level ports
+---------------
+
+``P`` is the pair index, 0 to 3.
+
+============================ ====== ===== ======= ==========================================
+Port                         Dir    Width Clock   Description
+============================ ====== ===== ======= ==========================================
+``clk``                      in     1             core clock, 1.0 GHz
+``ring_clk``                 in     1             ring clock, 100 MHz, asynchronous
+``rst_n``                    in     1     async   core reset, active low
+``ring_rst_n``               in     1     async   ring reset, active low
+``scan_en``                  in     1             scan shift enable, 0 in use
+``test_mode``                in     1             test mode, 0 in use
+``scan_in``                  in     28            scan chain inputs
+``scan_out``                 out    28            scan chain outputs
+``adcP_diff``                in     10    clk     differential sample
+``adcP_diff_valid``          in     1     clk     ``adcP_diff`` holds a sample
+``adcP_cm``                  in     8     clk     common-mode sample (interference reference)
+``adcP_cm_valid``            in     1     clk     ``adcP_cm`` holds a sample
+``eqP_sample``               out    12    clk     corrected sample
+``eqP_sample_valid``         out    1     clk     ``eqP_sample`` holds a sample
+``eqP_error``                in     12    clk     slicer error for a corrected sample
+``eqP_error_valid``          in     1     clk     ``eqP_error`` holds an error
+``ring_in_data``             in     8     ring    ring byte in
+``ring_in_frame``            in     1     ring    first byte of a frame
+``ring_out_data``            out    8     ring    ring byte out
+``ring_out_frame``           out    1     ring    first byte of a frame
+============================ ====== ===== ======= ==========================================
+
+Scan chains: ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's own chains
+(bits 0 to 2 on ``clk``, bit 3 on ``ring_clk``). Bits ``4+6P`` to ``9+6P``
+belong to pair partition ``u_pairP`` (its own bits 0 to 5). In use, hold
+``scan_en`` and ``test_mode`` at 0; ``scan_out`` is then undefined.
+
+Pair partition ports
+--------------------
+
+``rfc_pair`` is instantiated four times (``u_pair0`` to ``u_pair3``). Its ports
+connect to the top's logic, except ``adc_*``, which reach the die pins through
+one buffer of the top.
+
+=========================== ====== ===== ======= ==========================================
+Port                        Dir    Width Clock   Description
+=========================== ====== ===== ======= ==========================================
+``clk``, ``ring_clk``       in     1             as at the top
+``rst_n``, ``ring_rst_n``   in     1     async   as at the top
+``scan_en``, ``test_mode``  in     1             as at the top
+``scan_in``, ``scan_out``   in/out 6             bits 0 to 4 on ``clk``, bit 5 on ``ring_clk``
+``adc_diff``                in     10    clk     from ``adcP_diff``
+``adc_diff_valid``          in     1     clk     from ``adcP_diff_valid``
+``adc_cm``                  in     8     clk     from ``adcP_cm``
+``adc_cm_valid``            in     1     clk     from ``adcP_cm_valid``
+``cm_out``                  out    8     clk     common-mode sample, to the top's lane
+``cm_out_valid``            out    1     clk     ``cm_out`` holds a sample
+``ref_in``                  in     32    clk     the four conditioned references, reference r in bits 8r+7 to 8r
+``ref_in_valid``            in     4     clk     bit r: reference r holds a sample
+``lms_step``                in     4     clk     the pair's step, 0 to 15
+``eq_sample``               out    12    clk     corrected sample
+``eq_sample_valid``         out    1     clk
+``eq_error``                in     12    clk     slicer error
+``eq_error_valid``          in     1     clk
+``ring_in_data``            in     8     ring    ring byte from the previous node
+``ring_in_frame``           in     1     ring
+``ring_out_data``           out    8     ring    ring byte to the next node
+``ring_out_frame``          out    1     ring
+=========================== ====== ===== ======= ==========================================
+
+Sample path
+-----------
+
+Reference conditioning
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each pair's common-mode sample ``cm`` becomes reference ``r = P``. The top keeps
+a mean ``M`` for each reference, a signed 20-bit value with 12 fraction bits,
+reset to 0. For each valid common-mode sample:
+
+.. code-block:: none
+
+   dc   = cm - (M >>> 12)                        9 bits, -255 to 255
+   M    = M + (((cm <<< 12) - M) >>> DC_SHIFT)   M is updated after dc is formed
+   ref  = sat8((dc * GAIN_r + 8) >>> 4)          sat8 limits to -128 to 127
+
+``>>>`` is an arithmetic shift, which rounds toward minus infinity. ``GAIN_r``
+is unsigned, so a gain of 16 is unity. ``M`` holds its value for an invalid
+sample, and the reference is then invalid too.
+
+Within the partition, an invalid reference is replaced by zero. The reference
+stream ``x_r(t)`` used below is therefore ``ref`` for a valid sample and 0
+otherwise, one value every cycle.
+
+Filter
+~~~~~~
+
+Each partition holds ``4 x TAPS`` coefficients ``c_i``, 23-bit signed,
+``i = r x TAPS + k`` for reference ``r`` (0 to 3) and lag ``k`` (0 to
+``TAPS - 1``). ``TAPS`` is 5 in this design. The filter uses the upper 12 bits
+of each coefficient, ``q_i = c_i >>> 11``. For the differential sample ``d(t)``
+of the same sample time as ``x_r(t)``:
+
+.. code-block:: none
+
+   S(t) = sum over r, k of x_r(t - k) * q_(r x TAPS + k)
+   y(t) = sat12(((d(t) <<< 9) + 64 - S(t)) >>> 7)   sat12 limits to -2048 to 2047
+
+so a coefficient copy of 1024 with a reference equal to the interference in
+differential units times four cancels it. ``y(t)`` leaves on ``eqP_sample`` at
+edge 11 of ``d(t)``, with ``eqP_sample_valid`` equal to the valid of ``d(t)``.
+The data path runs every cycle: ``eqP_sample`` follows the formula whether or
+not the sample is valid, once the pipeline holds known values.
+
+Which coefficients a sample uses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sample ``d(t)`` that the partition captures at edge 1 is multiplied with the
+coefficient copies as they stand after edge 7. A copy loaded at edge L is
+therefore first seen in the corrected sample that leaves ``eqP_sample`` at
+edge L + 4.
+
+Common-mode output
+~~~~~~~~~~~~~~~~~~
+
+The partition returns ``adc_cm`` on ``cm_out`` at edge 2, with its valid. This
+is an inner port; it has no die pin.
+
+Adaptation
+----------
+
+The equalizer returns the slicer error ``e(t)`` for ``y(t)`` on ``eqP_error``
+with ``eqP_error_valid``. The round trip ``R`` is the number of cycles the
+equalizer takes: an error for the sample launched on ``eqP_sample`` after edge
+E must be presented so that the top captures it at edge E + 1 + R. ``R`` is
+programmed in the partition's ``DELAY`` register and may be 0 to 128. ``R`` = 0
+means the equalizer answers within the same cycle.
+
+Each valid error updates one word of two coefficients, at the LMS pointer
+``w`` (0 to ``2 x TAPS - 1``), which then moves to the next word, wrapping
+from the last to 0. An invalid error updates nothing and leaves the pointer.
+The pointer is 0 after a core reset. For each coefficient ``i`` of word ``w``
+(``i = 2w`` and ``i = 2w + 1``), with ``r = i / TAPS`` and ``k = i mod TAPS``:
+
+.. code-block:: none
+
+   inc_i = sgn(e) * (x_r(t - k) <<< (s - 1))     for s = 1 to 15, 0 for s = 0
+   c_i   = clamp(c_i + inc_i)                    clamp limits to -2^22 to 2^22 - 1
+
+``sgn(e)`` is +1, 0 or -1. ``x_r(t - k)`` is the reference sample that the
+filter multiplied with ``c_i`` to form ``y(t)``, for every ``R`` in range.
+``s`` is the step of the pair: an error that the top captures at edge n uses
+the value that the top's step register held after edge n - 1.
+
+The updated coefficients are written back and loaded into the coefficient
+copies at edge 3 of the error (the top captures it at edge 1, the partition at
+edge 2). The error latency, error at the pin to updated coefficient in use, is
+therefore 3 cycles, and the first corrected sample that uses the update leaves
+the top at edge 7 of the error.
+
+Step 0 freezes adaptation: every valid error still moves the pointer, but no
+coefficient changes. This holds also when the step falls to 0 during
+adaptation.
+
+After a core reset no coefficient changes until the delay line has been
+refilled. An error that the partition captures at edge n of its clock gets a
+zero increment while ``n - C3 < DELAY + TAPS + 8``, where C3 is defined under
+Resets. The pointer still moves.
+
+A write of ``DELAY`` takes effect at once. For the next 128 cycles the updates
+use misaligned references, so set the step to 0 around such a change.
+
+Register ring
+-------------
+
+Frames
+~~~~~~
+
+The ring carries one byte per ``ring_clk`` cycle. A frame is eight bytes, and
+``ring_in_frame`` is high with its first byte (byte 0). Bytes outside a frame
+are idle, and ``ring_in_frame`` is low with them. Frames may follow each other
+with no idle byte. A frame strobe during bytes 1 to 7 of a frame starts a new
+frame, and the interrupted frame has no effect.
+
+==== ============================================================
+Byte Contents
+==== ============================================================
+0    bits 7 to 5: hop count; bits 4 to 2: 0; bits 1 to 0: command
+1    address bits 7 to 0
+2    address bits 15 to 8
+3    data bits 7 to 0
+4    data bits 15 to 8
+5    data bits 23 to 16
+6    data bits 31 to 24
+7    status, sent as 0
+==== ============================================================
+
+======= =====================================================
+Command Meaning
+======= =====================================================
+0       no access; the frame only returns the node's status
+1       write
+2       read
+3       no access, as 0
+======= =====================================================
+
+Nodes and hop count
+~~~~~~~~~~~~~~~~~~~
+
+The ring passes five nodes in this order: the top's node, then ``u_pair0`` to
+``u_pair3``, then two stations of the top that only delay, then
+``ring_out_*``. Each node and station forwards each byte, with its frame
+strobe, one ``ring_clk`` cycle later. A byte sampled at ``ring_in_*`` at edge k
+leaves ``ring_out_*`` after edge k + 6.
+
+Every node decrements the hop count of every frame modulo 8. A node takes a
+frame whose count it receives as 0. To reach the top's node send hop count 0,
+and for ``u_pairP`` send P + 1. A taken frame leaves its node with count 7, so
+no later node takes it. A frame sent with count 5, 6 or 7 reaches no node and
+returns with status 0. The stations do not change the count.
+
+Taking a frame
+~~~~~~~~~~~~~~
+
+The node that takes a frame forwards bytes 0 to 2 changed only in the count. It
+replaces bytes 3 to 6 with its read buffer and byte 7 with its status, both as
+they stood when byte 3 left the node. A node that does not take a frame
+forwards it unchanged but for the count.
+
+The node starts the frame's access after byte 6 has left it, for reads and
+writes alike, so the buffer never changes while a frame carries it. Each node
+has one access in progress at most. A frame that asks for an access while the
+previous one is in progress is refused and has no effect.
+
+Status byte
+~~~~~~~~~~~
+
+=== ========== ==============================================================
+Bit Name       Meaning
+=== ========== ==============================================================
+0   TAKEN      this node took the frame
+1   DONE       the previous access completed; after a read, bytes 3 to 6 hold its data
+2   BUSY       the previous access found the core side in its reset sweep and had no effect
+3   LOST       a core reset withdrew the previous access; its effect, if any, was undone by the reset
+4   REFUSED    this frame asked for an access while the previous one was in progress, and was refused
+5   PENDING    the previous access was still in progress when byte 3 left the node
+7:6            0
+=== ========== ==============================================================
+
+"The previous access" is the last access that the node started. At most one of
+DONE, BUSY, LOST and PENDING is set. None is set when the node has started no
+access since its last ring reset. The read buffer holds the data of the last
+completed read, and is 0 after a ring reset. A write does not change it.
+
+An access completes within 12 ``ring_clk`` cycles of byte 6 leaving the node.
+Register accesses complete within 4 cycles, so a frame that follows with no
+idle byte finds them DONE. A coefficient access waits for its slot and may
+still show PENDING there. A write takes effect in the core at an instant within
+that window, which the ring cannot observe more closely.
+
+Registers
+---------
+
+Addresses and data are per node. An address that is not listed reads 0 and
+ignores writes. Bits not listed read 0. Read-only registers ignore writes.
+
+Top node (hop count 0)
+~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ============== ====== ======== ===========================================
+Address               Name           Access Reset    Description
+===================== ============== ====== ======== ===========================================
+0x0000                ID             R      52464354 identifies the top's node
+0x0001                DC_SHIFT       RW     6        bits 3:0, the mean's time constant as a shift
+0x0002                CAPTURE        RW     0        write bit 0 as 1 to start; read bit 0 RUNNING, bit 1 DONE
+0x0010 + r            GAIN_r         RW     16       bits 7:0, gain of reference r, 16 is unity
+0x0020 + 4P           STEP_INIT_P    RW     0        bits 3:0, first step of pair P's schedule
+0x0021 + 4P           STEP_FINAL_P   RW     0        bits 3:0, last step of the schedule
+0x0022 + 4P           STEP_PERIOD_P  RW     0        bits 15:0, cycles between steps, less one
+0x0023 + 4P           STEP_CTRL_P    RW     0        write bit 0 as 1 to start; read bits 3:0 the current step, bit 8 RUNNING
+0x1000 + n            CAPTURE_DATA_n R      (RAM)    captured sample n, n = 0 to 1023
+===================== ============== ====== ======== ===========================================
+
+Partition node ``u_pairP`` (hop count P + 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ============== ====== ======== ===========================================
+Address               Name           Access Reset    Description
+===================== ============== ====== ======== ===========================================
+0x0000                ID             R      52464350 identifies a partition's node
+0x0001                DELAY          RW     0        bits 7:0, the round trip R; a write above 128 stores 128
+0x0002                STATUS         R      0        bit 0 READY (sweep ended), bit 1 FILLED (refill hold over)
+0x0003                PARAMS         R      TAPS     bits 3:0, taps per reference
+0x0100 + i            COEF_i         RW     0        coefficient i, i = 0 to 4 x TAPS - 1; reads sign-extend bit 22, writes take bits 22:0
+===================== ============== ====== ======== ===========================================
+
+Step schedule
+~~~~~~~~~~~~~
+
+Writing ``STEP_CTRL_P`` with bit 0 set loads the current step with
+``STEP_INIT_P`` and starts the schedule, unless the two ends are equal. While it
+runs, the current step moves one toward ``STEP_FINAL_P`` every
+``STEP_PERIOD_P + 1`` cycles, and the schedule stops when it arrives. Writing
+bit 0 as 0 stops the schedule and keeps the current step. A start while running
+restarts from ``STEP_INIT_P``. The current step is pair P's step ``s``. It is
+0 after a core reset, which freezes adaptation.
+
+Capture
+~~~~~~~
+
+Writing ``CAPTURE`` with bit 0 set starts a capture of 1,024 consecutive sample
+times of the four references, as the partitions receive them (an invalid
+reference is stored as 0). Sample n is stored as ``{x_3, x_2, x_1, x_0}`` and
+read at ``CAPTURE_DATA_n``. A start while a capture runs is ignored. RUNNING is
+set while it runs and DONE once one has completed since the core reset. A read
+of ``CAPTURE_DATA_n`` during a capture returns the content that the location
+holds at that moment, old or new. The captured samples are the references of
+1,024 consecutive cycles that begin within the write's completion window.
+
+Coefficient access
+~~~~~~~~~~~~~~~~~~
+
+The coefficient RAM serves one access a cycle, a slot. A slot serves a valid
+error at the LMS pointer, a ring access, or nothing. A ring access to a
+coefficient takes the first slot without a valid error, or the LMS slot of its
+own word, whichever comes first, so it waits at most ``2 x TAPS`` valid errors.
+
+- A ring write in its word's LMS slot replaces its coefficient with the written
+  value, and the word's other coefficient takes its increment as usual.
+- A ring read returns the coefficient as the serving slot leaves it, so a read
+  in its word's LMS slot returns the updated value.
+- The copies that feed the filter are loaded by every write into the RAM (LMS,
+  ring or sweep), in the same cycle, so they always equal the RAM's upper bits.
+- A ring write reaches the filter within the completion window above.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+each level. Hold a reset low for at least three cycles of its own clock.
+
+Core reset (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+C1 is the first ``clk`` edge at which ``rst_n`` is sampled high. Registers take
+their reset values at every edge up to C2, and run from C3. A core reset alone:
+
+- returns every core register of the top and the partitions to its reset value,
+  stops a capture and the step schedules, and sets every step to 0;
+- clears the coefficient RAM and the copies by a sweep that writes word 0 to
+  word ``2 x TAPS - 1`` at edges C3 to C3 + 2 x TAPS - 1, while zeros are
+  shifted through the filter's tap lines;
+- withdraws an access that a ring node has in progress; the next frame to that
+  node reports LOST;
+- leaves the ring transport running: frames keep passing every node.
+
+The partition keeps its inputs closed until the sweep has ended. From edge
+C3 + 2 x TAPS on, with ``TAPS`` = 5 from C3 + 10:
+
+=============================== =============================================
+Port                            First edge that accepts a transfer
+=============================== =============================================
+``adcP_diff``, ``adcP_cm``       C3 + 2 x TAPS
+``eqP_error``                    C3 + 2 x TAPS - 1 (the partition sees it one edge later)
+ring access to a partition       served from C3 + 2 x TAPS; before that it completes with BUSY
+ring access to the top           C3
+=============================== =============================================
+
+A sample that arrives before its port opens is treated as invalid. The delay
+line refills behind the open inputs, and the refill hold above keeps the
+coefficients unchanged until it is full.
+
+Ring reset (``ring_rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Q1 is the first ``ring_clk`` edge at which ``ring_rst_n`` is sampled high.
+Ring registers take their reset values up to Q2 and run from Q3. A ring reset
+alone clears only the ring transport: the bytes in flight, each node's frame
+state, read buffer and status. Configuration, coefficients and the sample path
+keep running. An access that a node had started still completes in the core,
+or not at all, never in part. The node starts no new access until the core has
+finished the old one. A frame arriving in that time is refused. ``ring_in_*``
+accepts a frame whose byte 0 is sampled at Q3 or later.
+
+Both resets
+~~~~~~~~~~~
+
+Asserted together, they give both outcomes above, and the node reports no
+previous access.
+
+Meetings on one resource
+------------------------
+
+================================================ ===========================================================
+Case                                             Outcome
+================================================ ===========================================================
+Two frames addressed to different nodes           each node takes its own frame
+Write and then read of one register, back to back the read returns the written value
+Two reads back to back to one node                the second frame returns the first read's data with DONE
+Frame to a node while its access is in progress   refused, status REFUSED, no effect
+Ring write to a coefficient under valid errors    served by the first free slot or its word's LMS slot (above)
+Ring read of a word whose write is in the pipeline returns the newest value of that word
+Capture write and ring read of the capture RAM    the read waits for a cycle without a capture write
+Start of a capture while one runs                 ignored
+Step schedule start while running                 restarts from ``STEP_INIT_P``
+Core reset during a ring access                   the access is withdrawn and reported LOST
+Ring reset during a ring access                   the core finishes or has not begun it; no half access
+Step falls to 0 during adaptation                 no coefficient changes from the first error that uses step 0
+================================================ ===========================================================
+
+Latency and throughput
+----------------------
+
+============================================ ======== ===============
+Figure                                       Value    Bound
+============================================ ======== ===============
+differential sample in to corrected sample   11       18 cycles
+slicer error in to updated coefficient       3        7 cycles
+samples per pair per cycle                   1        1
+============================================ ======== ===============
