@@ -101,7 +101,7 @@ Each pair's common-mode sample ``cm`` becomes reference ``r = P``. The top keeps
 a mean ``M`` for each reference, a signed 20-bit value with 12 fraction bits,
 reset to 0. For each valid common-mode sample:
 
-.. code-block:: none
+.. code-block:: text
 
    dc   = cm - (M >>> 12)                        9 bits, -255 to 255
    M    = M + (((cm <<< 12) - M) >>> DC_SHIFT)   M is updated after dc is formed
@@ -124,7 +124,7 @@ Each partition holds ``4 x TAPS`` coefficients ``c_i``, 23-bit signed,
 of each coefficient, ``q_i = c_i >>> 11``. For the differential sample ``d(t)``
 of the same sample time as ``x_r(t)``:
 
-.. code-block:: none
+.. code-block:: text
 
    S(t) = sum over r, k of x_r(t - k) * q_(r x TAPS + k)
    y(t) = sat12(((d(t) <<< 9) + 64 - S(t)) >>> 7)   sat12 limits to -2048 to 2047
@@ -165,7 +165,7 @@ from the last to 0. An invalid error updates nothing and leaves the pointer.
 The pointer is 0 after a core reset. For each coefficient ``i`` of word ``w``
 (``i = 2w`` and ``i = 2w + 1``), with ``r = i / TAPS`` and ``k = i mod TAPS``:
 
-.. code-block:: none
+.. code-block:: text
 
    inc_i = sgn(e) * (x_r(t - k) <<< (s - 1))     for s = 1 to 15, 0 for s = 0
    c_i   = clamp(c_i + inc_i)                    clamp limits to -2^22 to 2^22 - 1
@@ -414,22 +414,22 @@ previous access.
 Meetings on one resource
 ------------------------
 
-================================================ ===========================================================
-Case                                             Outcome
-================================================ ===========================================================
-Two frames addressed to different nodes           each node takes its own frame
-Write and then read of one register, back to back the read returns the written value
-Two reads back to back to one node                the second frame returns the first read's data with DONE
-Frame to a node while its access is in progress   refused, status REFUSED, no effect
-Ring write to a coefficient under valid errors    served by the first free slot or its word's LMS slot (above)
-Ring read of a word whose write is in the pipeline returns the newest value of that word
-Capture write and ring read of the capture RAM    the read waits for a cycle without a capture write
-Start of a capture while one runs                 ignored
-Step schedule start while running                 restarts from ``STEP_INIT_P``
-Core reset during a ring access                   the access is withdrawn and reported LOST
-Ring reset during a ring access                   the core finishes or has not begun it; no half access
-Step falls to 0 during adaptation                 no coefficient changes from the first error that uses step 0
-================================================ ===========================================================
+=================================================== =============================================================
+Case                                                Outcome
+=================================================== =============================================================
+Two frames addressed to different nodes             each node takes its own frame
+Write and then read of one register, back to back   the read returns the written value
+Two reads back to back to one node                  the second frame returns the first read's data with DONE
+Frame to a node while its access is in progress     refused, status REFUSED, no effect
+Ring write to a coefficient under valid errors      served by the first free slot or its word's LMS slot (above)
+Ring read of a word whose write is in the pipeline  returns the newest value of that word
+Capture write and ring read of the capture RAM      the read waits for a cycle without a capture write
+Start of a capture while one runs                   ignored
+Step schedule start while running                   restarts from ``STEP_INIT_P``
+Core reset during a ring access                     the access is withdrawn and reported LOST
+Ring reset during a ring access                     the core finishes or has not begun it, never half
+Step falls to 0 during adaptation                   no coefficient changes from the first error that uses step 0
+=================================================== =============================================================
 
 Latency and throughput
 ----------------------

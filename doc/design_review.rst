@@ -1,0 +1,193 @@
+Titicaca-RFC design review
+==========================
+
+The plan was reviewed against the requirements before design work began. The
+review worked concrete cases through the plan step by step, recomputed its
+budgets, and kept only the faults for which it could show a failing case. Each
+row gives that case, its severity, the change made to the plan (or the reason
+for none) and the testbench run or flow stage that covers it. The testbench
+runs are described in the plan (Titicaca-RFC plan), section "Verification".
+None of the covering runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - The node that took a frame passed it on with hop count 0. A write meant
+       for ``u_pair1`` then also landed in ``u_pair2`` and ``u_pair3``, and a
+       read of any partition returned the buffer of ``u_pair3``.
+     - Each node decrements the count, the taking node included, and the
+       taking node sets a status bit.
+     - ``ring``: a different value written to one address of each of the five
+       nodes, each read back, the other four unchanged.
+   * - DR-2
+     - serious
+     - With the LMS clock stopped at step 0, which is the reset value, a ring
+       read of a coefficient did not complete and the reset sweep did not end.
+       With the capture logic gated while idle, reading the buffer after a
+       capture hung.
+     - At step 0 the gate stops only the sign and increment registers. The
+       pointer, RAM control, write stage, copies, sweep and delay line run on
+       the free clock. The capture gate also opens while a ring access to the
+       buffer is pending.
+     - ``coef``: coefficient read and write at step 0. ``sweep``: core reset
+       with step 0. ``capture``: read-back after the capture has ended.
+   * - DR-3
+     - serious
+     - The 12-bit copies had no reset and only LMS updates loaded them. After a
+       core reset the filter went on subtracting the old estimate while the RAM
+       read zero, and ``eq_sample`` was unknown in four-state simulation.
+     - Each write into the RAM (LMS, ring or sweep) loads the copies of the
+       written coefficients in the same cycle.
+     - ``core_reset``: ``eqP_sample`` equals the model from the first sample
+       after the sweep with ``eqP_error_valid`` low. ``coef``: a ring write
+       reaches the filter within the stated window. Four-state reset
+       simulation.
+   * - DR-4
+     - serious
+     - The pointer advanced every cycle and skipped a word whose error was
+       invalid. With errors valid every other cycle the odd words stayed at
+       zero.
+     - The pointer moves to the next word on each valid error.
+     - ``gaps``: ``eqP_error_valid`` patterns of period 2 and 5, each
+       coefficient seen to move.
+   * - DR-5
+     - serious
+     - A coefficient at 2^22 - 20 with an increment of +127 wrapped to about
+       -2^22, and its tap added the interference at full scale.
+     - The write stage clamps to -2^22 and 2^22 - 1, inside the
+       read-modify-write path.
+     - ``coef``: ring writes of both full-scale values, then increments of
+       the same sign.
+   * - DR-6
+     - serious
+     - A core reset during a pending ring write let the write land after the
+       sweep. A ring reset cleared the held address while the core still saw
+       the request, so the core could write zero to address 0.
+     - A four-phase handshake, idle on both sides after reset. The core side
+       copies the access when the request rises. A core-reset flag withdraws a
+       pending request, which is reported as lost. After a ring reset the ring
+       side waits for the acknowledge to fall.
+     - ``core_reset`` and ``ring_reset``: each reset alone at each phase of the
+       handshake, and an access in the first cycle after each reset ends.
+   * - DR-7
+     - serious
+     - The ``adc`` and ``eq`` pins of the top met only partition pins, with no
+       buffer, which the electrical check of sign-off fails. The budget split
+       left the top 10 ps at the south edge and 50 ps at the ``eq`` pins,
+       against about 45 ps for a buffer and the clock skew between the levels.
+     - A south band of top rows holds the ``adc`` port buffers, and the
+       partition budget of ``adc`` becomes 540 ps. The top registers the
+       ``eq`` ports under their pins, for a sample latency of 11 and an error
+       latency of 3.
+     - Flat timing across both levels after routing. Electrical check in the
+       sign-off of the top.
+   * - DR-8
+     - serious
+     - With one feed point a bump and VDD and VSS sharing one pitch, the drop
+       of the top was estimated at 1.5% to 3% at about 0.9 W/mm2, above its
+       budget of 1.4%.
+     - VDD and VSS each on a 50 um pitch, offset by half a pitch. Sign-off
+       feeds points on the M9 straps under each 16 um pad. The worst partition
+       corner is checked at trial placement.
+     - Drop check in the sign-off of the top with these sources. Drop estimate
+       at trial placement of the partition.
+   * - DR-9
+     - minor
+     - A ring write met the write-back of another word on the single write
+       port, and the plan gave no outcome.
+     - One slot a cycle. A ring access takes the first slot without a valid
+       error, or the LMS slot of its word. A ring write replaces its
+       coefficient and the other coefficient of the word keeps its increment.
+       Reads are bypassed from the newest write still in the pipeline.
+     - ``coef``: ring writes under sustained errors to the word at the
+       pointer, to the word just read and to another word.
+   * - DR-10
+     - minor
+     - The differential sample reached the filter output two samples late, so
+       the taps covered lags 2 to 6.
+     - The differential sample enters the tree as one more row, delayed by one
+       parameter derived from the reference path.
+     - ``delay``: interference equal to the reference at lag 0 is cancelled.
+   * - DR-11
+     - minor
+     - At a round trip of 127 or 128 cycles the delay RAM returned references
+       128 samples late.
+     - The delay register holds the round trip between the die pins, 0 to 128,
+       and flop stages add the fixed offset.
+     - ``delay``: round trips of 0 and 128.
+   * - DR-12
+     - minor
+     - After a core reset, tap lines and delay RAM words from before the reset
+       fed the filter and the LMS, and invalid references were used as data.
+     - Step 0 after reset. The increment is held at zero until the delay line
+       has refilled. The sweep shifts zeros through the tap lines, and an
+       invalid reference becomes zero at ``ref_in``.
+     - ``sweep``: a step write in the first cycle after the sweep, and the
+       refill hold. Four-state reset simulation.
+   * - DR-13
+     - minor
+     - Two reads back to back to one node reloaded the read buffer while the
+       first result was still being sent.
+     - A read raises its request only after byte 6 of its frame has left the
+       node.
+     - ``ring``: back-to-back reads to one node.
+   * - DR-14
+     - minor
+     - With scan held by case analysis in the flow, shift hold was not
+       repaired, an ICG with its test enable held passed no edge in the timer
+       of the flow, and each mode left some outputs unconstrained.
+     - The flow runs with ``scan_en`` and ``test_mode`` free. Each mode gives
+       each output a delay or a false path with its reason. The stages of a
+       synchronizer sit together in a chain.
+     - Early sign-off in both modes at both levels. Scan shift simulation
+       through each chain.
+   * - DR-15
+     - minor
+     - The locked cell counts are twice the estimates, so the size check
+       passes up to 75,000 cells in a partition and 45,000 in the top.
+     - None. The counts are estimates, and synthesis settings alone move them
+       by half. ``TAPS`` is chosen to come nearest 25,000 cells, and the
+       outline fixed at RTL freeze bounds the area.
+     - Cell count at the first synthesis, recorded in the run records.
+
+Second review
+-------------
+
+The fix of DR-2 changed the clock gating, so the gating at step 0 was reviewed
+again in the same way. The review found one fault, which shows in two cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-16
+     - serious
+     - Errors arrive every cycle and the step falls from 3 to 0. The gated
+       increment register keeps its last value, +40, while the pointer, RAM
+       and write stage go on running, so each later valid error adds +40 and
+       drives all coefficients to the clamp.
+     - A zero increment is loaded before the gate closes. The write path uses
+       only registers on the free clock, apart from gated ones that then hold
+       zero.
+     - ``coef``: a freeze during adaptation leaves each coefficient unchanged.
+   * - DR-17
+     - serious
+     - At step 0 a ring write to one coefficient rewrites the other
+       coefficient of its word through the stopped registers, which add a
+       stale increment to it.
+     - As DR-16.
+     - ``coef``: ring writes to each half of a word at step 0 leave the other
+       half unchanged.

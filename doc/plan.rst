@@ -1,0 +1,852 @@
+Titicaca-RFC plan
+=================
+
+Titicaca-RFC cancels radio-frequency interference on the four twisted pairs of
+one port of a multi-gigabit Ethernet PHY receiver. The common-mode sample of
+each pair is the interference reference. The top level, ``rfc_top``, removes DC
+from the four references, scales them and broadcasts them to four identical
+pair partitions. Each partition, ``rfc_pair``, filters all four references,
+subtracts the estimate from the differential sample of its pair and sends the
+corrected sample to the equalizer. The slicer error that the equalizer returns
+adapts the filter coefficients by sign-error LMS. Configuration, coefficient
+access and capture read-back travel on a byte-wide register ring on a separate
+clock.
+
+The PHY has one block per port. The block is built in ASAP7 for 1.0 GHz at the
+slow corner (SS, 0.63 V, 100 C). For ports, registers, formulas and the timing
+of everything visible at the pins, use the interface document (Titicaca-RFC
+interface). This document gives the structure behind them, the floorplan and
+the clocking. Its figures are planned values. Measured values are
+recorded with the run that made them in the run records, and no run has been
+made yet.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 30 35
+
+   * - Level
+     - Module
+     - Instances
+     - Build
+   * - top
+     - ``rfc_top``
+     - one
+     - hardened, with the partitions as macros
+   * - pair partition
+     - ``rfc_pair``
+     - ``u_pair0`` to ``u_pair3``
+     - hardened once, one GDS and one constraint set for all four
+
+The top contains the following units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Unit
+     - Clock
+     - Function
+   * - lane, one a pair
+     - ``clk``
+     - Registers ``cm_out`` of its partition, removes DC with a
+       leaky-integrator mean, scales by an 8-bit gain, rounds and saturates to
+       an 8-bit reference, and drives the broadcast.
+   * - column station, one a pair
+     - ``clk``
+     - Registers the four references and the step of the pair above its
+       partition and drives ``ref_in``, ``ref_in_valid`` and ``lms_step``.
+   * - equalizer port, one a pair
+     - ``clk``
+     - Registers ``eqP_error`` under its pins and ``eq_sample`` of the
+       partition before ``eqP_sample``.
+   * - step schedule, one a pair
+     - ``clk``
+     - Moves the step of the pair from an initial to a final value.
+   * - capture
+     - ``clk``
+     - Writes 1,024 sample times of the four references into two single-port
+       RAMs and serves ring reads of them.
+   * - ring node and register block
+     - ``ring_clk``, ``clk``
+     - The first node of the ring and the registers of the top.
+   * - ring stations, two
+     - ``ring_clk``
+     - Delay the ring return by one ring cycle each.
+   * - reset synchronizers
+     - ``clk``, ``ring_clk``
+     - Release ``rst_n`` and ``ring_rst_n`` for the registers of the top.
+   * - ``adc`` port buffers
+     - none
+     - One buffer for each ``adc`` pin, added in layout in the south band.
+
+Each partition contains the following units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Unit
+     - Clock
+     - Function
+   * - input stage
+     - ``clk``
+     - Registers ``adc_*`` at the south edge and treats them as invalid until
+       the reset sweep has ended.
+   * - common-mode station
+     - ``clk``
+     - Registers the common-mode sample at the north edge and drives
+       ``cm_out``.
+   * - differential delay
+     - ``clk``
+     - Delays the differential sample to the stage of the products of the same
+       sample time.
+   * - reference input and tap line
+     - ``clk``
+     - Registers ``ref_in``, replaces an invalid reference with zero and holds
+       ``TAPS`` samples of each reference.
+   * - filter
+     - ``clk``
+     - 4 x ``TAPS`` products of 8 by 12 bits, a carry-save tree with the
+       differential sample as one more row, final add, round and saturate to
+       12 bits.
+   * - LMS
+     - ``clk``
+     - Pointer, read-ahead of the word at the pointer, increments,
+       read-modify-write with clamp and bypass, and the 12-bit coefficient
+       copies that feed the products.
+   * - coefficient RAM
+     - ``clk``
+     - 1R1W regfile behind a wrapper, two coefficients a word.
+   * - reference delay line
+     - ``clk``
+     - 1R1W regfile behind a wrapper, flop stages for the fixed offset, and a
+       delayed tap line that gives the LMS the references of the sample whose
+       error arrives.
+   * - reset sweep
+     - ``clk``
+     - Clears the coefficient RAM and the copies after a core reset, and holds
+       the increment at zero until the delay line has refilled.
+   * - ring node and register block
+     - ``ring_clk``, ``clk``
+     - A node of the ring and the registers of the partition.
+   * - reset synchronizers
+     - ``clk``, ``ring_clk``
+     - Release ``rst_n`` and ``ring_rst_n`` for the registers of the partition.
+
+Both levels use the same wrapper modules for synchronizers (``rfc_sync``),
+reset synchronizers (``rfc_reset_sync``), clock gates (``rfc_clock_gate``) and
+the two halves of a ring node (``rfc_ring_node`` on ``ring_clk`` and
+``rfc_cfg_port`` on ``clk``). Each RAM sits behind a wrapper as well.
+
+Sample path and latency
+-----------------------
+
+Each stage accepts one sample per pair per cycle and nothing stalls, so the
+block sustains one corrected sample per pair per cycle. The table counts clock
+edges from the sample at the ``adcP`` pins, as the interface document does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Edge
+     - Level
+     - Stage
+   * - 1
+     - partition
+     - input registers at the south edge (``adc_*``)
+   * - 2
+     - partition
+     - common-mode station at the north edge, drives ``cm_out``
+   * - 3
+     - top
+     - lane input register above the partition
+   * - 4
+     - top
+     - DC removal
+   * - 5
+     - top
+     - scale, round and saturate to 8 bits, drives the broadcast
+   * - 6
+     - top
+     - column station above each partition, with the four references and the
+       step of the pair
+   * - 7
+     - partition
+     - ``ref_in`` register, where an invalid reference becomes zero, and the
+       start of the tap line and the reference delay line
+   * - 8, 9
+     - partition
+     - 8 x 12 products and the carry-save tree over 4 x ``TAPS`` products plus
+       the differential row
+   * - 10
+     - partition
+     - final add, round and saturate to 12 bits, drives ``eq_sample``
+   * - 11
+     - top
+     - output register under the north pin group of the pair, drives
+       ``eqP_sample``
+
+The differential sample must meet the products of the references of the same
+sample time. It enters the tree as one more row, six registers after its input
+register at this plan. The RTL derives that delay from the depth of the
+reference path as one parameter, so a station added to the reference path is
+matched on the differential path without a second edit.
+
+The planned latency is 11 cycles against the bound of 18 that the PHY latency
+budget sets. The margin of seven cycles is kept for stations that placed timing
+may ask for, mainly on the broadcast. If you add a station on this path, the
+latency in the interface document changes and must be updated together with
+the RTL.
+
+The error loop is short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Edge
+     - Level
+     - Stage
+   * - 1
+     - top
+     - ``eqP_error`` register under the north pin group of the pair
+   * - 2
+     - partition
+     - ``eq_error`` and ``lms_step`` registers at the north edge
+   * - 3
+     - partition
+     - both updated coefficients of the word registered, written to the RAM and
+       loaded into the copies
+
+The word at the LMS pointer is read ahead in each cycle, so the cycle before
+edge 3 is left for the sign of the error, the add, the clamp and the bypass.
+The planned error latency is 3 cycles against the bound of 7 that LMS stability
+sets.
+
+Two 23-bit coefficients share a RAM word, so the coefficient RAM holds
+2 x ``TAPS`` words. The pointer moves to the next word on each valid error, so
+that no gap pattern of ``eq_error_valid`` can starve a word. With errors every
+cycle each tap adapts once in 2 x ``TAPS`` cycles (10 at the plan). Each write
+into the coefficient RAM, whether from the LMS, the ring or the reset sweep,
+loads the 12-bit copies of the written coefficients in the same cycle, so the
+copies always match the RAM. The update formula, the clamp and the alignment of
+each reference with its error are specified in the interface document, section
+"Adaptation".
+
+The step of each pair comes from its step schedule in the top and is registered
+in the column station. Step 0 is the reset value and freezes adaptation (see
+"Clock gating" below).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 11 24 15 10 22
+
+   * - Use
+     - Level
+     - Macro
+     - Size (um)
+     - Count
+     - Access
+   * - capture buffer
+     - top
+     - ``fakeram_256x64``, single port
+     - 16.72 x 42.0
+     - 2
+     - written every other cycle while capturing, read by the ring in the
+       other cycles
+   * - coefficients
+     - partition
+     - ``fakeregfile_32x46``, 1R1W
+     - 6.08 x 16.8
+     - 1 each, 4 in all
+     - one read and one write a cycle
+   * - reference delay
+     - partition
+     - ``fakeregfile_64x64``, 1R1W
+     - 8.36 x 28.0
+     - 1 each, 4 in all
+     - one write and one read every other cycle
+
+The sizes follow from the data.
+
+- The capture buffer holds 1,024 sample times of four 8-bit references, which
+  is 32 kbit. Two sample times fill a 64-bit word, so 512 words occupy the two
+  256 x 64 macros, and a capture writes one word every other cycle.
+- The coefficient RAM holds 4 x ``TAPS`` coefficients of 23 bits, two a word,
+  in 2 x ``TAPS`` of its 32 words (10 at the plan, 12 at ``TAPS`` = 6).
+- The reference delay holds up to 128 sample times of 32 bits, two a word, in
+  the 64 words of its macro. Its register holds the round trip of the equalizer
+  between ``eqP_sample`` and ``eqP_error`` at the die pins (0 to 128). The
+  fixed offset of the pipeline stages is added inside the partition with flop
+  stages after the read register of the RAM.
+
+The project writes behavioural models of the three macro types with the pins of
+their LEF, because the regfile models in the PDK have the wrong ports. The
+Liberty views of these macros are typical only, so timing figures at their pins
+are estimates.
+
+The coefficient RAM serves one access a cycle, a slot. A slot serves a valid
+error at the pointer, a ring access or nothing, and a read of a word whose
+write is still in the pipeline takes the newest value through a bypass. The
+ring reads the capture buffer only in cycles without a capture write. The
+outcomes are specified in the interface document, sections "Coefficient
+access", "Capture" and "Meetings on one resource". The read-modify-write with
+its bypass and clamp is one of the two named critical paths.
+
+Configuration ring
+------------------
+
+Each level has one ring node. The ring side of the node forwards each byte one
+ring cycle later and takes the frames addressed to it. The core side completes
+the access in the register block of the level. The two sides pass each access
+with a four-phase request and acknowledge through two-stage synchronizers, idle
+on both sides after reset. The ring side holds the command, address and data
+from the rise of the request until the acknowledge falls. The core side copies
+them into local registers in the cycle in which its synchronized request
+rises and completes the access from the copies. A core-reset flag, synchronized
+into the ring domain with an asynchronous clear so that a short pulse is not
+missed, withdraws a pending request.
+
+The ring runs from ``ring_in`` through the node of the top, then ``u_pair0`` to
+``u_pair3``, then two stations of the top to ``ring_out``. Frames, hop counts,
+status and the behaviour under each reset are specified in the interface
+document, section "Register ring".
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - sample path, LMS, capture, configuration registers, core side of each
+       ring node
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - ring side of each ring node and the two ring stations
+
+The two clocks meet only inside the ring nodes, at the handshake synchronizers
+and the core-reset flag. The constraints bound these crossings and give each
+exception its reason.
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low, asserted asynchronously and released through a two-flop
+synchronizer in each level, so the top and each partition release their
+registers separately. The synchronizer flops have an asynchronous clear. The
+registers behind them use a synchronous reset because the scan flops of ASAP7
+have no asynchronous reset, and datapath registers have no reset. ``test_mode``
+holds the synchronizer outputs inactive, so a reset pin cannot disturb a scan
+test. What each reset alone does, and the first edge at which each port accepts
+a transfer again, are specified in the interface document, section "Resets".
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 1.0 ns
+     - 10 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+
+Sign-off holds ``scan_en`` and ``test_mode`` at these values by case analysis.
+The flow leaves them free, so that placement and routing repair the shift paths
+and the functional paths together. In each mode each output has a delay, or a
+false path with a written reason.
+
+Timing
+------
+
+Setup is closed at the slow corner and hold at the fast corner, with 30 ps of
+setup and 10 ps of hold uncertainty and 5% on-chip variation on cells and nets.
+The two named critical paths are the carry-save tree over 4 x ``TAPS`` products
+plus the differential row, and the coefficient read-modify-write with its
+bypass and clamp. Both lie inside the partition, which is built once. The port
+paths of the partition differ in length at the four positions, so flat timing
+across both levels with extracted parasitics confirms all four with one
+constraint set. The port budgets of both levels are given in the integration
+notes (Titicaca-RFC integration notes), section "Port budgets".
+
+Floorplan
+---------
+
+The die is a rectangle about twice as wide as tall, set by the port pitch of
+the PHY. The four partitions stand along the south edge in pair order from west
+to east, each under the ``adc`` pins of its pair and all in orientation R0.
+Below them a band of top rows holds the ``adc`` port buffers, so that each
+``adc`` pin reaches its partition pin through one buffer and a short stub. The
+logic of the top and the two capture RAMs form a strip along the north edge.
+
+Sizes
+~~~~~
+
+Let ``A`` be the core area of a partition at 54% utilization, ``W`` and ``H``
+its width and height, ``S`` the height of the strip and ``B`` the height of the
+south band. The channels between partitions and the margins at the west and
+east edges are 4 um, so the die is ``4W + 20`` um wide and ``H + S + B`` um
+high. A width of twice the height gives::
+
+   W = (2(H + S + B) - 20) / 4
+   W x H = A
+
+With ``S`` = 50 um and ``B`` = 6 um the first line becomes ``W = H/2 + 23``.
+For the estimated ``A`` of 8,000 um2, ``H`` is 105.6 um and ``W`` is 75.8 um,
+and the die is 323.1 x 161.6 um. The outline is recomputed from the measured
+partition area at RTL freeze, when it joins the limits of the specification.
+You then solve the same two lines with the measured ``A``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Quantity
+     - Value
+     - Basis
+   * - partition core area ``A``
+     - 8,000 um2
+     - estimate at 54% utilization
+   * - partition ``W`` x ``H``
+     - 75.8 x 105.6 um
+     - derived
+   * - strip height ``S``
+     - 50 um
+     - 42 um capture RAMs and 8 um of rows below them
+   * - south band ``B``
+     - 6 um
+     - eight rows of 0.27 um (2.16 um) with their taps, and clearance to the
+       die edge and the partitions
+   * - channels, west and east margins
+     - 4 um
+     - limit 12 um
+   * - die
+     - 323.1 x 161.6 um
+     - derived
+
+At 54% the 8,000 um2 of a partition hold about 4,320 um2 of cells and macros.
+The two regfiles take 336 um2 of it, which leaves about 0.16 um2 for each of
+the 25,000 planned cells. The channels use 4 um of the 12 um that the
+specification allows. They hold no rows and no signals, because all
+partition pins are on the north or the south edge. Outside the capture RAMs the
+strip has about 14,750 um2. The 15,000 planned cells of the top, at the same
+average size, take about 2,400 um2 of it, so the height of the strip is set by
+the RAMs and not by the logic.
+
+With the origin at the south-west corner of the die, the planned outline places
+the large objects as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Object
+     - x (um)
+     - y (um)
+   * - ``u_pair0``
+     - 4.0 to 79.8
+     - 6.0 to 111.6
+   * - ``u_pair1``
+     - 83.8 to 159.6
+     - 6.0 to 111.6
+   * - ``u_pair2``
+     - 163.6 to 239.4
+     - 6.0 to 111.6
+   * - ``u_pair3``
+     - 243.4 to 319.1
+     - 6.0 to 111.6
+   * - west capture RAM, R0
+     - 144.8 to 161.6
+     - 119.6 to 161.6
+   * - east capture RAM, MY
+     - 161.6 to 178.3
+     - 119.6 to 161.6
+
+Macros
+~~~~~~
+
+In each partition the two regfiles sit flush in the north-east corner in R0.
+Their pins are all on the west side, in M4, and face the logic. The delay RAM
+takes the corner and the coefficient RAM sits below it, a stack 44.8 um deep.
+The LMS logic lies west of the coefficient RAM, the products and the tree fill
+the middle of the north half, and the differential delay and the common-mode
+station run as a column from the south pins to the north pins.
+
+The capture RAMs sit back to back at the centre of the strip, flush with the
+north edge, the west one in R0 and the east one in MY, so that their pins face
+the lanes on either side. Above each partition the strip holds its lane, its
+column station and the registers of its ``eqP`` pin group. The ring node, the
+reset synchronizers and the west-edge pins are at the west end of the strip.
+
+This follows the macro placement planning rules (section "Planning rules").
+The macros stand at the periphery with their pin sides turned inward to the
+logic, the capture RAMs abut on their sides without pins, and no stack is more
+than two deep. The regfiles take only the east 8.4 um of the north edge of a
+partition, and the pin groups stay west of them, so the area next to the pins
+is left to standard cells.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 32 40
+
+   * - Level
+     - Edge
+     - Position
+     - Ports
+   * - partition
+     - south
+     - under the ``adc`` pins of the pair
+     - ``adc_diff``, ``adc_diff_valid``, ``adc_cm``, ``adc_cm_valid``
+   * - partition
+     - north
+     - west corner
+     - ``ring_in_data``, ``ring_in_frame``
+   * - partition
+     - north
+     - centre
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+   * - partition
+     - north
+     - between the centre and the corners
+     - ``cm_out``, ``ref_in``, ``lms_step``, ``eq_sample``, ``eq_error`` and
+       their valids
+   * - partition
+     - north
+     - east corner, west of the delay RAM
+     - ``ring_out_data``, ``ring_out_frame``
+   * - top
+     - south
+     - under the ``adc`` pins of each partition
+     - ``adcP_*``
+   * - top
+     - north
+     - one group above each partition, clear of the capture RAMs
+     - ``eqP_sample``, ``eqP_error`` and their valids
+   * - top
+     - west
+     - at the height of the strip
+     - clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``,
+       ``ring_in_*``, ``ring_out_*``
+
+Within each north group the sample and error bits alternate
+(``eqP_sample[0]``, ``eqP_error[0]``, ``eqP_sample[1]``, ...) with a free track
+between pins, as the "Quick Guidelines on Floorplaning" advise for sliced buses
+(section "Pin Placement"). The partition pins of ``eq_sample`` and ``eq_error``
+follow the same order, so the wires across the strip run parallel.
+
+Pin count does not constrain the outline. With a free track beside each pin,
+the 111 north pins of a partition need about 10.7 um of M5 (48 nm pitch), and
+about 65 um of that edge lies west of the delay RAM. Counted at 64 nm, the
+pitch of M6 and M7, a north group of the top (26 pins) needs about 3.3 um, and
+each of the two groups next to the capture RAMs has about 61 um of edge clear
+of them. The 80 west-edge pins need about 10.2 um of the 50 um that the strip
+offers on that edge.
+
+Aspect ratio
+~~~~~~~~~~~~
+
+The "Quick Guidelines on Floorplaning" (section "Aspect Ratio") note that the
+routing capacity in one direction grows with the side of the box across that
+direction, and that a strongly pipelined netlist tolerates an elongated shape.
+The strip is such a case. At 323 x 50 um it offers about 780 tracks of M6 along
+its length, of which the long buses take at most 113 (Titicaca-RFC bus plan,
+section "Tracks"), and its logic is a row of pipeline stations. The partition
+is 1.4 times as tall as it is wide. Its logic is mostly local to the north
+half, and only the differential delay and the common-mode station span its
+height.
+
+Clock distribution
+------------------
+
+``clk`` enters on the west edge at the height of the strip. A trunk on M6 and
+M7 with a double-width rule runs along the strip and feeds the tree of the top
+and the ``clk`` pin of each partition. That pin is driven earlier than the
+registers of the top by the insertion delay of the partition, so that the
+registers of both levels share one mean arrival. Port budgets are counted
+from that mean arrival. ``ring_clk`` enters on the west edge as well and is
+balanced between the levels in the same way, because ring bytes pass between
+nodes of the two levels on it.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Level
+     - Layers
+     - Use
+   * - partition
+     - M1 and M2 rails
+     - supply of the standard cells
+   * - partition
+     - M5 straps
+     - supply pins of the partition, also over the regfiles
+   * - top
+     - M1 and M2 rails, M5 straps
+     - supply of the strip and the south band
+   * - top
+     - M6 and M7 straps
+     - over the whole die, joined to the M5 straps of the partitions
+   * - top
+     - M8 and M9 mesh
+     - connection to the bumps
+
+The specification allows a static drop of 2% on each rail, 12.6 mV at 0.63 V.
+The drops of the two levels add, so the limit is split into 0.6% (3.8 mV)
+inside the partition, from its M5 straps to its cells, and 1.4% (8.8 mV) in the
+top, from the bumps to the partition pins. The bumps of the chip sit over the
+block, VDD and VSS each on a 50 um pitch, with the two arrays offset by half a
+pitch, so no point of the block is more than about 35 um from a bump of each
+rail. Sign-off feeds each rail at points on the M9 straps under each 16 um pad,
+because M9 is thin and the width of the pad matters. The worst partition corner
+against the nearest bump is checked at trial placement with the measured power
+of the partition. The specification assumes 2 mW for each 1R1W regfile and
+3 mW for each single-port RAM, 22 mW for the ten macros.
+
+Scan
+----
+
+Scan flops replace the plain flops after the floorplan, and the chains are
+stitched by location after the first global placement. The chains keep these
+rules:
+
+- A chain holds at most 500 flops.
+- A chain stays inside one level and on one clock.
+- The stages of a synchronizer sit next to each other, and no chain ends on a
+  first stage.
+- Each chain starts and ends at a die pin on the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 18 37
+
+   * - Level
+     - ``clk`` chains
+     - ``ring_clk`` chains
+     - Capacity
+   * - ``rfc_pair``, each instance
+     - 5
+     - 1
+     - 2,500 ``clk`` flops, 500 ``ring_clk`` flops
+   * - ``rfc_top``, its logic outside the partitions
+     - 3
+     - 1
+     - 1,500 ``clk`` flops, 500 ``ring_clk`` flops
+
+The four partitions and the top give 4 x 6 + 4 = 28 chains, which is the width
+of ``scan_in`` and ``scan_out``. The first synthesis checks the flop counts
+against the capacity. The flops of the reset synchronizers have an asynchronous
+clear and no scan equivalent, so they stay out of the chains. The map of chains
+to pins is given in the integration notes, section "Scan".
+
+Clock gating
+------------
+
+Clock gates use the ICG cell of the PDK behind ``rfc_clock_gate``, with the
+test enable on ``scan_en``, so that shift clocks all scan flops. Two gates
+serve the function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 38 30
+
+   * - Gate
+     - Level
+     - Open while
+     - Registers behind it
+   * - LMS increment
+     - partition
+     - the step is not 0, and after the step falls to 0 until a zero increment
+       has been loaded
+     - sign and increment registers
+   * - capture
+     - top
+     - a capture runs or a ring access to the capture buffer is pending
+     - capture logic
+
+The pointer, the address, enable and data registers of the RAM, the
+read-modify-write, the copies, the reset sweep and the reference delay line run
+on the free clock, because ring accesses and the sweep use them at step 0. A
+gated register that the write path still read would replay its last value at
+step 0. With errors every cycle and the step falling from 3 to 0, an increment
+register stopped at +40 would drive all coefficients to the clamp, and a ring
+write at step 0 would rewrite the other coefficient of its word with a stale
+increment. The gate therefore closes only after a zero increment has been
+loaded, and the write path keeps no gated register that then holds anything but
+zero. If you add a register to the write path, keep it on the free clock. The
+cases are DR-2, DR-16 and DR-17 of the design review (Titicaca-RFC design
+review).
+
+Sizing parameter
+----------------
+
+``TAPS`` is the number of taps per reference, 5 at the plan and legal from 4 to
+6. The ports do not depend on it. It is set after the first synthesis to the
+value that comes nearest 25,000 cells per partition, and the register
+``PARAMS`` reads it back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Quantity
+     - ``TAPS`` = 4
+     - 5
+     - 6
+   * - products per partition (4 x ``TAPS``)
+     - 16
+     - 20
+     - 24
+   * - rows of the tree, with the differential sample
+     - 17
+     - 21
+     - 25
+   * - coefficient words (2 x ``TAPS``)
+     - 8
+     - 10
+     - 12
+   * - cycles between updates of one tap, errors every cycle
+     - 8
+     - 10
+     - 12
+   * - cycles of the reset sweep
+     - 8
+     - 10
+     - 12
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 12 28 20
+
+   * - Item
+     - Budget
+     - Planned
+     - How it is measured
+     - Measured
+   * - cells
+     - 25,000 a partition, 15,000 in the top
+     - ``TAPS`` = 5
+     - synthesis, at the first run
+     - not yet measured
+   * - placed timing
+     - slack no worse than -50 ps (5% of 1 ns) at SS with scan, clock gates,
+       OCV and uncertainty
+     -
+     - trial placement
+     - not yet measured
+   * - sample latency
+     - 18 cycles
+     - 11
+     - testbench, on RTL and the final netlists
+     - not yet measured
+   * - error latency
+     - 7 cycles
+     - 3
+     - testbench, on RTL and the final netlists
+     - not yet measured
+   * - throughput
+     - 1 sample per pair per cycle
+     - 1
+     - testbench, workload run
+     - not yet measured
+   * - SLVT
+     - at most 35% of cells per level
+     -
+     - project script on the final netlist
+     - not yet measured
+   * - static drop
+     - 0.6% partition, 1.4% top
+     -
+     - sign-off at each level
+     - not yet measured
+   * - utilization
+     - 54% in the partition
+     - 54%
+     - project script on the placed partition
+     - not yet measured
+   * - channels
+     - at most 12 um
+     - 4 um
+     - project floorplan check
+     - not yet measured
+
+Verification
+------------
+
+The self-checking testbench drives ``rfc_top`` against a cycle-accurate
+reference model written from the interface document. You select a run with a
+plusarg (for example ``+test=workload``). The partition is tested
+where it stands in the top. The runs are listed below, and the design review
+names the run that covers each of its cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - all pairs valid in each cycle with adaptation converging on injected
+       interference, throughput and both latencies, activity for power
+   * - ``core_reset``
+     - core reset alone in mid-traffic at each phase of the ring handshake, the
+       first access that each port allows afterwards, output equal to the model
+       from the first sample after the sweep
+   * - ``ring_reset``
+     - ring reset alone in mid-traffic at each phase of the handshake,
+       configuration and coefficients kept, a frame at the first allowed edge
+   * - ``ring``
+     - a different value written to one address of each of the five nodes and
+       read back, back-to-back reads, refused frames, hop counts that reach no
+       node, idle bytes, a frame strobe inside a frame
+   * - ``coef``
+     - coefficient access at step 0, ring writes under sustained errors,
+       full-scale writes followed by increments of the same sign, a freeze in
+       mid-adaptation, ring writes to each half of a word at step 0
+   * - ``capture``
+     - capture with read-back during and after it, a start while running
+   * - ``gaps``
+     - ``eqP_error_valid`` patterns of period 2 and 5, the step schedule
+   * - ``delay``
+     - round trips of 0 and 128, cancellation of interference equal to the
+       reference at lag 0
+   * - ``sweep``
+     - a step write in the first cycle after the sweep, the refill hold, a core
+       reset at step 0
+
+Besides the testbench, project scripts run a scan shift simulation through each
+chain, a four-state simulation in which no control output is unknown after
+reset, and flat timing across both levels. None of these runs has been made
+yet.
