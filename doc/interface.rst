@@ -120,7 +120,7 @@ Filter
 
 Each partition holds ``4 x TAPS`` coefficients ``c_i``, 23-bit signed,
 ``i = r x TAPS + k`` for reference ``r`` (0 to 3) and lag ``k`` (0 to
-``TAPS - 1``). ``TAPS`` is 5 in this design. The filter uses the upper 12 bits
+``TAPS - 1``). ``TAPS`` is 6 in this design. The filter uses the upper 12 bits
 of each coefficient, ``q_i = c_i >>> 11``. For the differential sample ``d(t)``
 of the same sample time as ``x_r(t)``:
 
@@ -188,7 +188,10 @@ adaptation.
 After a core reset no coefficient changes until the delay line has been
 refilled. An error that the partition captures at edge n of its clock gets a
 zero increment while ``n - C3 < DELAY + TAPS + 8``, where C3 is defined under
-Resets. The pointer still moves.
+Resets. The pointer still moves. STATUS.FILLED reads 1 once this hold is
+over. It compares with the current ``DELAY``, so a larger ``DELAY`` written soon
+after a reset can return it to 0 for a while. STATUS.READY can only be read as
+1, because every access during the sweep completes as BUSY.
 
 A write of ``DELAY`` takes effect at once. For the next 128 cycles the updates
 use misaligned references, so set the step to 0 around such a change.
@@ -275,6 +278,10 @@ DONE, BUSY, LOST and PENDING is set. None is set when the node has started no
 access since its last ring reset. The read buffer holds the data of the last
 completed read, and is 0 after a ring reset. A write does not change it.
 
+An access that the core side refuses as BUSY leaves the read buffer unchanged.
+An access that starts while the core is in reset is reported LOST. A core reset
+that arrives after the core side has answered leaves the outcome DONE.
+
 An access completes within 12 ``ring_clk`` cycles of byte 6 leaving the node.
 Register accesses complete within 4 cycles, so a frame that follows with no
 idle byte finds them DONE. A coefficient access waits for its slot and may
@@ -285,7 +292,9 @@ Registers
 ---------
 
 Addresses and data are per node. An address that is not listed reads 0 and
-ignores writes. Bits not listed read 0. Read-only registers ignore writes.
+ignores writes. Bits not listed read 0 and are ignored on a write. Read-only
+registers ignore writes. ``CAPTURE_DATA_n`` counts as a register access for the
+completion time above.
 
 Top node (hop count 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -311,7 +320,7 @@ Partition node ``u_pairP`` (hop count P + 1)
 Address               Name           Access Reset    Description
 ===================== ============== ====== ======== ===========================================
 0x0000                ID             R      52464350 identifies a partition's node
-0x0001                DELAY          RW     0        bits 7:0, the round trip R; a write above 128 stores 128
+0x0001                DELAY          RW     0        bits 7:0, the round trip R; a value above 128 in bits 7:0 stores 128
 0x0002                STATUS         R      0        bit 0 READY (sweep ended), bit 1 FILLED (refill hold over)
 0x0003                PARAMS         R      TAPS     bits 3:0, taps per reference
 0x0100 + i            COEF_i         RW     0        coefficient i, i = 0 to 4 x TAPS - 1; reads sign-extend bit 22, writes take bits 22:0
@@ -321,7 +330,8 @@ Step schedule
 ~~~~~~~~~~~~~
 
 Writing ``STEP_CTRL_P`` with bit 0 set loads the current step with
-``STEP_INIT_P`` and starts the schedule, unless the two ends are equal. While it
+``STEP_INIT_P`` and starts the schedule when the two ends differ. When they are
+equal the step is loaded and the schedule stays stopped. While it
 runs, the current step moves one toward ``STEP_FINAL_P`` every
 ``STEP_PERIOD_P + 1`` cycles, and the schedule stops when it arrives. Writing
 bit 0 as 0 stops the schedule and keeps the current step. A start while running
@@ -331,7 +341,7 @@ restarts from ``STEP_INIT_P``. The current step is pair P's step ``s``. It is
 Capture
 ~~~~~~~
 
-Writing ``CAPTURE`` with bit 0 set starts a capture of 1,024 consecutive sample
+Writing ``CAPTURE`` with bit 0 clear has no effect. Writing it with bit 0 set starts a capture of 1,024 consecutive sample
 times of the four references, as the partitions receive them (an invalid
 reference is stored as 0). Sample n is stored as ``{x_3, x_2, x_1, x_0}`` and
 read at ``CAPTURE_DATA_n``. A start while a capture runs is ignored. RUNNING is
@@ -378,7 +388,7 @@ their reset values at every edge up to C2, and run from C3. A core reset alone:
 - leaves the ring transport running: frames keep passing every node.
 
 The partition keeps its inputs closed until the sweep has ended. From edge
-C3 + 2 x TAPS on, with ``TAPS`` = 5 from C3 + 10:
+C3 + 2 x TAPS on, with ``TAPS`` = 6 from C3 + 12:
 
 =============================== =============================================
 Port                            First edge that accepts a transfer
