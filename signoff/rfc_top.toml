@@ -1,0 +1,42 @@
+# rfc_top sign-off
+include = "signoff/rfc_top.limits.toml"
+design = "designs/rfc_top.json"
+patience = 3
+
+[files]
+synth = "build/synth/rfc_top.v"
+def = "build/rfc_top/6_final.def"
+gds = "build/rfc_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rfc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rfc_top.sdc"]
+
+[[macro]]
+name = "rfc_pair"
+lef = "build/rfc_pair/abstract/rfc_pair.lef"
+gds = "build/rfc_pair/6_final.gds"
+lib = { slow = "build/rfc_pair/abstract/rfc_pair_slow.lib", fast = "build/rfc_pair/abstract/rfc_pair_fast.lib", typical = "build/rfc_pair/abstract/rfc_pair_typical.lib" }
+report = "build/signoff/rfc_pair/report.json"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the layout flow"
