@@ -4,7 +4,7 @@ design = "designs/rfc_top.json"
 patience = 3
 
 [files]
-synth = "build/synth/rfc_top.v"
+synth = "build/synth/rfc_top/rfc_top.v"
 def = "build/rfc_top/6_final.def"
 gds = "build/rfc_top/6_final.gds"
 
@@ -40,3 +40,50 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout flow"
+
+# the limits' port entries bind one mode each; these give the other mode the same budgets
+[[timing.port]]
+name = "adc*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "eq*_error*"
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "eq*_sample*"
+modes = ["shift"]
+output_ns = [0.0, 0.65]
+load_ff = 5
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

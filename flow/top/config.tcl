@@ -1,0 +1,56 @@
+# rfc_top flow settings
+
+set design rfc_top
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macro_masters {fakeram_256x64}
+set partition_master rfc_pair
+set partitions {u_pair0 u_pair1 u_pair2 u_pair3}
+# The kit's smallest cells crowd the pins, so they stay out as in synthesis.
+# Flops are scan flops from the floorplan on and must keep to SDFH.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDFL* ICG*}
+
+# floorplan
+# Channels and side margins are the smallest steps of the partition grid past
+# min_channel. The band holds the adc port buffers, and the strip takes the
+# capture macros plus station_height of rows under them.
+set min_channel 4.0
+set band_height 6.0
+set station_height 8.0
+set row_halo_y 1.08
+
+# pins
+# North and south pins go on free M5 tracks, pin_depth deep, with a free
+# track between neighbours.
+set pin_layer M5
+set pin_depth 0.096
+set west_pin_layer M4
+set clock_free_tracks 4
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+# width, spacing, pitch and offset of each strap layer, in um
+set straps {
+    M5 {0.12 0.072 5.4 0.3}
+    M6 {0.288 0.096 5.4 0.513}
+    M7 {0.544 0.096 10.8 1.0}
+    M8 {1.6 2.4 8.0 2.0}
+    M9 {1.6 2.4 8.0 2.0}
+}
+
+# placement
+set place_density 0.6
+set port_buffer BUFx2_ASAP7_75t_R
+set north_rows 12
+set station_rows 12
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set partition_blocked_layers {M1 M2 M3 M4 M5}
+
+# scan
+set chain_limit 500
+set scan_clocks {clk clk clk ring_clk}

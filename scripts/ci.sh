@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs="${CI_JOBS:-8}"
+passed=0
+failed=0
+failures=()
+
+# Run one step and count its result
+step() {
+    local name="$1"
+    shift
+    echo "ci: ${name}: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: ${name}: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("${name}")
+        echo "ci: ${name}: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# Accept a partial verdict from signoff, never a failure
+signoff_partial() {
+    local log="$1"
+    shift
+    signoff run "$@" 2>&1 | tee "${log}"
+    local status=${PIPESTATUS[0]}
+    [ "${status}" -eq 0 ] || return 1
+    tail -n 1 "${log}" | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'
+}
+
+mkdir -p build/ci
+
+# Check the lock, the design and the bench at both levels
+step "function rfc_pair" signoff_partial build/ci/pair_function.log signoff/rfc_pair.toml -j "${jobs}" \
+    --only lock,design,bench,mutants --out build/ci/signoff_pair_function
+step "function rfc_top" signoff_partial build/ci/top_function.log signoff/rfc_top.toml -j "${jobs}" \
+    --only lock,design,bench,mutants --out build/ci/signoff_top_function
+
+# Run the partition through global placement
+step "flow rfc_pair" make ci-pair THREADS="${jobs}"
+
+# Prove the last netlist equal to the RTL
+step "equivalence rfc_pair" make eqcheck-pair THREADS="${jobs}"
+
+# Hold each level's constraints to the limits early
+step "early rfc_pair" signoff_partial build/ci/pair_early.log signoff/rfc_pair.toml -j "${jobs}" \
+    --early build/rfc_pair/2_place_global.def --out build/ci/signoff_pair_early
+step "early rfc_top" signoff_partial build/ci/top_early.log signoff/rfc_top.toml -j "${jobs}" \
+    --early build/synth/rfc_top/rfc_top.v --out build/ci/signoff_top_early
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
