@@ -92,6 +92,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
+output_ns = [0.0, 0.45]
 load_ff = 5
 
 [[timing.port]]

@@ -1,0 +1,154 @@
+# Titicaca-RFC build
+
+include tools/tools.mk
+-include flow/top/top.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DEFAULT_GOAL := ci-pair
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+.PHONY: ci synth-pair synth-top place-pair ci-pair equivalence-pair picture-pair record-pair clean-pair FORCE
+
+# CI's steps
+ci:
+	bash scripts/ci.sh
+
+# A stage's stamp holds the sums of its inputs and is rewritten only when
+# they change, so a stage is redone for a change of content, not of date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Runs a step with its log, and shows the log's end if the step fails.
+define logged
+	@mkdir -p $(dir $(2))
+	@echo "$(strip $(3)): log in $(2)"
+	@$(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "$(strip $(3)): FAILED"; exit 1; }
+endef
+
+# sources
+COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
+PAIR_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/pair/*.sv)) rtl/macros/fakeregfile_32x46.v rtl/macros/fakeregfile_64x64.v
+TOP_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/pair/*.sv)) \
+	$(sort $(wildcard rtl/macros/*.v))
+PAIR_MACROS = fakeregfile_32x46 fakeregfile_64x64
+TOP_MACROS = fakeram_256x64
+PAIR_MACRO_LIBS = $(foreach macro,$(PAIR_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+PAIR_MACRO_LEFS = $(foreach macro,$(PAIR_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+# The partition's slow view joins the top's libraries once its abstract exists.
+PAIR_SLOW_VIEW = $(wildcard build/rfc_pair/abstract/rfc_pair_slow.lib)
+TOP_MACRO_LIBS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(PAIR_SLOW_VIEW)
+TOP_MACRO_LEFS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# synthesis
+SYNTH_PAIR = build/synth/rfc_pair
+SYNTH_TOP_DIR = build/synth/rfc_top
+
+synth-pair: $(SYNTH_PAIR)/rfc_pair.v
+
+$(SYNTH_PAIR)/inputs.sha: FORCE
+	$(call stamp,$(PAIR_RTL) constraints/rfc_pair.sdc tools/synth.tcl tools/tools.mk,$(PAIR_MACROS))
+
+$(SYNTH_PAIR)/rfc_pair.v: $(SYNTH_PAIR)/inputs.sha
+	$(call logged,SYNTH_TOP=rfc_pair SYNTH_OUT=$(SYNTH_PAIR) SYNTH_THREADS=$(THREADS) \
+		SYNTH_FILES="$(PAIR_RTL)" SYNTH_SDC=constraints/rfc_pair.sdc SYNTH_BLACKBOXES="$(PAIR_MACROS)" \
+		SYNTH_MACRO_LIBS="$(PAIR_MACRO_LIBS)" SYNTH_MACRO_LEFS="$(PAIR_MACRO_LEFS)" \
+		$(SYNTHESIS),$(SYNTH_PAIR)/synth.log,synth-pair)
+	@grep -h "^cells\|^registers\|^area\|^worst" $(SYNTH_PAIR)/results.txt
+
+# The top is synthesized with each partition a black box, timed by the
+# partition's slow view where that exists.
+synth-top: $(SYNTH_TOP_DIR)/rfc_top.v
+
+$(SYNTH_TOP_DIR)/inputs.sha: FORCE
+	$(call stamp,$(TOP_RTL) constraints/rfc_top.sdc tools/synth.tcl tools/tools.mk $(PAIR_SLOW_VIEW),$(TOP_MACROS) rfc_pair)
+
+$(SYNTH_TOP_DIR)/rfc_top.v: $(SYNTH_TOP_DIR)/inputs.sha
+	$(call logged,SYNTH_TOP=rfc_top SYNTH_OUT=$(SYNTH_TOP_DIR) SYNTH_THREADS=$(THREADS) \
+		SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/rfc_top.sdc SYNTH_BLACKBOXES="$(TOP_MACROS) rfc_pair" \
+		SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+		$(SYNTHESIS),$(SYNTH_TOP_DIR)/synth.log,synth-top)
+	@grep -h "^cells\|^registers\|^area\|^worst" $(SYNTH_TOP_DIR)/results.txt
+
+# partition layout
+PAIR = build/rfc_pair
+PAIR_ENV = RESULTS_DIR=$(PAIR) REPORTS_DIR=$(PAIR)/reports SDC_FILE=constraints/rfc_pair.sdc
+PAIR_COMMON = flow/pair/config.tcl flow/common/libraries.tcl flow/common/save.tcl tools/tools.mk constraints/rfc_pair.sdc
+PAIR_MODES = flow func shift
+.PRECIOUS: $(PAIR)/%.checked $(PAIR)/%.targets
+
+$(PAIR)/floorplan.sha: FORCE | $(SYNTH_PAIR)/rfc_pair.v
+	$(call stamp,$(SYNTH_PAIR)/rfc_pair.v $(PAIR_COMMON) flow/pair/floorplan.tcl flow/pair/power_grid.tcl \
+		flow/pair/pins.tcl flow/common/pins.tcl flow/common/scan_swap.tcl)
+
+$(PAIR)/floorplan.odb: $(PAIR)/floorplan.sha
+	$(call logged,$(PAIR_ENV) NETLIST=$(SYNTH_PAIR)/rfc_pair.v $(LAYOUT) flow/pair/floorplan.tcl,$(PAIR)/logs/floorplan.log,floorplan)
+	@grep -h "^floorplan:" $(PAIR)/logs/floorplan.log
+
+$(PAIR)/global_place.sha: FORCE | $(PAIR)/floorplan.checked
+	$(call stamp,$(PAIR)/floorplan.odb $(PAIR_COMMON) flow/pair/global_place.tcl \
+		flow/common/scan_stitch.tcl flow/common/report.tcl)
+
+$(PAIR)/global_place.odb: $(PAIR)/global_place.sha
+	$(call logged,$(PAIR_ENV) $(LAYOUT) flow/pair/global_place.tcl,$(PAIR)/logs/global_place.log,global placement)
+	@grep -h "^global_place:\|^scan stitch:" $(PAIR)/logs/global_place.log
+
+$(PAIR)/placed.sha: FORCE | $(PAIR)/global_place.checked
+	$(call stamp,$(PAIR)/global_place.odb $(PAIR_COMMON) flow/pair/detail_place.tcl \
+		flow/common/report.tcl)
+
+$(PAIR)/placed.odb: $(PAIR)/placed.sha
+	$(call logged,$(PAIR_ENV) $(LAYOUT) flow/pair/detail_place.tcl,$(PAIR)/logs/detail_place.log,detailed placement)
+	@grep -h "^placed:" $(PAIR)/logs/detail_place.log
+
+# Each stage is checked in every mode before the next one starts. Constraints
+# that match nothing or leave an endpoint open, illegal macros and loose
+# supplies stop the flow.
+$(PAIR)/%.checked: $(PAIR)/%.odb scripts/pair_check_stage.tcl $(PAIR_COMMON)
+	@rm -f $@
+	@for mode in $(PAIR_MODES); do \
+		log=$(PAIR)/logs/check.$*.$$mode.log; \
+		echo "check $* $$mode: log in $$log"; \
+		$(PAIR_ENV) CHECK_STAGE=$* CHECK_MODE=$$mode CHECK_DEF=$(PAIR)/$*.def $(LAYOUT) scripts/pair_check_stage.tcl \
+			> $$log 2>&1 || { grep "^check: FAIL" $$log; tail -n 5 $$log; echo "check $* $$mode: FAILED"; exit 1; }; \
+	done
+	@touch $@
+
+# The floorplan and scan targets, held on a placed stage.
+$(PAIR)/%.targets: $(PAIR)/%.checked scripts/pair_check_floorplan.tcl flow/pair/config.tcl
+	@rm -f $@
+	$(call logged,$(PAIR_ENV) CHECK_DEF=$(PAIR)/$*.def $(LAYOUT) scripts/pair_check_floorplan.tcl,$(PAIR)/logs/targets.$*.log,targets $*)
+	@grep -h "^targets:" $(PAIR)/logs/targets.$*.log
+	@touch $@
+
+place-pair: $(PAIR)/placed.targets
+
+ci-pair: $(PAIR)/global_place.targets
+
+equivalence-pair: $(PAIR)/global_place.checked
+	$(call logged,THREADS=$(THREADS) $(EQUIVALENCE) rfc_pair $(PAIR)/global_place.odb $(SYNTH_PAIR) "$(PAIR_RTL)" "$(PAIR_MACROS)",$(PAIR)/logs/equivalence.log,equivalence-pair)
+	@tail -n 3 $(PAIR)/logs/equivalence.log
+
+# layout picture
+picture-pair: doc/images/rfc_pair_placed.png
+
+doc/images/rfc_pair_placed.png: $(PAIR)/placed.odb flow/pair/picture.tcl
+	@mkdir -p $(@D)
+	$(call logged,PICTURE_DEF=$(PAIR)/placed.def PICTURE_FILE=$@ $(PICTURE) flow/pair/picture.tcl,$(PAIR)/logs/picture.log,picture-pair)
+
+# Append the last placement's figures to runs/runs.csv (make record-pair RUN=name)
+record-pair: $(PAIR)/placed.targets
+	@test -n "$(RUN)" || { echo "record-pair: give RUN=name"; exit 1; }
+	@awk -v run=$(RUN) 'NR == FNR { value[$$1] = $$2; next } END { \
+		printf "%s,rfc_pair,placed,%s,%s,%s,%s,%s,%s,,\n", run, value["wns_ps"], value["tns_ps"], value["hold_ps"], \
+		value["utilization_pct"], value["cells"], value["cell_area_um2"] }' $(PAIR)/reports/placed.figures /dev/null >> runs/runs.csv
+	@tail -n 1 runs/runs.csv
+
+clean-pair:
+	rm -rf $(PAIR) $(SYNTH_PAIR)
+
+FORCE:
