@@ -15,3 +15,6 @@ EQUIVALENCE = bash tools/eqcheck.sh
 # pictures and DEF reading by the open tools
 PICTURE = QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -gui -threads $(THREADS)
 
+
+# simulation of the project's own check benches, four-state
+SIMULATOR = poppy sim --threads $(THREADS)
