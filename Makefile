@@ -152,3 +152,6 @@ clean-pair:
 	rm -rf $(PAIR) $(SYNTH_PAIR)
 
 FORCE:
+
+# project checks that the sign-off command does not make
+include scripts/checks.mk
