@@ -129,8 +129,8 @@ of the same sample time as ``x_r(t)``:
    S(t) = sum over r, k of x_r(t - k) * q_(r x TAPS + k)
    y(t) = sat12(((d(t) <<< 9) + 64 - S(t)) >>> 7)   sat12 limits to -2048 to 2047
 
-so a coefficient copy of 1024 with a reference equal to the interference in
-differential units times four cancels it. ``y(t)`` leaves on ``eqP_sample`` at
+so a coefficient copy of 512 cancels an interference equal to the reference,
+in differential units. ``y(t)`` leaves on ``eqP_sample`` at
 edge 11 of ``d(t)``, with ``eqP_sample_valid`` equal to the valid of ``d(t)``.
 The data path runs every cycle: ``eqP_sample`` follows the formula whether or
 not the sample is valid, once the pipeline holds known values.
@@ -393,11 +393,18 @@ C3 + 2 x TAPS on, with ``TAPS`` = 6 from C3 + 12:
 =============================== =============================================
 Port                            First edge that accepts a transfer
 =============================== =============================================
-``adcP_diff``, ``adcP_cm``       C3 + 2 x TAPS
-``eqP_error``                    C3 + 2 x TAPS - 1 (the partition sees it one edge later)
-ring access to a partition       served from C3 + 2 x TAPS; before that it completes with BUSY
-ring access to the top           C3
+``adcP_diff``, ``adcP_cm``       ``clk`` edge C3 + 2 x TAPS
+``eqP_error``                    ``clk`` edge C3 + 2 x TAPS - 1 (the partition sees it one edge later)
+ring access to any node          ``ring_clk`` edge K3, defined below
 =============================== =============================================
+
+The ring nodes learn of the core reset through a synchronizer on ``ring_clk``.
+K1 is the first ``ring_clk`` edge at which ``rst_n`` is sampled high. An access
+starts at the ``ring_clk`` edge that takes in byte 7 of its frame. An access
+that starts at K2 or earlier is reported LOST and has no effect. One that
+starts at K3 or later is served. A partition whose sweep has not ended by then
+answers it as BUSY, with no effect. At the design's clock rates the sweep ends
+before K3, so BUSY is a safeguard that the ports cannot reach.
 
 A sample that arrives before its port opens is treated as invalid. The delay
 line refills behind the open inputs, and the refill hold above keeps the
