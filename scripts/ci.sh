@@ -51,6 +51,7 @@ step "equivalence rfc_pair" make equivalence-pair THREADS="${jobs}"
 # Hold each level's constraints to the limits early
 step "early rfc_pair" signoff_partial build/ci/pair_early.log signoff/rfc_pair.toml -j "${jobs}" \
     --early build/rfc_pair/global_place.def --out build/ci/signoff_pair_early
+step "synthesis rfc_top" make synth-top THREADS="${jobs}"
 step "early rfc_top" signoff_partial build/ci/top_early.log signoff/rfc_top.toml -j "${jobs}" \
     --early build/synth/rfc_top/rfc_top.v --out build/ci/signoff_top_early
 
