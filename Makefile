@@ -8,7 +8,8 @@ SHELL = /bin/bash
 .DEFAULT_GOAL := ci-pair
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: ci synth-pair synth-top place-pair ci-pair equivalence-pair picture-pair record-pair clean-pair FORCE
+.PHONY: ci synth-pair synth-top place-pair cts-pair route-pair gds-pair abstract-pair signoff-pair ci-pair \
+	equivalence-pair picture-pair record-pair clean-pair FORCE
 
 # CI's steps
 ci:
@@ -127,25 +128,129 @@ $(PAIR)/%.targets: $(PAIR)/%.checked scripts/pair_check_floorplan.tcl flow/pair/
 
 place-pair: $(PAIR)/placed.targets
 
+# clock tree, repaired at both corners with the SDC read again after the tree
+$(PAIR)/cts.sha: FORCE | $(PAIR)/placed.targets
+	$(call stamp,$(PAIR)/placed.odb $(PAIR_COMMON) flow/pair/cts.tcl flow/common/report.tcl)
+
+$(PAIR)/cts.odb: $(PAIR)/cts.sha
+	$(call logged,$(PAIR_ENV) $(LAYOUT) flow/pair/cts.tcl,$(PAIR)/logs/cts.log,clock tree)
+	@grep -h "^cts:\|CTS-0901" $(PAIR)/logs/cts.log
+
+# Insertion delay and skew of both trees, at each corner.
+$(PAIR)/cts.clocks: $(PAIR)/cts.checked scripts/clock_report.tcl
+	@rm -f $@
+	@for corner in slow fast; do \
+		log=$(PAIR)/logs/clock.cts.$$corner.log; \
+		echo "clock report $$corner: log in $$log"; \
+		CLOCK_DEF=$(PAIR)/cts.def CLOCK_SDC=constraints/rfc_pair.sdc CLOCK_CORNER=$$corner $(LAYOUT) scripts/clock_report.tcl \
+			> $$log 2>&1 || { grep "^clock:" $$log; echo "clock report $$corner: FAILED"; exit 1; }; \
+		grep -h "^clock: PASS" $$log; \
+	done
+	@touch $@
+
+cts-pair: $(PAIR)/cts.clocks
+
+# Global routing with repair stops at overflow or a setup WNS past 2 % of the
+# period, so detailed routing starts only from a stage that is nearly closed.
+$(PAIR)/global_route.sha: FORCE | $(PAIR)/cts.clocks
+	$(call stamp,$(PAIR)/cts.odb $(PAIR_COMMON) flow/pair/route.tcl flow/common/report.tcl)
+
+$(PAIR)/global_route.odb: $(PAIR)/global_route.sha
+	$(call logged,ROUTE_STEP=global $(PAIR_ENV) $(LAYOUT) flow/pair/route.tcl,$(PAIR)/logs/global_route.log,global route)
+	@grep -h "^global_route:\|^Total" $(PAIR)/logs/global_route.log | tail -n 4
+
+$(PAIR)/routed.sha: FORCE | $(PAIR)/global_route.odb
+	$(call stamp,$(PAIR)/global_route.odb $(PAIR_COMMON) flow/pair/route.tcl flow/common/report.tcl)
+
+$(PAIR)/routed.odb: $(PAIR)/routed.sha
+	$(call logged,ROUTE_STEP=detail $(PAIR_ENV) $(LAYOUT) flow/pair/route.tcl,$(PAIR)/logs/routed.log,detailed route)
+	@grep -h "^routed:" $(PAIR)/logs/routed.log
+
+route-pair: $(PAIR)/routed.odb
+
+# fill, final database and DEF, parasitics
+$(PAIR)/6_final.sha: FORCE | $(PAIR)/routed.odb
+	$(call stamp,$(PAIR)/routed.odb $(PAIR_COMMON) flow/pair/finish.tcl)
+
+$(PAIR)/6_final.odb: $(PAIR)/6_final.sha
+	$(call logged,$(PAIR_ENV) $(LAYOUT) flow/pair/finish.tcl,$(PAIR)/logs/finish.log,finish)
+	@grep -h "^6_final:" $(PAIR)/logs/finish.log
+
+# GDS, merged by KLayout from the final DEF and the kit's cell layouts. The
+# technology file is made at run time from the platform's, with the LEF paths
+# counted from the DEF's folder as KLayout reads them. The regfiles have no
+# layout and stay empty cells.
+PAIR_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PAIR_MACRO_LEFS)
+PAIR_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PAIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(call logged,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(PAIR_LEFS) --reference-dir $(PAIR),$(PAIR)/logs/klayout_tech.log,klayout tech)
+
+$(PAIR)/6_final.gds: $(PAIR)/6_final.odb $(PAIR)/klayout.lyt
+	$(call logged,GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=rfc_pair -rd in_def=$(PAIR)/6_final.def \
+		-rd in_files="$(PAIR_CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(PAIR)/klayout.lyt \
+		-rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py,$(PAIR)/logs/gds.log,gds)
+	@grep -h "ERROR\|WARNING" $(PAIR)/logs/gds.log || true
+
+gds-pair: $(PAIR)/6_final.gds
+
+# Abstract LEF and one Liberty view per corner, each corner in a session of
+# its own, from a copy of the SDC without set_driving_cell.
+PAIR_VIEWS = $(PAIR)/abstract
+PAIR_CORNERS = slow typical fast
+
+$(PAIR_VIEWS)/rfc_pair_views.sdc: constraints/rfc_pair.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(PAIR_VIEWS)/rfc_pair_%.lib: $(PAIR)/6_final.odb $(PAIR_VIEWS)/rfc_pair_views.sdc flow/pair/abstract.tcl
+	$(call logged,ABSTRACT_CORNER=$* ABSTRACT_SDC=$(PAIR_VIEWS)/rfc_pair_views.sdc RESULTS_DIR=$(PAIR) $(LAYOUT) \
+		flow/pair/abstract.tcl,$(PAIR)/logs/abstract.$*.log,abstract $*)
+
+$(PAIR_VIEWS)/rfc_pair.lef: $(PAIR_VIEWS)/rfc_pair_slow.lib
+
+abstract-pair: $(PAIR_VIEWS)/rfc_pair.lef $(foreach corner,$(PAIR_CORNERS),$(PAIR_VIEWS)/rfc_pair_$(corner).lib)
+
+# The whole sign-off of the partition, which takes tens of minutes.
+signoff-pair: $(PAIR)/6_final.gds
+	signoff run signoff/rfc_pair.toml -j $(THREADS)
+
 ci-pair: $(PAIR)/global_place.targets
 
 equivalence-pair: $(PAIR)/global_place.checked
 	$(call logged,THREADS=$(THREADS) $(EQUIVALENCE) rfc_pair $(PAIR)/global_place.odb $(SYNTH_PAIR) "$(PAIR_RTL)" "$(PAIR_MACROS)",$(PAIR)/logs/equivalence.log,equivalence-pair)
 	@tail -n 3 $(PAIR)/logs/equivalence.log
 
-# layout picture
-picture-pair: doc/images/rfc_pair_placed.png
+# layout pictures
+picture-pair: doc/images/rfc_pair_placed.png doc/images/rfc_pair_routed.png
 
 doc/images/rfc_pair_placed.png: $(PAIR)/placed.odb flow/pair/picture.tcl
 	@mkdir -p $(@D)
 	$(call logged,PICTURE_DEF=$(PAIR)/placed.def PICTURE_FILE=$@ $(PICTURE) flow/pair/picture.tcl,$(PAIR)/logs/picture.log,picture-pair)
 
-# Append the last placement's figures to runs/runs.csv (make record-pair RUN=name)
-record-pair: $(PAIR)/placed.targets
+doc/images/rfc_pair_routed.png: $(PAIR)/6_final.odb flow/pair/picture.tcl
+	@mkdir -p $(@D)
+	$(call logged,PICTURE_DEF=$(PAIR)/6_final.def PICTURE_FILE=$@ $(PICTURE) flow/pair/picture.tcl,$(PAIR)/logs/picture_routed.log,picture-pair)
+
+# Append a stage's figures to runs/runs.csv (make record-pair RUN=name, and
+# STAGE=cts, global_route or routed for a stage after placement). Overflow is
+# that of the last global route, and the DRC count that of the router.
+STAGE ?= placed
+PAIR_RECORD_INPUT = $(if $(filter placed,$(STAGE)),$(PAIR)/placed.targets,$(PAIR)/$(STAGE).odb)
+
+record-pair: $(PAIR_RECORD_INPUT)
 	@test -n "$(RUN)" || { echo "record-pair: give RUN=name"; exit 1; }
-	@awk -v run=$(RUN) 'NR == FNR { value[$$1] = $$2; next } END { \
-		printf "%s,rfc_pair,placed,%s,%s,%s,%s,%s,%s,,\n", run, value["wns_ps"], value["tns_ps"], value["hold_ps"], \
-		value["utilization_pct"], value["cells"], value["cell_area_um2"] }' $(PAIR)/reports/placed.figures /dev/null >> runs/runs.csv
+	@overflow=; drc=; \
+	if [ "$(STAGE)" = global_route ] || [ "$(STAGE)" = routed ]; then \
+		overflow=$$(awk '/^Total/ { value = $$NF } END { print value }' $(PAIR)/logs/global_route.log); fi; \
+	if [ "$(STAGE)" = routed ]; then \
+		drc=$$(sed -n 's/^routed: \([0-9]*\) router violations$$/\1/p' $(PAIR)/logs/routed.log); fi; \
+	awk -v run=$(RUN) -v stage=$(STAGE) -v overflow="$$overflow" -v drc="$$drc" 'NR == FNR { value[$$1] = $$2; next } END { \
+		printf "%s,rfc_pair,%s,%s,%s,%s,%s,%s,%s,%s,%s\n", run, stage, value["wns_ps"], value["tns_ps"], value["hold_ps"], \
+		value["utilization_pct"], value["cells"], value["cell_area_um2"], overflow, drc }' \
+		$(PAIR)/reports/$(STAGE).figures /dev/null >> runs/runs.csv
 	@tail -n 1 runs/runs.csv
 
 clean-pair:

@@ -77,14 +77,16 @@ check-clocks: check-clocks-pair check-clocks-top
 
 check-clocks-pair:
 	$(call run_check,$@,$(CHECKS)/clocks/pair.log,CLOCK_DEF=$(CHECK_PAIR_DEF) CLOCK_SDC=constraints/rfc_pair.sdc \
-		CLOCK_SPEF=$(wildcard build/signoff/rfc_pair/parasitics/slow.spef) $(CHECK_CLOCK),clock)
+		CLOCK_SPEF=$(wildcard build/signoff/rfc_pair/parasitics/SS.spef) $(CHECK_CLOCK),clock)
 
 check-clocks-top:
 	$(call run_check,$@,$(CHECKS)/clocks/top.log,CLOCK_DEF=$(CHECK_TOP_DEF) CLOCK_SDC=constraints/rfc_top.sdc \
 		CLOCK_LEFS=$(CHECK_PAIR_LEF) CLOCK_LIBS=$(CHECK_PAIR_LIB) \
-		CLOCK_SPEF=$(wildcard build/signoff/rfc_top/parasitics/slow.spef) $(CHECK_CLOCK),clock)
+		CLOCK_SPEF=$(wildcard build/signoff/rfc_top/parasitics/SS.spef) $(CHECK_CLOCK),clock)
 
 # flat timing, each mode at each corner
+# Sign-off names its parasitics after the kit's corners.
+spef_corner = $(if $(findstring slow,$(1)),SS,FF)
 CHECK_FLAT_RUNS = $(foreach mode,func shift,$(foreach corner,slow fast,check-flat-$(mode)-$(corner)))
 
 check-flat: $(CHECK_FLAT_RUNS)
@@ -94,8 +96,8 @@ $(CHECK_FLAT_RUNS): check-flat-%:
 	$(call run_check,$@,$(CHECKS)/flat/$*.log,FLAT_TOP_NETLIST=$(CHECK_FLAT_TOP_NETLIST) \
 		FLAT_PARTITION_NETLIST=$(CHECK_FLAT_PAIR_NETLIST) FLAT_SDC=constraints/rfc_top.sdc \
 		FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_CLOCKS=$(CHECK_FLAT_CLOCKS) \
-		FLAT_TOP_SPEF=$(subst %,$(word 2,$(subst -, ,$*)),$(CHECK_FLAT_TOP_SPEF)) \
-		FLAT_PARTITION_SPEF=$(subst %,$(word 2,$(subst -, ,$*)),$(CHECK_FLAT_PAIR_SPEF)) \
+		FLAT_TOP_SPEF=$(subst %,$(call spef_corner,$*),$(CHECK_FLAT_TOP_SPEF)) \
+		FLAT_PARTITION_SPEF=$(subst %,$(call spef_corner,$*),$(CHECK_FLAT_PAIR_SPEF)) \
 		FLAT_REPORTS=$(CHECKS)/flat sta -no_splash -exit -threads 1 scripts/flat_timing.tcl,flat)
 
 # Self-test: every check must fail on its bad input, and for the reason given.
@@ -148,5 +150,5 @@ selftest-flat:
 	$(call expect_failure,$@,FLAT_TOP_NETLIST=$(CHECK_FLAT_TOP_NETLIST) \
 		FLAT_PARTITION_NETLIST=$(CHECK_FLAT_PAIR_NETLIST) FLAT_SDC=tests/cases/flat_tight.sdc \
 		FLAT_MODE=func FLAT_CORNER=slow FLAT_CLOCKS=$(CHECK_FLAT_CLOCKS) \
-		FLAT_TOP_SPEF=$(subst %,slow,$(CHECK_FLAT_TOP_SPEF)) FLAT_PARTITION_SPEF=$(subst %,slow,$(CHECK_FLAT_PAIR_SPEF)) \
+		FLAT_TOP_SPEF=$(subst %,SS,$(CHECK_FLAT_TOP_SPEF)) FLAT_PARTITION_SPEF=$(subst %,SS,$(CHECK_FLAT_PAIR_SPEF)) \
 		FLAT_REPORTS=$(SELFTEST)/flat sta -no_splash -exit -threads 1 scripts/flat_timing.tcl,flat: FAIL func.slow setup -)

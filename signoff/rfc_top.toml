@@ -87,3 +87,31 @@ load_ff = 5
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# clock-domain crossings of the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.access_ack", "u_ring_node.access_req"]
+reason = "four-phase handshake: the request and the acknowledge each cross through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_write", "u_ring_node.access_addr", "u_ring_node.access_wdata"]
+reason = "held by the ring side from the request's rise until the acknowledge falls, and copied by the core side in the cycle its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.access_rdata", "u_cfg_port.access_busy"]
+reason = "held by the core side while the acknowledge is high, and taken by the ring side when its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_ring_node.u_core_reset_flag.stage1", "u_ring_node.u_core_reset_flag.stage2"]
+reason = "the core reset pin asserts asynchronously into the core reset synchronizer and into the ring node's core-reset flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+reason = "the ring reset pin asserts asynchronously into the ring reset synchronizer"

@@ -1,0 +1,13 @@
+name,figure,value
+rfc_pair,cell_area_um2,1773.45
+rfc_pair,core_area_um2,3887.26
+rfc_pair,die_area_um2,4023.61
+rfc_pair,excepted_endpoints,328
+rfc_pair,exceptions,10
+rfc_pair,hold_slack_ns,0.006021
+rfc_pair,max_delays_ns,1
+rfc_pair,period_ns,1
+rfc_pair,setup_slack_ns,0.052051
+rfc_pair,synth_cells,10326
+rfc_pair,timed_endpoints,7705
+rfc_pair,wire_length_um,53424
