@@ -61,8 +61,11 @@ package rfc_model_pkg;
     bit coef;
     int unsigned addr;
     int unsigned data;
+    longint leave_ps;
     longint start_ps;
     longint deadline_ps;
+    bit withdrawn;
+    bit sweep_risk;
     int early_edge;
     int first_edge;
     int last_edge;
@@ -166,6 +169,7 @@ package rfc_model_pkg;
     longint core_reset_ps[$];
     int core_reset_edge[$];
     int core_reset_c1[$];
+    int core_reset_k1[$];
     longint ring_reset_ps[$];
     int ring_reset_edge[$];
     int ring_reset_q1[$];
@@ -339,16 +343,40 @@ package rfc_model_pkg;
       return ring_first_ps + longint'(k - 1) * ring_period_ps;
     endfunction
 
+    function int ring_edge_after(longint t);
+      if (t < ring_first_ps)
+        return 1;
+      return int'((t - ring_first_ps) / ring_period_ps) + 2;
+    endfunction
+
     // follow the core reset
     function void core_reset_assert(longint t);
       core_reset_ps.push_back(t);
       core_reset_edge.push_back(core_edge_after(t));
       core_reset_c1.push_back(0);
+      core_reset_k1.push_back(0);
       probe_state = 0;
     endfunction
 
-    function void core_reset_release(int c1);
+    function void core_reset_release(int c1, longint t);
       core_reset_c1[core_reset_c1.size() - 1] = c1;
+      core_reset_k1[core_reset_k1.size() - 1] = ring_edge_after(t);
+    endfunction
+
+    // withdraw accesses up to K2
+    function bit ring_withdraws(int k);
+      longint t = ring_time(k);
+      for (int i = core_reset_ps.size() - 1; i >= 0; i--)
+        if (core_reset_ps[i] < t)
+          return core_reset_k1[i] == 0 || k < core_reset_k1[i] + 2;
+      return 0;
+    endfunction
+
+    function int last_k1();
+      int i = core_reset_k1.size() - 1;
+      if (i < 0)
+        return 0;
+      return core_reset_k1[i];
     endfunction
 
     function int reset_index(int c);
@@ -386,7 +414,7 @@ package rfc_model_pkg;
       return core_reset_c1[i] != 0 && c >= core_reset_c1[i] + 2 + WORDS - 1;
     endfunction
 
-    function bit node_accepts(int node, int c);
+    function bit core_ready(int node, int c);
       int i = reset_index(c);
       if (i < 0)
         return 1;
@@ -400,12 +428,6 @@ package rfc_model_pkg;
         if (core_reset_edge[i] >= from && core_reset_edge[i] <= to)
           return 1;
       return 0;
-    endfunction
-
-    function longint accept_time(int i, int node);
-      if (core_reset_c1[i] == 0)
-        return 64'h3fff_ffff_ffff_ffff;
-      return core_time(core_reset_c1[i] + 2 + ((node == 0) ? 0 : WORDS));
     endfunction
 
     function bit valid_checked(int m);
@@ -986,7 +1008,7 @@ package rfc_model_pkg;
         if (a.canceled)
           continue;
         if (a.write && !a.applied && !a.deferred && c >= a.first_edge) begin
-          if (a.tentative || !node_accepts(a.node, a.first_edge) || reset_between(a.early_edge, c))
+          if (a.tentative || a.withdrawn || a.sweep_risk || reset_between(a.early_edge, c))
             a.deferred = 1;
           else
             apply_write(a, c);
@@ -1000,7 +1022,8 @@ package rfc_model_pkg;
     function void collect_reads(int c);
       foreach (open_accesses[i]) begin
         rfc_access a = open_accesses[i];
-        if (!a.write && !a.canceled && c >= a.early_edge - 1 && c <= a.last_edge + 1 && node_accepts(a.node, c))
+        if (!a.write && !a.canceled && !a.withdrawn && c >= a.early_edge - 1 && c <= a.last_edge + 1 &&
+            core_ready(a.node, c))
           add_values(a, c);
       end
     endfunction
@@ -1176,60 +1199,39 @@ package rfc_model_pkg;
 
     // list possible outcomes
     function void possible_outcomes(rfc_access a, longint t);
-      bit overlapped = 0;
+      bit hit = 0;
       scratch_outcomes.delete();
       scratch_late.delete();
+      if (a.withdrawn) begin
+        scratch_outcomes.push_back(LOST);
+        scratch_late.push_back(0);
+        return;
+      end
       if (t < a.deadline_ps) begin
         scratch_outcomes.push_back(PENDING);
         scratch_late.push_back(0);
       end
-      for (int i = 0; i < core_reset_ps.size(); i++) begin
-        longint assert_ps = core_reset_ps[i];
-        longint release_ps = (core_reset_c1[i] == 0) ? 64'h3fff_ffff_ffff_ffff : core_time(core_reset_c1[i]);
-        longint accept_ps = accept_time(i, a.node);
-        if (assert_ps < a.deadline_ps && accept_ps > a.start_ps) begin
-          overlapped = 1;
 
-          // hit while in progress
-          if (a.start_ps < assert_ps) begin
-            scratch_outcomes.push_back(LOST);
+      // The core sees a request two clk edges after it rises, so a reset before
+      // then finds the access unanswered.
+      foreach (core_reset_ps[i])
+        if (core_reset_ps[i] > a.start_ps && core_reset_ps[i] < a.deadline_ps) begin
+          hit = 1;
+          scratch_outcomes.push_back(LOST);
+          scratch_late.push_back(0);
+          if (core_reset_ps[i] > core_time(core_edge_after(a.start_ps) + 1)) begin
+            scratch_outcomes.push_back(DONE);
             scratch_late.push_back(0);
-            if (assert_ps - a.start_ps >= 2 * core_period_ps) begin
-              scratch_outcomes.push_back(DONE);
-              scratch_late.push_back(0);
-            end
-
-          // started during reset
-          end else if (a.start_ps < release_ps) begin
-            scratch_outcomes.push_back(LOST);
-            scratch_late.push_back(0);
-
-          // started before C3
-          end else if (a.start_ps < core_time(core_reset_c1[i] + 2)) begin
-            scratch_outcomes.push_back(LOST);
-            scratch_late.push_back(0);
-            scratch_outcomes.push_back(BUSY);
-            scratch_late.push_back(0);
-            if (a.deadline_ps > accept_ps) begin
-              scratch_outcomes.push_back(DONE);
-              scratch_late.push_back(1);
-            end
-
-          // started during the sweep
-          end else begin
-            scratch_outcomes.push_back(BUSY);
-            scratch_late.push_back(0);
-            if (a.deadline_ps > accept_ps) begin
-              scratch_outcomes.push_back(DONE);
-              scratch_late.push_back(1);
-            end
           end
         end
+      if (hit)
+        return;
+      if (a.sweep_risk) begin
+        scratch_outcomes.push_back(BUSY);
+        scratch_late.push_back(0);
       end
-      if (!overlapped) begin
-        scratch_outcomes.push_back(DONE);
-        scratch_late.push_back(1);
-      end
+      scratch_outcomes.push_back(DONE);
+      scratch_late.push_back(1);
     endfunction
 
     function void make_choices(int j, longint t);
@@ -1315,9 +1317,12 @@ package rfc_model_pkg;
       a.data = write_data[j];
       a.coef = j != 0 && address[j] >= 'h100 && address[j] < 'h100 + COEFS;
       cycles = a.coef ? COEF_CYCLES : REGISTER_CYCLES;
-      a.start_ps = t - ring_period_ps;
-      a.deadline_ps = a.start_ps + cycles * ring_period_ps;
-      a.early_edge = core_edge_after(a.start_ps);
+      a.leave_ps = t - ring_period_ps;
+      a.start_ps = t;
+      a.deadline_ps = a.leave_ps + cycles * ring_period_ps;
+      a.withdrawn = ring_withdraws(ring_now);
+      a.sweep_risk = j != 0 && !a.withdrawn && !core_ready(j, core_edge_after(t) + 1);
+      a.early_edge = core_edge_after(a.leave_ps);
       a.first_edge = core_edge_after(t);
       a.last_edge = core_edge_before(a.deadline_ps);
       a.tentative = refused != 0;
@@ -1329,12 +1334,12 @@ package rfc_model_pkg;
 
       // The node may have raised the request as byte 6 left, before this edge, so
       // the coefficient values of those few core edges count too.
-      if (!a.write && a.coef) begin
+      if (!a.write && !a.withdrawn && a.coef) begin
         for (int c = a.early_edge - 1; c <= edge_now; c++)
-          if (c > edge_now - RECENT && node_accepts(j, c))
+          if (c > edge_now - RECENT && core_ready(j, c))
             a.add_value(coef_recent[c % RECENT][j - 1][a.addr - 'h100]);
       end
-      if (!a.write && node_accepts(j, edge_now))
+      if (!a.write && !a.withdrawn && core_ready(j, edge_now))
         add_values(a, edge_now);
     endfunction
 
@@ -1441,7 +1446,7 @@ package rfc_model_pkg;
                 buffer_generation[j]++;
               end
             previous[j] = s;
-            if (s.write && !s.applied && node_accepts(j, edge_now))
+            if (s.write && !s.applied && !s.withdrawn && !s.sweep_risk)
               apply_write(s, edge_now);
           end
         end

@@ -536,7 +536,7 @@ module rfc_tb;
     while (cycle < c1 - 1)
       @(negedge clk);
     rst_n = 1;
-    model.core_reset_release(c1);
+    model.core_reset_release(c1, now_ps());
   endtask
 
   task automatic assert_ring_reset();
@@ -563,6 +563,17 @@ module rfc_tb;
 
   function automatic int byte6_edge(int k0, int node);
     return k0 + 6 + node;
+  endfunction
+
+  // Release rst_n about 4 ns before ring edge K1, clear of the ring edges on
+  // either side, so that K1 does not depend on a race.
+  function automatic int c1_for_ring_edge(int k1);
+    return model.core_edge_after(model.ring_time(k1) - 4000);
+  endfunction
+
+  function automatic void check_k1(int k1);
+    if (model.last_k1() != k1)
+      model.guard($sformatf("rst_n was released for ring edge K1 = %0d but reaches it at %0d", k1, model.last_k1()));
   endfunction
 
   // set default stimulus
@@ -632,8 +643,10 @@ module rfc_tb;
     phase("phase setup");
     blank_references(15, 20);
     ring_write(0, 1, 9);
-    void'(post(0, 1, 'h11, 20));
-    ring_write(0, 'h12, 14);
+    void'(post(0, 1, 'h10, 19));
+    void'(post(0, 1, 'h11, 21));
+    void'(post(0, 1, 'h12, 13));
+    ring_write(0, 'h13, 27);
     set_delays(delays);
     for (int p = 0; p < PAIRS; p++) begin
       void'(post(0, 1, 'h20 + 4 * p, 11));
@@ -761,12 +774,25 @@ module rfc_tb;
     for (int p = 0; p < PAIRS; p++)
       error_on[p] = 0;
     wait_cycles(10);
+
+    // start schedules that the reset must stop
+    begin
+      rfc_frame last;
+      for (int p = 0; p < PAIRS; p++) begin
+        void'(post(0, 1, 'h20 + 4 * p, 2 + p));
+        void'(post(0, 1, 'h21 + 4 * p, 12 - p));
+        void'(post(0, 1, 'h22 + 4 * p, 400));
+        last = post(0, 1, 'h23 + 4 * p, 1);
+      end
+      wait_frame(last);
+    end
+    wait_cycles(500);
     core_reset_pulse(16);
     wait_cycles(40);
     begin
-      int nodes[$] = '{0, 0, 0, 0, 1, 2, 3, 4, 1, 4};
-      int unsigned addrs[$] = '{1, 'h12, 'h24, 'h27, 1, 2, 'h100, 'h113, 3, 0};
-      int unsigned expected[$] = '{6, 16, 0, 0, 0, 3, 0, 0, TAPS, PAIR_ID};
+      int nodes[$] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 2, 3, 4, 1, 4};
+      int unsigned addrs[$] = '{1, 'h12, 'h22, 'h23, 'h24, 'h27, 'h2b, 'h2f, 1, 2, 'h100, 'h113, 3, 0};
+      int unsigned expected[$] = '{6, 16, 0, 0, 0, 0, 0, 0, 0, 3, 0, 0, TAPS, PAIR_ID};
       expect_list(nodes, addrs, expected, "register after core reset");
     end
     wait_cycles(100);
@@ -775,10 +801,12 @@ module rfc_tb;
     phase("phase first edges after core reset");
     begin
       int k0;
+      int c1;
       int c3;
       rfc_frame status_frame;
       k0 = ring_cycle + 6;
-      c3 = model.core_edge_before(model.ring_time(byte6_edge(k0, 0)));
+      c1 = c1_for_ring_edge(k0 + 5);
+      c3 = c1 + 2;
       for (int r = 0; r < PAIRS; r++) begin
         cm_from[r] = c3 + WORDS - 1;
         cm_to[r] = c3 + WORDS;
@@ -796,17 +824,18 @@ module rfc_tb;
       @(negedge clk);
       #0.6;
       assert_core_reset();
-      $display("tb: core reset C1 = %0d, C3 = %0d; byte 6 of the write leaves the top node at %0d ps, edge C3 is at %0d ps",
-               c3 - 2, c3, model.ring_time(byte6_edge(k0, 0)), model.core_time(c3));
-      release_core_reset(c3 - 2);
+      release_core_reset(c1);
+      check_k1(k0 + 5);
+      $display("tb: core reset C1 = %0d, C3 = %0d, K1 = %0d; the write to the top node starts at ring edge %0d", c1, c3,
+               model.last_k1(), k0 + 7);
       wait_frame(status_frame);
       if (status_frame.status() !== (TAKEN | DONE))
-        fail($sformatf("top write at edge C3 returned status %02h", status_frame.status()));
+        fail($sformatf("top write starting at ring edge K3 returned status %02h", status_frame.status()));
       for (int r = 0; r < PAIRS; r++) begin
         cm_level[r] = 60 - 40 * r;
         cm_mode[r] = CM_CONSTANT;
       end
-      expect_read(0, 'h22, 'h1234, "top write in the first accepted cycle");
+      expect_read(0, 'h22, 'h1234, "top write starting at ring edge K3");
 
       // expose the mean and pointer
       begin
@@ -832,38 +861,43 @@ module rfc_tb;
         error_mode[p] = ERROR_SLICER;
     end
 
-    // access a partition around the sweep
-    phase("phase partition accesses around the sweep");
-    for (int attempt = 0; attempt < 2; attempt++) begin
-      int k0;
-      int c3;
+    // start accesses at K2 and K3
+    phase("phase ring accesses at K2 and K3");
+    for (int p = 0; p < PAIRS; p++)
+      error_on[p] = 0;
+    blank_references(1, longest_delay() + 30);
+    for (int attempt = 0; attempt < 5; attempt++) begin
+      int nodes[5] = '{0, 2, 2, 4, 4};
+      int unsigned addrs[5] = '{'h22, 1, 1, 'h103, 'h103};
+      int unsigned values[5] = '{'h4321, 77, 78, 32'h0012_3456, 32'h0065_4321};
+      int served[5] = '{0, 1, 0, 1, 0};
+      int node = nodes[attempt];
+      int k0 = ring_cycle + 6;
+      int start = byte6_edge(k0, node) + 1;
+      int k1 = start - (served[attempt] ? 2 : 1);
+      int unsigned expected = served[attempt] ? 32'(extend23(values[attempt])) : 0;
+      bit [7:0] expected_status = TAKEN | (served[attempt] ? DONE : LOST);
+      string edge_name = served[attempt] ? "K3" : "K2";
       rfc_frame status_frame;
-      for (int p = 0; p < PAIRS; p++)
-        error_on[p] = 0;
-      k0 = ring_cycle + 6;
-      c3 = model.core_edge_before(model.ring_time(byte6_edge(k0, 2))) - ((attempt == 0) ? WORDS : 2);
-      void'(post(2, 1, 1, 77 + attempt, k0));
-      post_idle(10);
-      status_frame = post(2, 0, 0, 0);
+      void'(post(node, 1, addrs[attempt], values[attempt], k0));
+      if (is_coef(node, addrs[attempt]))
+        post_idle(8);
+      status_frame = post(node, 0, 0, 0);
       @(negedge clk);
       #0.45;
       assert_core_reset();
-      $display("tb: core reset C1 = %0d, C3 = %0d; byte 6 of the write leaves u_pair1 at %0d ps, after edge %0d",
-               c3 - 2, c3, model.ring_time(byte6_edge(k0, 2)), model.core_edge_before(model.ring_time(byte6_edge(k0, 2))));
-      release_core_reset(c3 - 2);
+      release_core_reset(c1_for_ring_edge(k1));
+      check_k1(k1);
       wait_frame(status_frame);
-      if (attempt == 0 && status_frame.status() !== (TAKEN | DONE))
-        fail($sformatf("partition write in the first cycle after the sweep returned status %02h", status_frame.status()));
-      $display("tb: partition write %0d cycles into the sweep returned status %02h", (attempt == 0) ? WORDS : 2,
+      $display("tb: write to node %0d starting at ring edge %s returned status %02h", node, edge_name,
                status_frame.status());
-      begin
-        int unsigned data;
-        bit [7:0] status;
-        ring_read(2, 1, data, status);
-        if (attempt == 0 && data !== 77)
-          fail($sformatf("DELAY of u_pair1 reads %0d after a write in the first cycle after the sweep", data));
-      end
+      if (status_frame.status() !== expected_status)
+        fail($sformatf("write to node %0d starting at ring edge %s returned status %02h, expected %02h", node, edge_name,
+                       status_frame.status(), expected_status));
+      expect_read(node, addrs[attempt], expected, $sformatf("write starting at ring edge %s", edge_name));
+      wait_cycles(50);
     end
+    restore_references(1, 100);
 
     // reset at each handshake phase
     phase("phase core reset during ring accesses");
@@ -895,6 +929,33 @@ module rfc_tb;
                status_frame.status());
       if (!read)
         expect_read(node, addr, 0, "register after a core reset withdrew its write");
+      wait_cycles(50);
+    end
+
+    // Release a short reset before the ring side drops the request. The core then
+    // sees a request of a withdrawn access, which it must not serve.
+    phase("phase short core reset as an access starts");
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      int node = attempt ? 4 : 0;
+      int unsigned addr = attempt ? 1 : 'h2a;
+      int k0 = ring_cycle + 4;
+      longint start_ps;
+      longint offset_ps;
+      rfc_frame status_frame;
+      void'(post(node, 1, addr, 'h66 + attempt, k0));
+      start_ps = model.ring_time(byte6_edge(k0, node) + 1);
+      while (now_ps() < start_ps)
+        @(negedge clk);
+      #0.05;
+      assert_core_reset();
+      offset_ps = now_ps() - start_ps;
+      release_core_reset(cycle + 4);
+      wait_ring(6);
+      status_frame = post(node, 0, 0, 0);
+      wait_frame(status_frame);
+      $display("tb: core reset %0d ps after the access to node %0d started: status %02h", offset_ps, node,
+               status_frame.status());
+      expect_read(node, addr, 0, "register after a short core reset withdrew its write");
       wait_cycles(50);
     end
 
@@ -1383,10 +1444,18 @@ module rfc_tb;
   endtask
 
   task automatic run_capture();
+    int gains[PAIRS] = '{200, 100, 77, 160};
     phase("phase setup");
-    for (int r = 0; r < PAIRS; r++)
-      cm_percent[r] = 90;
     interference_mix();
+
+    // set large gains on small references
+    blank_references(15, 20);
+    for (int r = 0; r < PAIRS - 1; r++)
+      void'(post(0, 1, 'h10 + r, gains[r]));
+    ring_write(0, 'h10 + PAIRS - 1, gains[PAIRS - 1]);
+    for (int r = 0; r < PAIRS; r++)
+      cm_level[r] = 9;
+    restore_references(15, 90);
 
     for (int round = 0; round < 2; round++) begin
       rfc_frame start;
@@ -1507,6 +1576,39 @@ module rfc_tb;
       int unsigned expected[$] = '{4, 9};
       expect_list(nodes, addrs, expected, "step schedule at its end");
     end
+
+    // Run each schedule the other way. The ends sit on either side of bit
+    // boundaries, so a wrong carry or direction shows as a wrong step.
+    phase("phase reversed step schedules");
+    begin
+      int inits[PAIRS] = '{1, 14, 13, 0};
+      int finals[PAIRS] = '{11, 9, 2, 6};
+      int periods[PAIRS] = '{99, 129, 79, 119};
+      int nodes[$] = '{0, 0, 0, 0};
+      int unsigned addrs[$] = '{'h23, 'h27, 'h2b, 'h2f};
+      int unsigned expected[$];
+      rfc_frame last;
+      for (int p = 0; p < PAIRS; p++) begin
+        void'(post(0, 1, 'h20 + 4 * p, inits[p]));
+        void'(post(0, 1, 'h21 + 4 * p, finals[p]));
+        void'(post(0, 1, 'h22 + 4 * p, periods[p]));
+        expected.push_back(finals[p]);
+      end
+      for (int p = 0; p < PAIRS; p++)
+        last = post(0, 1, 'h23 + 4 * p, 1);
+      wait_frame(last);
+      for (int round = 0; round < 3; round++) begin
+        int unsigned values[$];
+        bit [7:0] statuses[$];
+        wait_cycles(300);
+        read_list(nodes, addrs, values, statuses);
+        $display("tb: current steps %0d %0d %0d %0d", values[0] & 15, values[1] & 15, values[2] & 15, values[3] & 15);
+      end
+      while (model.sched_run[1][0] || model.sched_run[1][1] || model.sched_run[1][2] || model.sched_run[1][3])
+        @(negedge clk);
+      wait_cycles(50);
+      expect_list(nodes, addrs, expected, "reversed step schedule at its end");
+    end
   endtask
 
   task automatic run_delay();
@@ -1611,11 +1713,10 @@ module rfc_tb;
       expect_list(nodes, addrs, expected, "DR-2 sweep at step 0");
     end
 
-    // write a step after the sweep
-    phase("phase step write after the sweep");
+    // write a step at the first served ring edge
+    phase("phase step write at ring edge K3");
     begin
       int k0 = ring_cycle + 6;
-      int c3 = model.core_edge_before(model.ring_time(byte6_edge(k0, 0))) - WORDS;
       rfc_frame last;
       void'(post(0, 1, 'h20, 15, k0));
       void'(post(0, 1, 'h21, 15));
@@ -1623,10 +1724,11 @@ module rfc_tb;
       @(negedge clk);
       #0.35;
       assert_core_reset();
-      release_core_reset(c3 - 2);
+      release_core_reset(c1_for_ring_edge(k0 + 5));
+      check_k1(k0 + 5);
       wait_frame(last);
       wait_ring(6);
-      expect_read(0, 'h23, 15, "DR-12 step written after the sweep");
+      expect_read(0, 'h23, 15, "DR-12 step written at ring edge K3");
     end
     wait_cycles(400);
 
@@ -1634,7 +1736,6 @@ module rfc_tb;
     phase("phase refill hold");
     begin
       int k0 = ring_cycle + 6;
-      int c3 = model.core_edge_before(model.ring_time(byte6_edge(k0, 1))) - WORDS;
       rfc_frame reply;
       void'(post(1, 1, 1, 128, k0));
       void'(post(1, 2, 2, 0));
@@ -1642,7 +1743,8 @@ module rfc_tb;
       @(negedge clk);
       #0.55;
       assert_core_reset();
-      release_core_reset(c3 - 2);
+      release_core_reset(c1_for_ring_edge(k0 + 6));
+      check_k1(k0 + 6);
       wait_frame(reply);
       if (reply.data() !== 1)
         fail($sformatf("STATUS of u_pair0 reads %0d during the refill hold, expected READY alone", reply.data()));
@@ -1712,7 +1814,7 @@ module rfc_tb;
 
     case (test_name)
       "workload": limit_cycles = 14000;
-      "core_reset": limit_cycles = 16000;
+      "core_reset": limit_cycles = 24000;
       "ring_reset": limit_cycles = 12000;
       "ring": limit_cycles = 20000;
       "coef": limit_cycles = 25000;
