@@ -38,9 +38,9 @@ mkdir -p build/ci
 
 # Check the lock, the design and the bench at both levels
 step "function rfc_pair" signoff_partial build/ci/pair_function.log signoff/rfc_pair.toml -j "${jobs}" \
-    --only lock,design,bench,mutants --out build/ci/signoff_pair_function
+    --only lock,design,bench,mutants,coverage --out build/ci/signoff_pair_function
 step "function rfc_top" signoff_partial build/ci/top_function.log signoff/rfc_top.toml -j "${jobs}" \
-    --only lock,design,bench,mutants --out build/ci/signoff_top_function
+    --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_function
 
 # Run the partition through global placement
 step "flow rfc_pair" make ci-pair THREADS="${jobs}"
