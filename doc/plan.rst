@@ -447,6 +447,39 @@ You then solve the same two lines with the measured ``A``.
      - 323.1 x 161.6 um
      - derived
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from commit 9833b30 on. Later changes need a reason from a
+report, a review or a failing test. At the freeze the synthesized partition
+holds 10,326 cells (TAPS = 6) with 1,550.7 um2 of cell area. Scan flops add
+137.2 um2 and the two regfiles 336.2 um2, and 3% is allowed for placement
+growth, taps and port buffers. At 54% this gives a measured ``A`` of
+3,902.3 um2. The two lines above then give ``H`` = 68.29 um and ``W`` =
+57.14 um. On the placement grid the outline is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Width x height (um)
+     - Area (um2)
+   * - partition core
+     - 57.132 x 68.040
+     - 3,887.3
+   * - partition die (0.54 um margin)
+     - 58.212 x 69.120
+     - 4,023.6
+   * - top die
+     - 254.880 x 125.280
+     - 31,931.4
+
+The top die is four partitions with 4.428 um channels and 4.32 um margins,
+a 5.94 um south band and a 50.06 um strip, each rounded to the row and track
+grids. Its aspect is 2.03. The estimate above stays as the derivation's first
+use. The routed partition (run pair-route-1) reached 54.8% utilization.
+
 At 54% the 8,000 um2 of a partition hold about 4,320 um2 of cells and macros.
 The two regfiles take 336 um2 of it, which leaves about 0.16 um2 for each of
 the 25,000 planned cells. The channels use 4 um of the 12 um that the
