@@ -5,3 +5,16 @@ pair-place-2,rfc_pair,placed,-19.6,-37.5,-6.8,53.85,11121,1737.5,,
 pair-trial-adders,rfc_pair,placed,68.1,0.0,-7.8,53.85,13959,2092.0,,
 pair-trial-margin5,rfc_pair,placed,6.3,0.0,-12.7,53.97,11172,1742.1,,
 pair-place-3,rfc_pair,placed,19.6,0.0,-7.4,53.68,10977,1730.9,,
+pair-trial-regfile-port,rfc_pair,cts,28.1,0.0,6.4,55.39,11591,1797.2,,
+pair-route-1,rfc_pair,cts,25.6,0.0,6.1,54.66,11236,1768.8,,
+pair-route-1,rfc_pair,global_route,31.9,0.0,6.1,54.78,11287,1773.5,0,
+pair-route-1,rfc_pair,routed,42.6,0.0,6.1,54.78,11287,1773.5,0,0
+top-route-1,rfc_top,placed,-137.6,-368.0,-4.4,8.39,6564,945.3,,
+top-route-1,rfc_top,cts,-137.1,-719.2,5.4,8.91,6918,1006.0,,
+top-route-1,rfc_top,repaired,-104.0,-566.8,7.0,9.85,8389,1117.3,0,
+top-route-2,rfc_top,repaired,-104.0,-587.8,7.7,9.12,7110,1031.6,0,
+top-route-2,rfc_top,6_final,-75.1,-349.3,6.5,9.13,7113,1031.9,0,0
+top-route-3,rfc_top,6_final,-75.1,-359.6,5.7,9.12,7110,1031.6,0,0
+pair-grid-1,rfc_pair,cts,28.8,0.0,6.3,54.66,11288,1769.0,,
+pair-grid-1,rfc_pair,global_route,31.6,0.0,6.4,54.82,11348,1775.0,0,
+pair-grid-1,rfc_pair,routed,33.6,0.0,6.9,54.82,11348,1775.0,0,0

@@ -32,9 +32,13 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # power grid
+# Pairs of logic straps stand every 2.7 um, and a few wide pairs cover the
+# regfiles' supply bars.
 set strap_width 0.12
 set strap_spacing 0.072
-set strap_pitch 5.4
+set strap_pitch 2.7
+set regfile_strap_width 0.312
+set regfile_strap_pairs 5
 
 # placement
 set place_density 0.62

@@ -48,7 +48,9 @@ place_pin_row $equalizer north [expr {0.62 * $die_width - 1.3}] 2
 place_pin_row [bus_pins lms_step 4] north [expr {0.72 * $die_width}] 2
 
 # ring out, east corner, clear of the regfiles
-place_pin_row [concat [bus_pins ring_out_data 8] ring_out_frame] north [expr {$pins_end - 1.0}] 2
+# The nine pins take about 1 um, and a strap pair can stand in their way, so
+# the row starts 2 um short of the keep-out.
+place_pin_row [concat [bus_pins ring_out_data 8] ring_out_frame] north [expr {$pins_end - 2.0}] 2
 
 # Every port must have a pin by now.
 foreach bterm [$block getBTerms] {
