@@ -260,3 +260,18 @@ FORCE:
 
 # project checks that the sign-off command does not make
 include scripts/checks.mk
+
+# Every level from its sources to GDS, the sign-off command at each level, and
+# the project's own checks on the final netlists. A failure stops nothing
+# after it, and the target fails at the end.
+SIGNOFF_CHECKS = check-xprop check-scan-pair check-scan-top check-slvt check-clocks check-flat check-selftest
+FINAL_NETLISTS = CHECK_PAIR_NETLIST=build/rfc_pair/6_final.v CHECK_TOP_NETLIST=build/rfc_top/6_final.v
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) signoff-pair || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) $(FINAL_NETLISTS) || status=1; \
+	echo "signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status

@@ -18,3 +18,7 @@ top-route-3,rfc_top,6_final,-75.1,-359.6,5.7,9.12,7110,1031.6,0,0
 pair-grid-1,rfc_pair,cts,28.8,0.0,6.3,54.66,11288,1769.0,,
 pair-grid-1,rfc_pair,global_route,31.6,0.0,6.4,54.82,11348,1775.0,0,
 pair-grid-1,rfc_pair,routed,33.6,0.0,6.9,54.82,11348,1775.0,0,0
+top-route-4,rfc_top,placed,-13.6,-19.8,2.9,8.38,6567,943.5,,
+top-route-4,rfc_top,cts,-143.5,-1956.9,5.5,8.89,6962,1004.3,,
+top-route-4,rfc_top,repaired,-113.8,-991.7,6.9,9.10,7157,1029.1,0,
+top-route-4,rfc_top,6_final,-87.3,-447.7,5.9,9.10,7157,1029.1,0,0

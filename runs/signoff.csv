@@ -1,13 +1,17 @@
 name,figure,value
-rfc_pair,cell_area_um2,1773.45
+rfc_pair,bench_error_latency_cycles,3
+rfc_pair,bench_pair_samples_per_cycle,1
+rfc_pair,bench_sample_latency_cycles,11
+rfc_pair,cell_area_um2,1775.04
 rfc_pair,core_area_um2,3887.26
 rfc_pair,die_area_um2,4023.61
 rfc_pair,excepted_endpoints,328
 rfc_pair,exceptions,10
-rfc_pair,hold_slack_ns,0.006021
+rfc_pair,hold_slack_ns,0.006617
 rfc_pair,max_delays_ns,1
 rfc_pair,period_ns,1
-rfc_pair,setup_slack_ns,0.052051
+rfc_pair,power_mw,21.4784
+rfc_pair,setup_slack_ns,0.051595
 rfc_pair,synth_cells,10326
 rfc_pair,timed_endpoints,7705
-rfc_pair,wire_length_um,53424
+rfc_pair,wire_length_um,53753

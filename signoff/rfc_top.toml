@@ -1,5 +1,5 @@
 # rfc_top sign-off
-include = "signoff/rfc_top.limits.toml"
+include = ["signoff/rfc_top.limits.toml", "flow/top/rfc_top_sources.toml"]
 design = "designs/rfc_top.json"
 patience = 3
 

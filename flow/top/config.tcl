@@ -46,9 +46,31 @@ set port_buffer BUFx2_ASAP7_75t_R
 set north_rows 12
 set station_rows 12
 
+# clock tree
+# Trunk and tree cells are LVT, which switch faster than RVT at the slow
+# corner and so add less insertion delay. Delay buffers balance the taps.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set top_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set delay_buffer BUFx2_ASAP7_75t_R
+set delay_trim {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set setup_margin 10
+set hold_margin 5
+
 # routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+# Nets between clock cells route on M6 and M7, the trunks at double spacing.
+# The leaves stay on the signal layers.
+set clock_layers M6-M7
+set layer_adjustment 0.25
+# Each threshold's cells need fill of their own threshold beside them.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
 set partition_blocked_layers {M1 M2 M3 M4 M5}
 
 # scan

@@ -4,6 +4,7 @@ source flow/top/config.tcl
 source flow/top/libraries.tcl
 source flow/common/save.tcl
 source flow/common/report.tcl
+source flow/top/rows.tcl
 
 read_db $::env(RESULTS_DIR)/floorplan.odb
 read_sdc $::env(SDC_FILE)
@@ -166,24 +167,6 @@ foreach net {VDD VSS} {
 estimate_parasitics -placement
 report_stage placed
 
-# Measure the rows of the strip and the band
-# The stage report counts the partitions and macros in its utilization, so
-# the share of the top's own rows that its cells and taps fill is added.
-set row_area 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
-}
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-}
-set rows_used [expr {100.0 * $cell_area / $row_area}]
-set figures [open $::env(REPORTS_DIR)/placed.figures a]
-puts $figures [format "rows_utilization_pct %.2f" $rows_used]
-close $figures
-puts [format "place: cells and taps fill %.2f%% of the top's rows" $rows_used]
+report_rows placed
 
 save_stage placed

@@ -1,8 +1,12 @@
 # rfc_top layout
 
-.PHONY: floorplan-top place-top check-top power-sources-top picture-top record-top clean-top
+.PHONY: floorplan-top place-top check-top cts-top route-top gds-top signoff-top buses-top power-sources-top \
+	picture-top record-top clean-top
 
 TOP = build/rfc_top
+# The partition's files enter the top's stamps by their content and are never
+# prerequisites, so that no target of the top starts a step of the
+# partition's flow.
 TOP_NETLIST ?= build/synth/rfc_top/rfc_top.v
 TOP_PAIR_DB ?= build/rfc_pair/placed.odb
 TOP_PAIR_VIEWS ?= build/rfc_pair/abstract
@@ -11,20 +15,24 @@ TOP_PAIR_LIB_SLOW ?= $(TOP_PAIR_VIEWS)/rfc_pair_slow.lib
 TOP_PAIR_LIB_FAST ?= $(TOP_PAIR_VIEWS)/rfc_pair_fast.lib
 TOP_ENV = RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FILE=constraints/rfc_top.sdc PAIR_LEF=$(TOP_PAIR_LEF) \
 	PAIR_LIB_SLOW=$(TOP_PAIR_LIB_SLOW) PAIR_LIB_FAST=$(TOP_PAIR_LIB_FAST)
-TOP_COMMON = flow/top/config.tcl flow/top/libraries.tcl flow/common/libraries.tcl flow/common/save.tcl \
+TOP_COMMON = flow/top/config.tcl flow/top/libraries.tcl flow/top/rows.tcl flow/common/libraries.tcl flow/common/save.tcl \
 	tools/tools.mk constraints/rfc_top.sdc
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+TOP_PAIR_GDS ?= build/rfc_pair/6_final.gds
+
+# The top's layout steps run on 4 threads, beside the partition's.
+floorplan-top place-top check-top cts-top route-top gds-top signoff-top buses-top picture-top: THREADS = 4
 
 # partition abstract
 # The top takes the partition flow's abstract where it exists, and otherwise
 # writes one with the outline and pins of the partition's placed database.
-$(TOP)/rfc_pair.lef: $(TOP_PAIR_DB) flow/top/abstract.tcl
+$(TOP)/rfc_pair.lef: flow/top/abstract.tcl
 	$(call logged,PAIR_DB=$(TOP_PAIR_DB) PAIR_LEF=$@ $(LAYOUT) flow/top/abstract.tcl,$(TOP)/logs/abstract.log,abstract)
 
 # floorplan, pins, power grid and scan flops
-$(TOP)/floorplan.sha: FORCE | $(TOP_NETLIST) $(TOP_PAIR_LEF)
+$(TOP)/floorplan.sha: FORCE | $(TOP_NETLIST) $(filter $(TOP)/%,$(TOP_PAIR_LEF))
 	$(call stamp,$(TOP_NETLIST) $(TOP_PAIR_LEF) $(TOP_COMMON) flow/top/floorplan.tcl flow/top/pins.tcl \
 		flow/top/power_grid.tcl flow/common/pins.tcl flow/common/scan_swap.tcl)
 
@@ -54,13 +62,99 @@ place-top: $(TOP)/placed.targets
 
 check-top: $(TOP)/placed.targets
 
+# clock trunks and trees
+$(TOP)/cts.sha: FORCE | $(TOP)/placed.targets
+	$(call stamp,$(TOP)/placed.odb $(TOP_COMMON) flow/top/cts.tcl flow/common/report.tcl \
+		$(wildcard $(TOP_PAIR_LIB_SLOW) $(TOP_PAIR_LIB_FAST)))
+
+$(TOP)/cts.odb: $(TOP)/cts.sha
+	$(call logged,$(TOP_ENV) $(LAYOUT) flow/top/cts.tcl,$(TOP)/logs/cts.log,cts-top)
+	@grep -h "^cts:" $(TOP)/logs/cts.log
+
+# Insertion delay and skew of both clocks at each corner, with the
+# partition's view of that corner.
+$(TOP)/cts.clocks: $(TOP)/cts.odb scripts/clock_report.tcl
+	@rm -f $@
+	@for corner in slow fast; do \
+		log=$(TOP)/logs/clock.cts.$$corner.log; \
+		echo "clock report $$corner: log in $$log"; \
+		view=$(TOP_PAIR_VIEWS)/rfc_pair_$$corner.lib; [ -f $$view ] || view=; \
+		CLOCK_DEF=$(TOP)/cts.def CLOCK_SDC=constraints/rfc_top.sdc CLOCK_CORNER=$$corner CLOCK_LEFS=$(TOP_PAIR_LEF) \
+			CLOCK_LIBS=$$view $(LAYOUT) scripts/clock_report.tcl \
+			> $$log 2>&1 || { grep "^clock:" $$log; echo "clock report $$corner: FAILED"; exit 1; }; \
+		grep -h "^clock: clk\|^clock: ring_clk\|^clock: PASS" $$log; \
+	done
+	@touch $@
+
+cts-top: $(TOP)/cts.clocks
+
+# global route with repair, fill and detailed route
+$(TOP)/routed.sha: FORCE | $(TOP)/cts.clocks
+	$(call stamp,$(TOP)/cts.odb $(TOP_COMMON) flow/top/route.tcl flow/common/report.tcl)
+
+$(TOP)/routed.odb: $(TOP)/routed.sha
+	$(call logged,$(TOP_ENV) $(LAYOUT) flow/top/route.tcl,$(TOP)/logs/route.log,route-top)
+	@grep -h "^global_route:\|^repaired:\|^route:\|^routed:\|GRT-9011" $(TOP)/logs/route.log
+
+# timing ECO on the extracted routed layout
+$(TOP)/eco.sha: FORCE | $(TOP)/routed.odb
+	$(call stamp,$(TOP)/routed.odb $(TOP_COMMON) flow/top/eco.tcl flow/common/report.tcl)
+
+$(TOP)/eco.odb: $(TOP)/eco.sha
+	$(call logged,$(TOP_ENV) $(LAYOUT) flow/top/eco.tcl,$(TOP)/logs/eco.log,eco-top)
+	@grep -h "^eco:" $(TOP)/logs/eco.log
+
+# final database, DEF, netlist and parasitics, timed at both corners
+$(TOP)/6_final.sha: FORCE | $(TOP)/eco.odb
+	$(call stamp,$(TOP)/eco.odb $(TOP_COMMON) flow/top/finish.tcl)
+
+$(TOP)/6_final.odb: $(TOP)/6_final.sha
+	$(call logged,$(TOP_ENV) $(LAYOUT) flow/top/finish.tcl,$(TOP)/logs/finish.log,finish-top)
+	@grep -h "^finish:" $(TOP)/logs/finish.log
+
+route-top: $(TOP)/6_final.odb
+
+# GDS of the top with the partition's layout. The technology file is made at
+# run time from the platform's, with the LEF paths counted from the DEF's
+# folder as KLayout reads them. The capture macros and the partition's
+# regfiles have no layout in the kit and stay empty cells.
+TOP_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP)/gds.sha: FORCE | $(TOP)/6_final.odb
+	$(call stamp,$(TOP)/6_final.def $(TOP_PAIR_LEF) $(TOP_PAIR_GDS) flow/top/gds.py)
+
+$(TOP)/6_final.gds: $(TOP)/gds.sha
+	$(call logged,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(TOP)/klayout.lyt --lef-files $(TOP_LEFS) $(TOP_PAIR_LEF) --reference-dir $(TOP),$(TOP)/logs/klayout_tech.log,klayout tech)
+	$(call logged,$(PYTHON_EXE) flow/top/gds.py --tech $(TOP)/klayout.lyt --def $(TOP)/6_final.def --top rfc_top \
+		--cells $(TOP_CELL_GDS) --block $(TOP_PAIR_GDS) --allow-empty 'fakeram_.*|fakeregfile_.*' --out $@,$(TOP)/logs/gds.log,gds-top)
+	@grep -h "^gds:" $(TOP)/logs/gds.log
+
+gds-top: $(TOP)/6_final.gds
+
+# Long bus figures of the routed top: the functional buses in mode func and
+# the scan chains in mode shift, each into reports/buses.MODE.rpt.
+buses-top: $(TOP)/6_final.odb flow/top/buses.tcl
+	@for mode in func shift; do \
+		log=$(TOP)/logs/buses.$$mode.log; \
+		echo "buses $$mode: log in $$log"; \
+		BUS_MODE=$$mode $(TOP_ENV) $(LAYOUT) flow/top/buses.tcl > $$log 2>&1 \
+			|| { tail -n 20 $$log; echo "buses $$mode: FAILED"; exit 1; }; \
+		grep -h "^buses:" $$log; \
+	done
+
+# Sign-off of the top; the partition's own run must have passed first.
+# SIGNOFF_ARGS="--only slack,electrical" runs the quick checks alone.
+signoff-top: $(TOP)/6_final.gds
+	signoff run signoff/rfc_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
 # The bumps' feed points for the drop check. The list is a generated file that
 # is committed, so rerun make power-sources-top whenever the grid changes.
 power-sources-top: $(TOP)/floorplan.odb scripts/top_power_sources.py
 	python3 scripts/top_power_sources.py $(TOP)/floorplan.def flow/top/rfc_top_sources.toml
 
-# layout picture
-picture-top: doc/images/rfc_top_placed.png
+# layout pictures
+picture-top: doc/images/rfc_top_placed.png doc/images/rfc_top_routed.png
 
 doc/images/rfc_top_placed.png: $(TOP)/placed.targets scripts/top_image.py
 	@mkdir -p $(@D)
@@ -68,13 +162,32 @@ doc/images/rfc_top_placed.png: $(TOP)/placed.targets scripts/top_image.py
 		ADDITIONAL_LEFS="$(lastword $(TOP_LEFS)) $(TOP_PAIR_LEF)" \
 		python3 scripts/top_image.py $(TOP)/placed.def $@,$(TOP)/logs/picture.log,picture-top)
 
-# One row of runs/runs.csv for the last placement: make record-top RUN=name
-record-top: $(TOP)/placed.targets
+doc/images/rfc_top_routed.png: $(TOP)/6_final.odb flow/top/picture.tcl
+	@mkdir -p $(@D)
+	$(call logged,PICTURE_DEF=$(TOP)/6_final.def PICTURE_FILE=$@ PICTURE_LEFS="$(TOP_LEFS) $(TOP_PAIR_LEF)" \
+		$(PICTURE) flow/top/picture.tcl,$(TOP)/logs/picture_routed.log,picture-top)
+
+# One row of runs/runs.csv for a stage: make record-top RUN=name STAGE=stage,
+# where the stage is placed, cts, repaired (global route after repair) or
+# 6_final (extracted, setup at the slow corner and hold at the fast one).
+# Utilization is that of the top's own rows. Overflow is that of the last
+# global route, and the DRC count that of the router's final check.
+STAGE ?= placed
+TOP_RECORD_INPUT = $(if $(filter placed,$(STAGE)),$(TOP)/placed.targets,$(if $(filter cts,$(STAGE)),$(TOP)/cts.odb,$(TOP)/6_final.odb))
+
+record-top: $(TOP_RECORD_INPUT)
 	@test -n "$(RUN)" || { echo "record-top: give RUN=name"; exit 1; }
-	@awk -v run=$(RUN) 'NR == FNR { value[$$1] = $$2; next } END { \
-		printf "%s,rfc_top,placed,%s,%s,%s,%s,%s,%s,,\n", run, value["wns_ps"], value["tns_ps"], value["hold_ps"], \
-		value["rows_utilization_pct"], value["cells"], value["cell_area_um2"] }' $(TOP)/reports/placed.figures /dev/null >> runs/runs.csv
+	@overflow=; drc=; \
+	if [ "$(STAGE)" = repaired ] || [ "$(STAGE)" = 6_final ]; then \
+		overflow=$$(sed -n 's/^route: overflow \([0-9]*\)$$/\1/p' $(TOP)/logs/route.log | tail -n 1); fi; \
+	if [ "$(STAGE)" = 6_final ]; then \
+		drc=$$(sed -n 's/^finish: \([0-9]*\) router violations$$/\1/p' $(TOP)/logs/finish.log); fi; \
+	awk -v run=$(RUN) -v stage=$(STAGE) -v overflow="$$overflow" -v drc="$$drc" 'NR == FNR { value[$$1] = $$2; next } END { \
+		printf "%s,rfc_top,%s,%s,%s,%s,%s,%s,%s,%s,%s\n", run, stage, value["wns_ps"], value["tns_ps"], value["hold_ps"], \
+		value["rows_utilization_pct"], value["placed_cells"], value["placed_cell_area_um2"], overflow, drc }' \
+		$(TOP)/reports/$(STAGE).figures /dev/null >> runs/runs.csv
 	@tail -n 1 runs/runs.csv
 
 clean-top:
-	rm -rf $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.sha $(TOP)/*.targets $(TOP)/reports $(TOP)/logs
+	rm -rf $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.sha $(TOP)/*.targets $(TOP)/*.clocks $(TOP)/*.spef \
+		$(TOP)/*.gds $(TOP)/klayout.lyt $(TOP)/reports $(TOP)/logs
