@@ -2,72 +2,109 @@ Titicaca-RFC bus plan
 =====================
 
 The long buses of Titicaca-RFC run along the strip at the north edge of the top
-or straight across it. The strip is 50 um high and spans the die, about 323 um
-at the planned outline. The top routes on M1 to M7, with M6 running east to
-west and M7 north to south, and it may pass over the partitions on M6 and M7
-only. The partitions have no feedthroughs, so no signal of the top passes
-through a partition, and the buses below need none of the space over the
-partitions. Repeaters stand only in the strip, because the top has no rows over
-the partitions. No layout has been routed yet, so the worst slack of each bus
-is not yet measured.
+or straight across it. The strip is 50.22 um high and spans the die, 254.88 um
+at the frozen outline, with partitions on a pitch of 62.64 um. The top routes
+on M1 to M7 and may pass over the partitions on M6 and M7 only. The partitions
+have no feedthroughs, so no signal of the top passes through a partition.
+Repeaters stand only in the strip and the south band, because the top has no
+rows over the partitions.
+
+The figures below come from the routed top of run top-route-4, in the ``func``
+mode (scan in ``shift``), from the bus report that ``make buses-top`` writes
+with extracted parasitics. Lengths are the wire of all bits of the bus.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 9 24 9 9 14 12 9
+   :widths: 16 8 22 16 8 12 9 9
 
    * - Bus
      - Width
      - Route
-     - Layers
+     - Layers (share of wire)
      - Feed-throughs
      - Stations
      - Repeaters
-     - Worst slack
-   * - reference broadcast
-     - 4 x 9
-     - from each lane along the strip to the column station of each
-       partition, up to three partition pitches (about 240 um)
-     - M6
+     - Worst setup / hold (ps)
+   * - reference broadcast, per lane
+     - 9
+     - lane to the four column stations along the strip, 1,830 to 1,880 um
+     - M4 31-37%, M2 24-37%, M6 23-31%
      - none
      - one, the column station
-     - in the strip
-     - not yet measured
+     - 36 to 40
+     - +499.0 / +28.4
+   * - column station to partition
+     - 40
+     - station to the partition's north pins
+     - M3, M4
+     - none
+     - the partition's ``ref_in`` register
+     - 36
+     - +459.0 / +47.1
    * - common-mode northward
      - 9
-     - inside each partition from the input register at the south edge to the
-       station at the north edge (about 106 um)
-     - M5
+     - inside each partition, south pins to the north-edge station
+     - partition layers, M1 to M5
      - none
-     - one, the station at the north edge
-     - by the partition flow, inside the partition
-     - not yet measured
-   * - ring return
+     - one, the north-edge station
+     - partition flow
+     - met at the partition's sign-off (run pair-grid-1)
+   * - ring return, ``u_pair3`` to station 0
      - 9
-     - from the ``ring_out`` pins of ``u_pair3`` along the strip to the
-       ``ring_out`` pins on the west edge (about 310 um)
-     - M6
+     - along the strip, 1,585 um
+     - M4 35%, M6 33%
      - none
      - two, on ``ring_clk``
-     - in the strip
-     - not yet measured
-   * - ``eqP_*``
+     - 27
+     - +9,400 / +126.5
+   * - ring, station 1 to ``ring_out``
+     - 9
+     - to the west edge, 805 um
+     - M4, M6
+     - none
+     - as above
+     - 26
+     - +5,190 / +60.3
+   * - ``eqP_*`` pins, registers and partition pins
      - 26 a pair
-     - from the north die pins straight across the strip to the partition pins
-       (about 50 um)
-     - M7, down to the partition pins on M5
+     - straight across the strip
+     - mostly M3 and M5, M7 at ``u_pair1`` and ``u_pair2``
      - none
-     - one, the registers of the top under the pins
-     - none planned
-     - not yet measured
-   * - scan, resets and step sizes
-     - 68
-     - from the west edge along the strip to the centre of the north edge of
-       each partition (up to about 280 um)
-     - M6
+     - the top's registers under the pins
+     - 52 to 68 hold buffers on the inputs
+     - +52.7 / +13.8
+   * - step sizes
+     - 4 a pair
+     - schedule to the column station along the strip
+     - strip layers
      - none
-     - step sizes registered in the column station
-     - in the strip
-     - not yet measured
+     - the column station
+     - 7 to 14
+     - +323.5 / +22.1
+   * - ``rst_n``, ``ring_rst_n``
+     - 1 each
+     - west edge to the synchronizers, 265 to 270 um
+     - strip layers
+     - none
+     - the synchronizers of each level
+     - 6 each
+     - +373.3 / hold is not timed (asynchronous)
+   * - scan (``shift``)
+     - 28 in, 28 out
+     - west edge to the chains, up to 1,499 um
+     - strip layers
+     - none
+     - none
+     - up to 26
+     - +4,990 or more / +16.2
+
+Two results differ from the plan. The broadcast runs mostly on M4 and M2
+rather than M6, and the equalizer buses mostly on M3 and M5 rather than M7,
+because the router chose the lower layers in the strip, which has rows under
+it. Every bus meets its cycle with margin, so the layers were left to the
+router. The ``clk`` trunk runs on M6 and M7 with double spacing only, because
+the kit's width table for M6 and M7 steps from 0.032 um to 0.16 um and has no
+double width.
 
 Reference broadcast
 -------------------
@@ -76,7 +113,7 @@ Each lane drives its reference (8 bits and a valid) from the scale register at
 edge 5 to the four column stations, which register it at edge 6. The scale
 register drives the bus with no logic after it. The longest run, from the lane
 above ``u_pair0`` to the column station above ``u_pair3`` or back, is three
-partition pitches of 79.8 um, about 240 um. It passes over the capture RAMs at
+partition pitches of 62.64 um, about 190 um. It passes over the capture RAMs at
 the centre of the strip, where no repeater can stand for about 33 um. Between
 the two central partitions the bits of all four lanes pass, so the bus is 36
 wires wide there. If you add a station to this bus, the differential path is
@@ -88,7 +125,7 @@ Common-mode northward
 ---------------------
 
 The partition registers ``adc_cm`` at its south edge (edge 1) and carries it
-the height of the partition, about 106 um, to the common-mode station at its
+the height of the partition, about 68 um, to the common-mode station at its
 north edge (edge 2), which drives ``cm_out``. The lane of the top registers it
 just above the partition at edge 3. The whole route lies inside the partition
 on the layers of the partition, and the partition flow buffers it as it does
@@ -134,6 +171,7 @@ Tracks
 ------
 
 Along the strip M6 offers about 780 tracks (50 um at a 64 nm pitch), less the
-power straps and the ``clk`` trunk. Counted together, the buses above need 36
+power straps and the ``clk`` trunk. The routed top needs far fewer, since the
+buses took the lower layers. Counted together, the buses above need 36
 for the broadcast, 9 for the ring return, 48 for scan, 4 for resets and test
 controls and 16 for the steps, 113 tracks or about 15%.

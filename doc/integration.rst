@@ -5,9 +5,9 @@ Titicaca-RFC is handed over as one hardened block, ``rfc_top``, which contains
 four instances of the hardened partition ``rfc_pair``. The PHY uses one block
 per port, so you place it four times, each with the ADC retimers of its port
 against the south edge and the equalizer of its port at the north edge. Clocks,
-resets, the register ring and scan enter on the west edge. The planned outline
-is about 323 x 162 um. It is recomputed from the measured partition area at RTL
-freeze, as the plan (Titicaca-RFC plan) explains in section "Floorplan".
+resets, the register ring and scan enter on the west edge. The outline, from
+the measured partition area at RTL freeze, is 254.880 x 125.280 um, as the plan
+(Titicaca-RFC plan) derives in section "Floorplan".
 
 Ports and registers are specified in the interface document (Titicaca-RFC
 interface). The long buses inside the block are described in the bus plan
@@ -86,7 +86,7 @@ the partition, so that the registers of both levels share one mean arrival.
 The port budgets below are counted from that mean arrival at the registers of
 the level. When you balance the clock of the block against the ADC retimers and
 the equalizer, count the insertion delay from the ``clk`` pin to that mean
-arrival, which has not yet been measured. In the ``shift`` mode both clocks run
+arrival, 329.7 ps at SS and 197.2 ps at FF in run top-route-4. In the ``shift`` mode both clocks run
 at 10 ns.
 
 Resets
@@ -165,8 +165,9 @@ pins as follows.
      - 5
      - ``ring_clk``
 
-A chain holds at most 500 flops. The lengths of the chains are fixed when they
-are stitched and are not yet known.
+A chain holds at most 500 flops. In the routed layouts the partition's clk
+chains hold 344 or 345 flops and its ring_clk chain 160, and the top's own
+chains 337, 337, 338 and 164.
 
 Power
 -----
@@ -176,9 +177,11 @@ through its M9 mesh. Place the bumps for VDD and VSS over the block, each rail
 on a 50 um pitch, with the two arrays offset by half a pitch. The drop budget
 of the top, 1.4% or 8.8 mV at 0.63 V, assumes this array with current fed at
 points along the M9 straps under each 16 um pad. The partition adds up to 0.6%,
-for 2% in all. The power of the block has not yet been measured. The
-specification assumes 22 mW for the ten RAMs (2 mW for each 1R1W regfile and
-3 mW for each single-port RAM).
+for 2% in all. At the workload's activity a partition takes 21.5 mW and the
+top's own cells and RAMs 9.4 mW. The sign-off analysis adds the specification's
+2 mW for each 1R1W regfile and 3 mW for each single-port RAM to the power that
+the RAMs' own views give, so these figures are above the specification's
+assumption.
 
 Port budgets
 ------------
@@ -302,50 +305,61 @@ The split between the levels follows from the cycle of 1,000 ps.
   of the top adds to the 4.5 ns at the die pins before a partition scan pin.
   Flat timing in the ``shift`` mode checks the sum.
 
-Still to be measured
---------------------
+Measured figures
+----------------
+
+The figures below come from the partition's run pair-grid-1, whose whole
+sign-off gave SIGNOFF PASS, and from the top's run top-route-4 and its sign-off,
+as the run records give them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 32 28
+   :widths: 40 30 30
 
    * - Item
      - Planned
      - Measured
-   * - partition area
-     - 8,000 um2
-     - not yet measured
-   * - outline
+   * - partition die
+     - 76 x 106 um (8,000 um2 estimate)
+     - 58.212 x 69.120 um (4,023.6 um2)
+   * - top die
      - 323 x 162 um
-     - follows the partition area at RTL freeze
-   * - cells
+     - 254.880 x 125.280 um
+   * - cells (synthesis)
      - 25,000 a partition, 15,000 in the top
-     - not yet measured
-   * - insertion delay of the partition ``clk`` pin
+     - 10,326 a partition, 5,338 in the top
+   * - cells (routed, fill and taps aside)
+     -
+     - 11,348 a partition, 7,157 in the top
+   * - insertion delay of the partition's ``clk`` registers
      - none planned
-     - not yet measured
-   * - setup slack at SS and hold slack at the fast corner, flat across both
-       levels
+     - 164.5 ps (SS) and 96.0 ps (FF) from the partition's ``clk`` pin
+   * - setup and hold slack of the partition
      - 0 ps or better
-     - not yet measured
+     - +51.6 ps (SS) and +6.6 ps (FF)
+   * - setup and hold slack of the top, partitions by their views
+     - 0 ps or better
+     - +55.5 ps (SS) and +5.7 ps (FF)
+   * - flat setup and hold across both levels
+     - 0 ps or better
+     - met in both modes at both corners, worst hold across the boundary +16.3 ps
    * - static drop
      - 0.6% partition, 1.4% top
-     - not yet measured
+     - 0.44% partition; the top is open (see the README)
    * - power at the workload activity
      - none planned
-     - not yet measured
-   * - SLVT share per level
+     - 21.5 mW a partition (15.1 mW of it in the regfiles), 9.4 mW in the top's own cells and RAMs
+   * - SLVT share
      - at most 35%
-     - not yet measured
-   * - sample and error latency on the final netlists
+     - 6.0% partition, 14.5% top
+   * - sample and error latency, RTL and final netlists
      - 11 and 3 cycles
-     - not yet measured
+     - 11 and 3 cycles
    * - throughput
      - 1 sample per pair per cycle
-     - not yet measured
-   * - worst slack of each long bus
-     - 0 ps or better
-     - not yet measured
+     - 1.000
    * - scan chain lengths
      - at most 500 flops
-     - not yet measured
+     - 345 at most (partition 5 x 344 to 345 on ``clk``, 160 on ``ring_clk``)
+
+The long buses and their slack are in the bus plan.

@@ -790,50 +790,50 @@ Budgets
      - Measured
    * - cells
      - 25,000 a partition, 15,000 in the top
-     - ``TAPS`` = 5
+     - ``TAPS`` = 5, then 6
      - synthesis, at the first run
-     - not yet measured
+     - 10,326 a partition at TAPS = 6, 5,338 in the top (record: trial synthesis and the choice of TAPS)
    * - placed timing
      - slack no worse than -50 ps (5% of 1 ns) at SS with scan, clock gates,
        OCV and uncertainty
      -
      - trial placement
-     - not yet measured
+     - +19.6 ps partition (pair-place-3), +23.7 ps top (top-place-1), ideal clocks
    * - sample latency
      - 18 cycles
      - 11
      - testbench, on RTL and the final netlists
-     - not yet measured
+     - 11 on RTL and on both levels' netlists
    * - error latency
      - 7 cycles
      - 3
      - testbench, on RTL and the final netlists
-     - not yet measured
+     - 3 on RTL and on both levels' netlists
    * - throughput
      - 1 sample per pair per cycle
      - 1
      - testbench, workload run
-     - not yet measured
+     - 1.000, workload run
    * - SLVT
      - at most 35% of cells per level
      -
      - project script on the final netlist
-     - not yet measured
+     - 6.0% partition, 14.5% top (final netlists)
    * - static drop
      - 0.6% partition, 1.4% top
      -
      - sign-off at each level
-     - not yet measured
+     - 0.44% partition (pair-grid-1); the top is open
    * - utilization
      - 54% in the partition
      - 54%
      - project script on the placed partition
-     - not yet measured
+     - 53.7% placed, 54.8% routed (pair-place-3, pair-route-1)
    * - channels
      - at most 12 um
      - 4 um
      - project floorplan check
-     - not yet measured
+     - 4.428 um (top-route-4)
 
 Verification
 ------------

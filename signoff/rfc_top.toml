@@ -115,3 +115,9 @@ scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
 reason = "the ring reset pin asserts asynchronously into the ring reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_pair*.rst_n", "u_pair*.ring_rst_n"]
+reason = "each partition takes the raw resets into its own reset synchronizers and core-reset flag, which the partition's own sign-off checks as reset crossings"
