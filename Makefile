@@ -275,3 +275,30 @@ signoff:
 	$(MAKE) -k $(SIGNOFF_CHECKS) $(FINAL_NETLISTS) || status=1; \
 	echo "signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
+
+# Hand-off views: the GDS of both levels, the partition's abstract, the final
+# netlists and parasitics, and one resolved SDC per level and mode.
+HANDOFF = build/handoff
+HANDOFF_PAIR_ENV = HANDOFF_LEVEL=pair RESULTS_DIR=$(PAIR) SDC_FILE=constraints/rfc_pair.sdc
+HANDOFF_TOP_ENV = HANDOFF_LEVEL=top RESULTS_DIR=build/rfc_top SDC_FILE=constraints/rfc_top.sdc \
+	PAIR_LIB_SLOW=$(PAIR_VIEWS)/rfc_pair_slow.lib PAIR_LIB_FAST=$(PAIR_VIEWS)/rfc_pair_fast.lib
+
+.PHONY: handoff
+handoff: gds-pair abstract-pair gds-top
+	@mkdir -p $(HANDOFF)
+	cp $(PAIR)/6_final.gds $(HANDOFF)/rfc_pair.gds
+	cp $(PAIR)/6_final.v $(HANDOFF)/rfc_pair.v
+	cp $(PAIR)/6_final.spef $(HANDOFF)/rfc_pair.spef
+	cp $(PAIR_VIEWS)/rfc_pair.lef $(PAIR_VIEWS)/rfc_pair_slow.lib $(PAIR_VIEWS)/rfc_pair_typical.lib \
+		$(PAIR_VIEWS)/rfc_pair_fast.lib $(HANDOFF)/
+	cp build/rfc_top/6_final.gds $(HANDOFF)/rfc_top.gds
+	cp build/rfc_top/6_final.v $(HANDOFF)/rfc_top.v
+	cp build/rfc_top/6_final.spef $(HANDOFF)/rfc_top.spef
+	@for mode in func shift; do \
+		$(HANDOFF_PAIR_ENV) HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF)/rfc_pair.$$mode.sdc $(LAYOUT) \
+			flow/common/handoff_sdc.tcl > $(HANDOFF)/rfc_pair.$$mode.log 2>&1 || { tail -n 20 $(HANDOFF)/rfc_pair.$$mode.log; exit 1; }; \
+		$(HANDOFF_TOP_ENV) HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF)/rfc_top.$$mode.sdc $(LAYOUT) \
+			flow/common/handoff_sdc.tcl > $(HANDOFF)/rfc_top.$$mode.log 2>&1 || { tail -n 20 $(HANDOFF)/rfc_top.$$mode.log; exit 1; }; \
+		grep -h "^handoff:" $(HANDOFF)/rfc_pair.$$mode.log $(HANDOFF)/rfc_top.$$mode.log; \
+	done
+	@ls $(HANDOFF)
