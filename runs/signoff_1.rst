@@ -45,6 +45,13 @@ partition's whole current (21.5 mW each, 95.3 mW for the block) is drawn. The
 top's own cells read at most 4.5 mV (0.64%). An earlier run of the check, when
 the partitions' current was not yet known, read 0.50% and 0.55%.
 
+A second whole run of the top on the same layout, with the crossing entry and
+the drop rows in ``signoff/pending``, ended::
+
+    OPEN  ir           0 of 2 items passed
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN rfc_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
 Figures
 -------
 
@@ -57,7 +64,7 @@ static drop (worst rail)         0.44%           2.36%, open
 power at the workload            21.5 mW         95.3 mW
 cells after synthesis            10,326          5,332
 die area                         4,023.6 um2     31,931 um2
-verdict                          SIGNOFF PASS    SIGNOFF FAIL
+verdict                          SIGNOFF PASS    SIGNOFF OPEN
 ================================ =============== ===============
 
 Flat timing across both levels (``make check-flat``, sign-off's final
