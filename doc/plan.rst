@@ -478,7 +478,10 @@ growth, taps and port buffers. At 54% this gives a measured ``A`` of
 The top die is four partitions with 4.428 um channels and 4.32 um margins,
 a 5.94 um south band and a 50.06 um strip, each rounded to the row and track
 grids. Its aspect is 2.03. The estimate above stays as the derivation's first
-use. The routed partition (run pair-route-1) reached 54.8% utilization.
+use. The routed partition (run pair-route-1) reached 54.8% utilization. Both
+die areas joined the limits of the specification as goals on
+``die_area_um2``: at most 4,024 um2 for ``rfc_pair`` and 31,932 um2 for
+``rfc_top``.
 
 At 54% the 8,000 um2 of a partition hold about 4,320 um2 of cells and macros.
 The two regfiles take 336 um2 of it, which leaves about 0.16 um2 for each of
@@ -653,17 +656,23 @@ Power grid
      - M8 and M9 mesh
      - connection to the bumps
 
-The specification allows a static drop of 2% on each rail, 12.6 mV at 0.63 V.
-The drops of the two levels add, so the limit is split into 0.6% (3.8 mV)
-inside the partition, from its M5 straps to its cells, and 1.4% (8.8 mV) in the
-top, from the bumps to the partition pins. The bumps of the chip sit over the
+The specification allows a static drop of 2% on each rail. Sign-off judges the
+drop at the typical corner's supply of 0.7 V, so the limit is 14.0 mV. The
+drops of the two levels add, so the limit is split into 0.6% (4.2 mV) inside
+the partition, from its M5 straps to its cells, and 1.4% (9.8 mV) in the top,
+from the bumps to the partition pins. The bumps of the chip sit over the
 block, VDD and VSS each on a 50 um pitch, with the two arrays offset by half a
 pitch, so no point of the block is more than about 35 um from a bump of each
 rail. Sign-off feeds each rail at points on the M9 straps under each 16 um pad,
 because M9 is thin and the width of the pad matters. The worst partition corner
 against the nearest bump is checked at trial placement with the measured power
 of the partition. The specification assumes 2 mW for each 1R1W regfile and
-3 mW for each single-port RAM, 22 mW for the ten macros.
+3 mW for each single-port RAM, 22 mW for the ten macros. Each regfile's own
+Liberty view already draws about 5.4 mW at the workload, so the drop analysis
+takes that figure and adds nothing to it, which is above the specification's
+assumption. The capture RAMs' clock is gated while no capture or ring access
+is pending, so their own view may draw nothing, and the analysis adds the
+specification's 3 mW to each of them.
 
 Scan
 ----
@@ -789,10 +798,14 @@ Budgets
      - How it is measured
      - Measured
    * - cells
-     - 25,000 a partition, 15,000 in the top
-     - ``TAPS`` = 5, then 6
-     - synthesis, at the first run
-     - 10,326 a partition at TAPS = 6, 5,338 in the top (record: trial synthesis and the choice of TAPS)
+     - 25,000 a partition, 15,000 in the top, about 115,000 placed cells and
+       10 SRAM macros in the block
+     - ``TAPS`` = 5, then 6. Corrected after trial synthesis: about 11,500
+       placed cells a partition and 7,500 in the top, about 53,500 in the
+       block, with 10 SRAM macros
+     - synthesis, at the first run, and the final layouts
+     - 10,326 a partition at TAPS = 6, 5,338 in the top (record: trial
+       synthesis and the choice of TAPS). Placed: see the README's table
    * - placed timing
      - slack no worse than -50 ps (5% of 1 ns) at SS with scan, clock gates,
        OCV and uncertainty
@@ -820,10 +833,10 @@ Budgets
      - project script on the final netlist
      - 6.0% partition, 14.5% top (final netlists)
    * - static drop
-     - 0.6% partition, 1.4% top
+     - 0.6% (4.2 mV) partition, 1.4% (9.8 mV) top, at 0.7 V
      -
      - sign-off at each level
-     - 0.44% partition (pair-grid-1); the top is open
+     - see the README's table
    * - utilization
      - 54% in the partition
      - 54%

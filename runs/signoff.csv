@@ -10,7 +10,7 @@ rfc_pair,exceptions,10
 rfc_pair,hold_slack_ns,0.006617
 rfc_pair,max_delays_ns,1
 rfc_pair,period_ns,1
-rfc_pair,power_mw,21.4784
+rfc_pair,power_mw,17.4784
 rfc_pair,setup_slack_ns,0.051595
 rfc_pair,synth_cells,10326
 rfc_pair,timed_endpoints,7705

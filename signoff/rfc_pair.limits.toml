@@ -28,6 +28,10 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
-[power]
-macro_mw.fakeregfile_32x46 = 2.0
-macro_mw.fakeregfile_64x64 = 2.0
+# The 1R1W regfiles get no added power: their own Liberty view already draws
+# about 5.4 mW each at the workload, above the 2 mW that the drop target assumes.
+
+# outline at RTL freeze, 58.212 x 69.120 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4024

@@ -80,8 +80,16 @@ output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# The capture RAMs' clock is gated whenever no capture or ring access is pending,
+# so their own view may draw nothing at the workload. The 3 mW that the drop
+# target assumes for each single-port macro is therefore added to it.
 [power]
 macro_mw.fakeram_256x64 = 3.0
+
+# outline at RTL freeze, 254.880 x 125.280 um, from the partition outline
+[[goal]]
+figure = "die_area_um2"
+max = 31932
 
 # one corrected sample per pair per cycle, sustained
 [[goal]]
