@@ -277,23 +277,58 @@ signoff:
 	exit $$status
 
 # Hand-off views: the GDS of both levels, the partition's abstract, the final
-# netlists and parasitics, and one resolved SDC per level and mode.
+# netlists, parasitics at each corner, one resolved SDC per level and mode,
+# and the tables under doc/tables that are generated from them. The run names
+# go into the tables, so give those of the layouts at hand.
 HANDOFF = build/handoff
+HANDOFF_PAIR_RUN ?= pair-grid-1
+HANDOFF_TOP_RUN ?= top-route-4
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_TABLES = doc/tables
 HANDOFF_PAIR_ENV = HANDOFF_LEVEL=pair RESULTS_DIR=$(PAIR) SDC_FILE=constraints/rfc_pair.sdc
 HANDOFF_TOP_ENV = HANDOFF_LEVEL=top RESULTS_DIR=build/rfc_top SDC_FILE=constraints/rfc_top.sdc \
 	PAIR_LIB_SLOW=$(PAIR_VIEWS)/rfc_pair_slow.lib PAIR_LIB_FAST=$(PAIR_VIEWS)/rfc_pair_fast.lib
+HANDOFF_PAIR_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rfc_pair.$(corner).spef)
+HANDOFF_TOP_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rfc_top.$(corner).spef)
+HANDOFF_PAIR_LIBS = $(foreach corner,$(PAIR_CORNERS),$(PAIR_VIEWS)/rfc_pair_$(corner).lib)
 
-.PHONY: handoff
-handoff: gds-pair abstract-pair gds-top
+.PHONY: handoff handoff-check pin-orders selftest-views
+handoff handoff-check pin-orders selftest-views: THREADS = 4
+
+# parasitics at each corner, by the flow's extraction
+$(HANDOFF_PAIR_SPEF) &: $(PAIR)/6_final.odb scripts/handoff_spef.tcl
+	$(call logged,SPEF_DESIGN=rfc_pair SPEF_DB=$(PAIR)/6_final.odb SPEF_OUT=$(HANDOFF) $(LAYOUT) \
+		scripts/handoff_spef.tcl,$(HANDOFF)/logs/spef.rfc_pair.log,spef rfc_pair)
+
+$(HANDOFF_TOP_SPEF) &: $(TOP)/6_final.odb scripts/handoff_spef.tcl
+	$(call logged,SPEF_DESIGN=rfc_top SPEF_DB=$(TOP)/6_final.odb SPEF_OUT=$(HANDOFF) $(LAYOUT) \
+		scripts/handoff_spef.tcl,$(HANDOFF)/logs/spef.rfc_top.log,spef rfc_top)
+
+# pin orders of both levels, from the final DEFs
+pin-orders: $(PAIR)/6_final.odb $(TOP)/6_final.odb scripts/pin_order.py
+	@mkdir -p $(HANDOFF_TABLES)
+	python3 scripts/pin_order.py $(PAIR)/6_final.def $(HANDOFF_TABLES)/rfc_pair_pins.rst --design rfc_pair \
+		--run $(HANDOFF_PAIR_RUN)
+	python3 scripts/pin_order.py $(TOP)/6_final.def $(HANDOFF_TABLES)/rfc_top_pins.rst --design rfc_top \
+		--run $(HANDOFF_TOP_RUN)
+
+# The three Liberty views side by side. The script also fails on a view
+# written from a session that read another corner or a driving cell.
+VIEW_ARCS = python3 scripts/view_arcs.py --logs $(foreach corner,$(PAIR_CORNERS),$(PAIR)/logs/abstract.$(corner).log) \
+	--sdc $(PAIR_VIEWS)/rfc_pair_views.sdc --run $(HANDOFF_PAIR_RUN)
+
+$(HANDOFF_TABLES)/rfc_pair_views.rst: $(HANDOFF_PAIR_LIBS) scripts/view_arcs.py FORCE
+	@mkdir -p $(@D)
+	$(VIEW_ARCS) --libs $(HANDOFF_PAIR_LIBS) --out $@
+
+handoff: gds-pair abstract-pair gds-top $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) pin-orders \
+	$(HANDOFF_TABLES)/rfc_pair_views.rst
 	@mkdir -p $(HANDOFF)
 	cp $(PAIR)/6_final.gds $(HANDOFF)/rfc_pair.gds
 	cp $(PAIR)/6_final.v $(HANDOFF)/rfc_pair.v
-	cp $(PAIR)/6_final.spef $(HANDOFF)/rfc_pair.spef
-	cp $(PAIR_VIEWS)/rfc_pair.lef $(PAIR_VIEWS)/rfc_pair_slow.lib $(PAIR_VIEWS)/rfc_pair_typical.lib \
-		$(PAIR_VIEWS)/rfc_pair_fast.lib $(HANDOFF)/
+	cp $(PAIR_VIEWS)/rfc_pair.lef $(HANDOFF_PAIR_LIBS) $(HANDOFF)/
 	cp build/rfc_top/6_final.gds $(HANDOFF)/rfc_top.gds
 	cp build/rfc_top/6_final.v $(HANDOFF)/rfc_top.v
-	cp build/rfc_top/6_final.spef $(HANDOFF)/rfc_top.spef
 	@for mode in func shift; do \
 		$(HANDOFF_PAIR_ENV) HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF)/rfc_pair.$$mode.sdc $(LAYOUT) \
 			flow/common/handoff_sdc.tcl > $(HANDOFF)/rfc_pair.$$mode.log 2>&1 || { tail -n 20 $(HANDOFF)/rfc_pair.$$mode.log; exit 1; }; \
@@ -302,3 +337,54 @@ handoff: gds-pair abstract-pair gds-top
 		grep -h "^handoff:" $(HANDOFF)/rfc_pair.$$mode.log $(HANDOFF)/rfc_top.$$mode.log; \
 	done
 	@ls $(HANDOFF)
+
+# The fast view swapped for the slow one must fail the comparison.
+selftest-views: $(HANDOFF_PAIR_LIBS)
+	$(call expect_failure,$@,$(VIEW_ARCS) --libs $(PAIR_VIEWS)/rfc_pair_slow.lib $(PAIR_VIEWS)/rfc_pair_typical.lib \
+		$(PAIR_VIEWS)/rfc_pair_slow.lib --out $(SELFTEST)/views.rst,views: FAIL)
+
+# Trying the views as a user: the top timed on the partition's views and
+# flat across both levels, each mode at each corner, with the slack of every
+# port group at the partition boundary, the partition's budgets as its
+# constraints set them, and the clock trees of both levels.
+HANDOFF_CHECK = $(HANDOFF)/check
+BOUNDARY_RUNS = $(foreach view,views flat,$(foreach mode,func shift,$(foreach corner,slow fast,$(view).$(mode).$(corner))))
+BUDGET_MODES = func shift
+CLOCK_RUNS = rfc_pair.slow rfc_pair.fast rfc_top.slow rfc_top.fast
+HANDOFF_CHECK_FILES = $(foreach run,$(BOUNDARY_RUNS),$(HANDOFF_CHECK)/boundary.$(run).tsv) \
+	$(foreach mode,$(BUDGET_MODES),$(HANDOFF_CHECK)/budgets.$(mode).tsv) \
+	$(foreach run,$(CLOCK_RUNS),$(HANDOFF_CHECK)/clock.$(run).log)
+dot_word = $(word $(2),$(subst ., ,$(1)))
+
+$(HANDOFF_CHECK)/boundary.%.tsv: $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) $(HANDOFF_PAIR_LIBS) \
+	scripts/boundary_timing.tcl constraints/rfc_top.sdc
+	$(call logged,BOUNDARY_VIEW=$(call dot_word,$*,1) BOUNDARY_MODE=$(call dot_word,$*,2) \
+		BOUNDARY_CORNER=$(call dot_word,$*,3) BOUNDARY_TOP_NETLIST=$(TOP)/6_final.v \
+		BOUNDARY_TOP_SPEF=$(HANDOFF)/rfc_top.$(call dot_word,$*,3).spef BOUNDARY_PAIR_NETLIST=$(PAIR)/6_final.v \
+		BOUNDARY_PAIR_SPEF=$(HANDOFF)/rfc_pair.$(call dot_word,$*,3).spef \
+		BOUNDARY_PAIR_VIEW=$(PAIR_VIEWS)/rfc_pair_$(call dot_word,$*,3).lib BOUNDARY_OUT=$@ \
+		$(LAYOUT) scripts/boundary_timing.tcl,$(HANDOFF_CHECK)/boundary.$*.log,boundary $*)
+	@grep -h "^boundary: design" $(HANDOFF_CHECK)/boundary.$*.log
+
+$(HANDOFF_CHECK)/budgets.%.tsv: $(HANDOFF_PAIR_SPEF) scripts/port_budgets.tcl constraints/rfc_pair.sdc
+	$(call logged,BUDGET_MODE=$* BUDGET_OUT=$@ BUDGET_DB=$(PAIR)/6_final.odb \
+		BUDGET_SPEF_SLOW=$(HANDOFF)/rfc_pair.slow.spef BUDGET_SPEF_FAST=$(HANDOFF)/rfc_pair.fast.spef \
+		$(LAYOUT) scripts/port_budgets.tcl,$(HANDOFF_CHECK)/budgets.$*.log,budgets $*)
+
+# The clock report runs in the open tool, which reads the final DEFs.
+CLOCK_REPORT_ENV_rfc_pair = CLOCK_DEF=$(PAIR)/6_final.def CLOCK_SDC=constraints/rfc_pair.sdc
+CLOCK_REPORT_ENV_rfc_top = CLOCK_DEF=$(TOP)/6_final.def CLOCK_SDC=constraints/rfc_top.sdc \
+	CLOCK_LEFS=$(PAIR_VIEWS)/rfc_pair.lef CLOCK_LIBS=$(PAIR_VIEWS)/rfc_pair_$$corner.lib
+
+$(HANDOFF_CHECK)/clock.%.log: $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) $(HANDOFF_PAIR_LIBS) scripts/clock_report.tcl
+	@mkdir -p $(@D)
+	@echo "clock $*: log in $@"
+	@corner=$(call dot_word,$*,2); $(CLOCK_REPORT_ENV_$(call dot_word,$*,1)) CLOCK_CORNER=$$corner \
+		CLOCK_SPEF=$(HANDOFF)/$*.spef openroad -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl \
+		> $@.new 2>&1 || { grep "^clock:" $@.new; echo "clock $*: FAILED"; exit 1; }
+	@mv $@.new $@
+	@grep -h "^clock: PASS" $@
+
+handoff-check: $(HANDOFF_CHECK_FILES) scripts/handoff_tables.py FORCE
+	python3 scripts/handoff_tables.py --check $(HANDOFF_CHECK) --pair-run $(HANDOFF_PAIR_RUN) \
+		--top-run $(HANDOFF_TOP_RUN) --sdc constraints/rfc_pair.sdc --out $(HANDOFF_TABLES)

@@ -1,0 +1,152 @@
+# Slack at the partition boundary, flat or on the partition's views
+
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        error "boundary: give $name"
+    }
+    return $default
+}
+set start [clock seconds]
+proc elapsed {} {
+    return "[expr {[clock seconds] - $::start}] s"
+}
+
+# inputs
+# BOUNDARY_VIEW is flat, for both netlists with their parasitics, or views,
+# for the top's netlist with the partition's Liberty view of the corner.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set view [setting BOUNDARY_VIEW]
+set mode [setting BOUNDARY_MODE]
+set corner [setting BOUNDARY_CORNER]
+set top_netlist [setting BOUNDARY_TOP_NETLIST]
+set top_spef [setting BOUNDARY_TOP_SPEF]
+set sdc [setting BOUNDARY_SDC constraints/rfc_top.sdc]
+set out [setting BOUNDARY_OUT]
+set partitions {u_pair0 u_pair1 u_pair2 u_pair3}
+if {$view eq "flat"} {
+    set pair_netlist [setting BOUNDARY_PAIR_NETLIST]
+    set pair_spef [setting BOUNDARY_PAIR_SPEF]
+    set inputs [list $top_netlist $top_spef $pair_netlist $pair_spef $sdc]
+} elseif {$view eq "views"} {
+    set pair_view [setting BOUNDARY_PAIR_VIEW]
+    set inputs [list $top_netlist $top_spef $pair_view $sdc]
+} else {
+    error "boundary: BOUNDARY_VIEW is flat or views, not $view"
+}
+foreach path $inputs {
+    if {![file exists $path]} {
+        error "boundary: missing input $path"
+    }
+}
+puts "boundary: $view, mode $mode, $corner corner"
+
+# libraries of the corner
+set tag [dict get {slow SS fast FF} $corner]
+foreach vt {RVT LVT SLVT} {
+    foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+        OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib] {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
+    }
+}
+
+# The macros have a typical view only, which serves every corner.
+foreach macro {fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# design and parasitics
+if {$view eq "flat"} {
+    read_verilog $pair_netlist
+} else {
+    read_liberty $pair_view
+}
+read_verilog $top_netlist
+link_design rfc_top
+read_spef $top_spef
+if {$view eq "flat"} {
+    foreach instance $partitions {
+        read_spef -path $instance $pair_spef
+    }
+}
+puts "boundary: design linked and parasitics read, [elapsed]"
+
+# constraints
+set sdc_mode $mode
+set clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Gives the worst path of one check through some pins, or of the design
+proc worst {delay {pins {}}} {
+    set through {}
+    if {[llength $pins]} {
+        set through [list -through $pins]
+    }
+    set paths [find_timing_paths -path_delay $delay {*}$through -group_path_count 1 -endpoint_path_count 1 \
+        -sort_by_slack]
+    if {[llength $paths] == 0} {
+        return {}
+    }
+    set path [lindex $paths 0]
+    return [list [format %.1f [get_property $path slack]] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+}
+
+# port groups of the partition, as its constraints group them
+set groups {
+    adc {adc_diff* adc_cm*}
+    cm_out {cm_out*}
+    ref_in {ref_in*}
+    lms_step {lms_step*}
+    eq_sample {eq_sample*}
+    eq_error {eq_error*}
+    ring_in {ring_in_*}
+    ring_out {ring_out_*}
+    scan_in_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}
+    scan_out_clk {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}
+    scan_in_ring {scan_in[5]}
+    scan_out_ring {scan_out[5]}
+    scan_control {scan_en test_mode}
+    resets {rst_n ring_rst_n}
+}
+
+# worst of the design and of each group, across all four partitions
+set figures [open $out w]
+dict for {group patterns} $groups {
+    set names [lsort -unique [lmap pin [get_pins -quiet [lmap pattern $patterns { string cat u_pair0/ $pattern }]] {
+        string range [get_full_name $pin] [string length u_pair0/] end
+    }]]
+    puts $figures [join [list $group ports {*}$names] \t]
+}
+foreach check {setup hold} delay {max min} {
+    set found [worst $delay]
+    if {![llength $found]} {
+        error "boundary: no $check path in mode $mode"
+    }
+    puts $figures [join [list design $check {*}$found] \t]
+    puts "boundary: design $check [lindex $found 0] ps, [lindex $found 1] to [lindex $found 2]"
+    dict for {group patterns} $groups {
+        set pins {}
+        foreach instance $partitions {
+            foreach pattern $patterns {
+                lappend pins {*}[get_pins -quiet $instance/$pattern]
+            }
+        }
+        if {![llength $pins]} {
+            error "boundary: no pins of group $group"
+        }
+        set found [worst $delay $pins]
+        if {[llength $found]} {
+            puts $figures [join [list $group $check {*}$found] \t]
+            puts "boundary: $group $check [lindex $found 0] ps, [lindex $found 1] to [lindex $found 2]"
+        } else {
+            puts $figures [join [list $group $check untimed] \t]
+            puts "boundary: $group $check has no timed path"
+        }
+    }
+}
+close $figures
+puts "boundary: wrote $out, [elapsed]"

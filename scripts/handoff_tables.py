@@ -1,0 +1,350 @@
+#!/usr/bin/env python3
+"""Writes the hand-off check's tables: port budgets, views against flat, and clocks."""
+
+import argparse
+import os
+import re
+import sys
+import textwrap
+
+MODES = ["func", "shift"]
+CORNERS = ["slow", "fast"]
+TAGS = {"slow": "SS", "fast": "FF"}
+UNTIMED_REASONS = {
+    "scan_out_clk func": "not timed, the top's constraints cut ``scan_out`` in ``func``",
+    "scan_out_ring func": "not timed, the top's constraints cut ``scan_out`` in ``func``",
+    "scan_control": "not timed, held constant by case analysis in both modes",
+    "resets hold": "hold not timed, released through synchronizers",
+}
+
+
+def fail(text):
+    print(f"tables: FAIL {text}")
+    sys.exit(1)
+
+
+def read_tsv(path):
+    if not os.path.exists(path):
+        fail(f"missing {path}")
+    with open(path) as handle:
+        return [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+
+
+def read_boundary(path):
+    ports, slack = {}, {}
+    for row in read_tsv(path):
+        if row[1] == "ports":
+            ports[row[0]] = row[2:]
+        elif row[1] in ("setup", "hold"):
+            if len(row) == 3 and row[2] == "untimed":
+                slack[(row[0], row[1])] = None
+            elif len(row) == 5:
+                slack[(row[0], row[1])] = (float(row[2]), row[3], row[4])
+            else:
+                fail(f"{path}: unparsed row {row}")
+        else:
+            fail(f"{path}: unparsed row {row}")
+    return ports, slack
+
+
+def wrap(text):
+    return textwrap.wrap(text, 88, break_on_hyphens=False)
+
+
+def list_table(header, rows, widths):
+    lines = [".. list-table::", "   :header-rows: 1", f"   :widths: {' '.join(str(width) for width in widths)}", ""]
+    for row in [header] + rows:
+        for index, cell in enumerate(row):
+            lines.append(f"   {'*' if index == 0 else ' '} - {cell}")
+    return lines
+
+
+def header(title, generator_note):
+    return [title, "=" * len(title), ""] + wrap(generator_note) + [""]
+
+
+def bus_names(ports):
+    bases = []
+    for port in ports:
+        base = re.sub(r"\[\d+\]$", "", port)
+        if base not in bases:
+            bases.append(base)
+    return ", ".join(f"``{base}``" for base in sorted(bases))
+
+
+def short(pin):
+    """A register's instance from its pin, or a port as it stands."""
+    name = re.sub(r"\$_\w+", "", pin)
+    return re.sub(r"/\w+$", "", name) if "/" in name and not name.startswith("u_pair") or "." in name else name
+
+
+def signed(value):
+    return f"{value:+.1f}"
+
+
+def budget_rows(check, sdc_path):
+    """Budgets of each mode from the records of the constraints' commands."""
+    budgets = {}
+    for mode in MODES:
+        records = read_tsv(os.path.join(check, f"budgets.{mode}.tsv"))
+        entries, references = [], {}
+        for row in records:
+            line, command, fields = int(row[0]), row[1], row[2:]
+            if command == "reference":
+                references[fields[0]] = (fields[1], float(fields[2]), float(fields[3]))
+            else:
+                entries.append((line, command, fields))
+        if set(references) != {"clk", "ring_clk"}:
+            fail(f"budgets.{mode}.tsv lacks a clock reference")
+        budgets[mode] = (entries, references)
+    with open(sdc_path) as handle:
+        sdc_lines = handle.read().splitlines()
+    return budgets, sdc_lines
+
+
+def options(fields):
+    """Splits a command's fields into options with values, flags and the objects."""
+    values, flags = {}, []
+    index = 0
+    while index < len(fields) - 1:
+        field = fields[index]
+        if field in ("-clock", "-reference_pin", "-max", "-min", "-lib_cell", "-pin", "-from", "-to"):
+            values[field] = fields[index + 1]
+            index += 2
+        elif field.startswith("-"):
+            flags.append(field)
+            index += 1
+        else:
+            values.setdefault("value", field)
+            index += 1
+    return values, flags, fields[-1].split() if fields else []
+
+
+def group_budget(ports, mode, budgets):
+    """Delay, clock, driver or load and the lines that set them, for one group."""
+    entries, references = budgets[mode]
+    ports = set(ports)
+    found = {"lines": [], "delay": {}, "clock": None, "driver": None, "load": None, "max_delay": None}
+    for line, command, fields in entries:
+        values, flags, objects = options(fields)
+        if command in ("set_input_delay", "set_output_delay") and ports & set(objects):
+            if not ports <= set(objects):
+                fail(f"line {line} of the constraints splits a port group")
+            side = "max" if "-max" in values else "min"
+            found["delay"][side] = (command, float(values["-" + side]))
+            found["clock"] = values["-clock"]
+            found["lines"].append(line)
+        elif command == "set_driving_cell" and ports & set(objects):
+            found["driver"] = (values["-lib_cell"], line)
+        elif command == "set_load" and ports & set(objects):
+            found["load"] = (float(values["value"]), line)
+        elif command == "set_max_delay" and "-from" in values and ports & set(values["-from"].split()):
+            found["max_delay"] = (float(values["value"]), line)
+            found["lines"].append(line)
+        elif command == "set_false_path" and "-from" in values and ports & set(values["-from"].split()):
+            found["lines"].append(line)
+    return found, references
+
+
+def port_budget_table(arguments, boundary):
+    budgets, sdc_lines = budget_rows(arguments.check, arguments.sdc)
+    ports_of = boundary[("flat", "func", "slow")][0]
+    rows = []
+    for group, ports in ports_of.items():
+        for mode in MODES:
+            found, references = group_budget(ports, mode, budgets)
+            direction = "input" if found["driver"] else "output"
+            if found["delay"]:
+                kinds = {command for command, _ in found["delay"].values()}
+                if len(kinds) != 1:
+                    fail(f"{group} has both input and output delays")
+                delay = (f"{'input' if 'set_input_delay' in kinds else 'output'} "
+                         f"{found['delay']['max'][1]:g} max, {found['delay']['min'][1]:g} min")
+                clock = found["clock"]
+                reference, slow, fast = references[clock]
+                counted = f"``{clock}`` mean arrival, {slow:.1f} SS, {fast:.1f} FF"
+            elif found["max_delay"]:
+                delay = f"max_delay {found['max_delay'][0]:g}, no hold"
+                counted = "none, asynchronous"
+            else:
+                fail(f"no budget for {group} in mode {mode}")
+            if direction == "input":
+                outside = f"``{found['driver'][0]}``" if found["driver"] else "none"
+            else:
+                outside = f"{found['load'][0]:g} fF" if found["load"] else "none"
+            lines = sorted(set(found["lines"]) | {found["driver"][1] if found["driver"] else found["load"][1]})
+            for line in lines:
+                if not 0 < line <= len(sdc_lines):
+                    fail(f"line {line} is outside {arguments.sdc}")
+
+            # slack of the group in flat timing, and the top's side of its worst setup path
+            cells = []
+            across = "none"
+            for check_kind in ("setup", "hold"):
+                parts = []
+                for corner in CORNERS:
+                    value = boundary[("flat", mode, corner)][1].get((group, check_kind))
+                    if value is None:
+                        reason = (UNTIMED_REASONS.get(f"{group} {mode}") or UNTIMED_REASONS.get(group)
+                                  or UNTIMED_REASONS.get(f"{group} {check_kind}"))
+                        if not reason:
+                            fail(f"{group} {check_kind} is untimed in {mode} at {corner} with no reason known")
+                        parts.append("not timed")
+                    else:
+                        parts.append(signed(value[0]))
+                        if check_kind == "setup" and corner == "slow":
+                            across = short(value[1] if direction == "input" else value[2])
+                cells.append(" / ".join(parts))
+            rows.append([bus_names(ports), mode, delay, counted, outside, ", ".join(str(line) for line in lines),
+                         f"``{across}``" if across != "none" else "none", cells[0], cells[1]])
+    notes = sorted({reason for reason in UNTIMED_REASONS.values()})
+    lines = header("rfc_pair port budgets and boundary slack",
+                   "This file is generated by ``scripts/handoff_tables.py`` (``make handoff-check``) from the "
+                   f"partition's constraints read on the layout of run {arguments.pair_run} and from flat timing "
+                   f"of runs {arguments.pair_run} and {arguments.top_run}. Change the scripts or the constraints, "
+                   "not this file.")
+    lines += wrap(
+        "Delays are in ps and count from the mean arrival of the named clock at the partition's registers, "
+        "given at SS and FF. The budgets are those that ``constraints/rfc_pair.sdc`` sets, read by wrapping its "
+        "commands in a session on the partition's final layout, and the lines are where they stand in that file. "
+        "The top's side names the register or die pin at the other end of the group's worst setup path at SS. "
+        "Slack is the worst over the four partitions in flat timing with the hand-off parasitics, at SS and FF.")
+    lines += [""]
+    lines += wrap("A slack reads 'not timed' where no constrained path crosses the group: " + "; ".join(notes) + ".")
+    lines += [""]
+    lines += list_table(["Ports", "Mode", "Delay", "Counted from", "Driver or load", "Lines", "Top's side",
+                         "Setup slack SS / FF", "Hold slack SS / FF"], rows, [16, 6, 12, 14, 12, 6, 16, 9, 9])
+    return lines
+
+
+def views_table(arguments, boundary):
+    rows = []
+    largest = 0.0
+    for mode in MODES:
+        for corner in CORNERS:
+            views = boundary[("views", mode, corner)][1]
+            flat = boundary[("flat", mode, corner)][1]
+            for check_kind in ("setup", "hold"):
+                differences = []
+                worst_views, worst_flat = None, None
+                for (group, kind), value in views.items():
+                    if group == "design" or kind != check_kind:
+                        continue
+                    other = flat.get((group, kind))
+                    if (value is None) != (other is None):
+                        fail(f"{group} {kind} is timed in one view only, {mode} at {corner}")
+                    if value is None:
+                        continue
+                    differences.append(abs(value[0] - other[0]))
+                    worst_views = value[0] if worst_views is None else min(worst_views, value[0])
+                    worst_flat = other[0] if worst_flat is None else min(worst_flat, other[0])
+                largest = max([largest] + differences)
+                rows.append([mode, TAGS[corner], check_kind, signed(views[("design", check_kind)][0]),
+                             signed(flat[("design", check_kind)][0]), signed(worst_views), signed(worst_flat),
+                             f"{max(differences):.1f}"])
+    lines = header("rfc_top on the partition's views against flat timing",
+                   "This file is generated by ``scripts/handoff_tables.py`` (``make handoff-check``) from timing "
+                   f"of runs {arguments.pair_run} and {arguments.top_run}. Change the scripts, not this file.")
+    lines += wrap(
+        "Slack is in ps. The views columns time the top's final netlist with each partition as its Liberty view "
+        "of the corner, the flat columns read both levels' final netlists. Both take the hand-off parasitics and "
+        "the top's constraints. The design's worst includes paths inside the partitions only in flat timing. "
+        "The boundary columns are the worst over the port groups of the partition boundary, and the last column "
+        "the largest difference of one group between the two.")
+    lines += [""]
+    lines += list_table(["Mode", "Corner", "Check", "Design, views", "Design, flat", "Boundary, views",
+                         "Boundary, flat", "Largest group difference"], rows, [8, 8, 8, 12, 12, 12, 12, 14])
+    print(f"tables: views and flat differ by at most {largest:.1f} ps on a port group")
+    return lines
+
+
+def clock_figures(path):
+    with open(path) as handle:
+        text = handle.read()
+    if "clock: PASS" not in text:
+        fail(f"{path} has no PASS line")
+    figures = {}
+    for name, low, mean, high, skew in re.findall(
+            r"^clock: (\w+) \d+ registers, insertion delay min ([\d.]+) mean ([\d.]+) max ([\d.]+) ps, "
+            r"skew ([\d.]+) ps", text, re.M):
+        figures[name] = (float(low), float(mean), float(high), float(skew))
+    pins = {instance: float(time) for instance, time in
+            re.findall(r"^clock: (u_pair\d)/clk arrives at ([\d.]+) ps", text, re.M)}
+    if set(figures) != {"clk", "ring_clk"}:
+        fail(f"{path}: unparsed clock figures")
+    return figures, pins
+
+
+def clocks_table(arguments):
+    rows = []
+    figures = {run: clock_figures(os.path.join(arguments.check, f"clock.{run}.log"))
+               for run in ("rfc_top.slow", "rfc_top.fast", "rfc_pair.slow", "rfc_pair.fast")}
+    for level in ("rfc_top", "rfc_pair"):
+        for clock in ("clk", "ring_clk"):
+            cells = []
+            for corner in CORNERS:
+                low, mean, high, skew = figures[f"{level}.{corner}"][0][clock]
+                cells.append(f"{low:.1f} / {mean:.1f} / {high:.1f} ({skew:.1f})")
+            rows.append([f"``{level}`` registers", f"``{clock}``", *cells])
+    for corner_index, corner in enumerate(CORNERS):
+        pins = figures[f"rfc_top.{corner}"][1]
+        if len(pins) != 4:
+            fail(f"clock.rfc_top.{corner}.log gives {len(pins)} partition clock pins")
+    cells = []
+    for corner in CORNERS:
+        pins = figures[f"rfc_top.{corner}"][1]
+        cells.append(f"{min(pins.values()):.1f} to {max(pins.values()):.1f}")
+    rows.append(["``u_pairP/clk`` pins", "``clk``", *cells])
+    cells = []
+    for corner in CORNERS:
+        pins = figures[f"rfc_top.{corner}"][1]
+        inside = figures[f"rfc_pair.{corner}"][0]["clk"][1]
+        cells.append(f"{min(pins.values()) + inside:.1f} to {max(pins.values()) + inside:.1f}")
+    rows.append(["partition registers through the top", "``clk``", *cells])
+    lines = header("Titicaca-RFC clock insertion",
+                   "This file is generated by ``scripts/handoff_tables.py`` (``make handoff-check``) from the clock "
+                   f"report of each level on the final layouts of runs {arguments.pair_run} and {arguments.top_run}, "
+                   "with the hand-off parasitics. Change the scripts, not this file.")
+    lines += wrap(
+        "Insertion is the late arrival of the rising edge at the registers' clock pins, in ps from the level's "
+        "clock pin, as min / mean / max with the skew in parentheses. The top is timed with the partition's view "
+        "of the corner. The last row adds the partition's mean insertion to the arrival at its ``clk`` pin.")
+    lines += [""]
+    lines += list_table(["Sinks", "Clock", "SS", "FF"], rows, [30, 14, 28, 28])
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", required=True, help="folder of the check's results")
+    parser.add_argument("--pair-run", required=True)
+    parser.add_argument("--top-run", required=True)
+    parser.add_argument("--sdc", required=True, help="the partition's constraints")
+    parser.add_argument("--out", required=True, help="folder of the tables")
+    arguments = parser.parse_args()
+
+    boundary = {}
+    for view in ("views", "flat"):
+        for mode in MODES:
+            for corner in CORNERS:
+                boundary[(view, mode, corner)] = read_boundary(
+                    os.path.join(arguments.check, f"boundary.{view}.{mode}.{corner}.tsv"))
+    for mode in MODES:
+        for corner in CORNERS:
+            for check_kind in ("setup", "hold"):
+                views = boundary[("views", mode, corner)][1][("design", check_kind)][0]
+                flat = boundary[("flat", mode, corner)][1][("design", check_kind)][0]
+                print(f"tables: {mode} {TAGS[corner]} worst {check_kind}, top on views {views:+.1f} ps, "
+                      f"flat {flat:+.1f} ps")
+    os.makedirs(arguments.out, exist_ok=True)
+    for name, lines in (("port_budgets.rst", port_budget_table(arguments, boundary)),
+                        ("views_flat.rst", views_table(arguments, boundary)),
+                        ("clocks.rst", clocks_table(arguments))):
+        path = os.path.join(arguments.out, name)
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print(f"tables: wrote {path}")
+
+
+if __name__ == "__main__":
+    main()
