@@ -388,3 +388,9 @@ $(HANDOFF_CHECK)/clock.%.log: $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) $(HANDOFF
 handoff-check: $(HANDOFF_CHECK_FILES) scripts/handoff_tables.py FORCE
 	python3 scripts/handoff_tables.py --check $(HANDOFF_CHECK) --pair-run $(HANDOFF_PAIR_RUN) \
 		--top-run $(HANDOFF_TOP_RUN) --sdc constraints/rfc_pair.sdc --out $(HANDOFF_TABLES)
+
+# The bus plan's table, from the bus reports of the routed top
+.PHONY: bus-plan
+bus-plan: buses-top scripts/bus_table.py
+	python3 scripts/bus_table.py --func $(TOP)/reports/buses.func.tsv --shift $(TOP)/reports/buses.shift.tsv \
+		--run $(HANDOFF_TOP_RUN) --partition-def $(PAIR)/6_final.def --out $(HANDOFF_TABLES)/buses.rst

@@ -133,7 +133,8 @@ $(TOP)/6_final.gds: $(TOP)/gds.sha
 gds-top: $(TOP)/6_final.gds
 
 # Long bus figures of the routed top: the functional buses in mode func and
-# the scan chains in mode shift, each into reports/buses.MODE.rpt.
+# the scan chains in mode shift, each into reports/buses.MODE.rpt and as
+# rows of figures into reports/buses.MODE.tsv.
 buses-top: $(TOP)/6_final.odb flow/top/buses.tcl
 	@for mode in func shift; do \
 		log=$(TOP)/logs/buses.$$mode.log; \
