@@ -385,9 +385,15 @@ $(HANDOFF_CHECK)/clock.%.log: $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) $(HANDOFF
 	@mv $@.new $@
 	@grep -h "^clock: PASS" $@
 
-handoff-check: $(HANDOFF_CHECK_FILES) scripts/handoff_tables.py FORCE
+# The scan chains of the final netlists, shifted by the project's scan check
+$(HANDOFF_CHECK)/scan/top.log: $(PAIR)/6_final.odb $(TOP)/6_final.odb scripts/scan/scan_check.py
+	$(MAKE) --no-print-directory check-scan-top THREADS=$(THREADS) CHECKS=$(HANDOFF_CHECK) CHECK_TOP_NETLIST=$(TOP)/6_final.v \
+		CHECK_PAIR_NETLIST=$(PAIR)/6_final.v
+
+handoff-check: $(HANDOFF_CHECK_FILES) $(HANDOFF_CHECK)/scan/top.log scripts/handoff_tables.py FORCE
 	python3 scripts/handoff_tables.py --check $(HANDOFF_CHECK) --pair-run $(HANDOFF_PAIR_RUN) \
-		--top-run $(HANDOFF_TOP_RUN) --sdc constraints/rfc_pair.sdc --out $(HANDOFF_TABLES)
+		--top-run $(HANDOFF_TOP_RUN) --sdc constraints/rfc_pair.sdc --pair-chain-bits $(CHECK_PAIR_CHAIN_BITS) \
+		--out $(HANDOFF_TABLES)
 
 # The bus plan's table, from the bus reports of the routed top
 .PHONY: bus-plan
