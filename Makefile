@@ -310,7 +310,7 @@ pin-orders: $(PAIR)/6_final.odb $(TOP)/6_final.odb scripts/pin_order.py
 	python3 scripts/pin_order.py $(PAIR)/6_final.def $(HANDOFF_TABLES)/rfc_pair_pins.rst --design rfc_pair \
 		--run $(HANDOFF_PAIR_RUN)
 	python3 scripts/pin_order.py $(TOP)/6_final.def $(HANDOFF_TABLES)/rfc_top_pins.rst --design rfc_top \
-		--run $(HANDOFF_TOP_RUN)
+		--run $(HANDOFF_TOP_RUN) --blocks rfc_pair
 
 # The three Liberty views side by side. The script also fails on a view
 # written from a session that read another corner or a driving cell.
@@ -349,10 +349,10 @@ selftest-views: $(HANDOFF_PAIR_LIBS)
 # constraints set them, and the clock trees of both levels.
 HANDOFF_CHECK = $(HANDOFF)/check
 BOUNDARY_RUNS = $(foreach view,views flat,$(foreach mode,func shift,$(foreach corner,slow fast,$(view).$(mode).$(corner))))
-BUDGET_MODES = func shift
+BUDGET_RUNS = $(foreach level,pair top,$(foreach mode,func shift,$(level).$(mode)))
 CLOCK_RUNS = rfc_pair.slow rfc_pair.fast rfc_top.slow rfc_top.fast
 HANDOFF_CHECK_FILES = $(foreach run,$(BOUNDARY_RUNS),$(HANDOFF_CHECK)/boundary.$(run).tsv) \
-	$(foreach mode,$(BUDGET_MODES),$(HANDOFF_CHECK)/budgets.$(mode).tsv) \
+	$(foreach run,$(BUDGET_RUNS),$(HANDOFF_CHECK)/budgets.$(run).tsv) \
 	$(foreach run,$(CLOCK_RUNS),$(HANDOFF_CHECK)/clock.$(run).log)
 dot_word = $(word $(2),$(subst ., ,$(1)))
 
@@ -366,9 +366,13 @@ $(HANDOFF_CHECK)/boundary.%.tsv: $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) $(HAND
 		$(LAYOUT) scripts/boundary_timing.tcl,$(HANDOFF_CHECK)/boundary.$*.log,boundary $*)
 	@grep -h "^boundary: design" $(HANDOFF_CHECK)/boundary.$*.log
 
-$(HANDOFF_CHECK)/budgets.%.tsv: $(HANDOFF_PAIR_SPEF) scripts/port_budgets.tcl constraints/rfc_pair.sdc
-	$(call logged,BUDGET_MODE=$* BUDGET_OUT=$@ BUDGET_DB=$(PAIR)/6_final.odb \
-		BUDGET_SPEF_SLOW=$(HANDOFF)/rfc_pair.slow.spef BUDGET_SPEF_FAST=$(HANDOFF)/rfc_pair.fast.spef \
+$(HANDOFF_CHECK)/budgets.%.tsv: $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) $(HANDOFF_PAIR_LIBS) scripts/port_budgets.tcl \
+	constraints/rfc_pair.sdc constraints/rfc_top.sdc
+	$(call logged,BUDGET_LEVEL=$(call dot_word,$*,1) BUDGET_MODE=$(call dot_word,$*,2) BUDGET_OUT=$@ \
+		BUDGET_DB=build/rfc_$(call dot_word,$*,1)/6_final.odb \
+		BUDGET_SPEF_SLOW=$(HANDOFF)/rfc_$(call dot_word,$*,1).slow.spef \
+		BUDGET_SPEF_FAST=$(HANDOFF)/rfc_$(call dot_word,$*,1).fast.spef PAIR_LIB_SLOW=$(PAIR_VIEWS)/rfc_pair_slow.lib \
+		PAIR_LIB_FAST=$(PAIR_VIEWS)/rfc_pair_fast.lib \
 		$(LAYOUT) scripts/port_budgets.tcl,$(HANDOFF_CHECK)/budgets.$*.log,budgets $*)
 
 # The clock report runs in the open tool, which reads the final DEFs.
@@ -392,7 +396,7 @@ $(HANDOFF_CHECK)/scan/top.log: $(PAIR)/6_final.odb $(TOP)/6_final.odb scripts/sc
 
 handoff-check: $(HANDOFF_CHECK_FILES) $(HANDOFF_CHECK)/scan/top.log scripts/handoff_tables.py FORCE
 	python3 scripts/handoff_tables.py --check $(HANDOFF_CHECK) --pair-run $(HANDOFF_PAIR_RUN) \
-		--top-run $(HANDOFF_TOP_RUN) --sdc constraints/rfc_pair.sdc --pair-chain-bits $(CHECK_PAIR_CHAIN_BITS) \
+		--top-run $(HANDOFF_TOP_RUN) --pair-chain-bits $(CHECK_PAIR_CHAIN_BITS) \
 		--out $(HANDOFF_TABLES)
 
 # The bus plan's table, from the bus reports of the routed top

@@ -113,12 +113,48 @@ set groups {
     resets {rst_n ring_rst_n}
 }
 
-# worst of the design and of each group, across all four partitions
+# port groups of the top, as its constraints group them
+set ring_chains {3 9 15 21 27}
+set core_bits [lmap bit [lsearch -all [lrepeat 28 x] x] { expr {$bit in $ring_chains ? [continue] : $bit} }]
+set die_groups [dict create \
+    top_adc {adc*} \
+    top_eq_error {eq*_error*} \
+    top_eq_sample {eq*_sample*} \
+    top_ring_in {ring_in_*} \
+    top_ring_out {ring_out_*} \
+    top_scan_in_clk [lmap bit $core_bits { string cat scan_in\[$bit\] }] \
+    top_scan_out_clk [lmap bit $core_bits { string cat scan_out\[$bit\] }] \
+    top_scan_in_ring [lmap bit $ring_chains { string cat scan_in\[$bit\] }] \
+    top_scan_out_ring [lmap bit $ring_chains { string cat scan_out\[$bit\] }] \
+    top_scan_control {scan_en test_mode} \
+    top_rst_n {rst_n} \
+    top_ring_rst_n {ring_rst_n}]
+
+# Gives the pins of a group, of all four partitions or of the die
+proc group_pins {group patterns} {
+    if {[string match top_* $group]} {
+        return [get_ports -quiet $patterns]
+    }
+    set pins {}
+    foreach instance $::partitions {
+        foreach pattern $patterns {
+            lappend pins {*}[get_pins -quiet $instance/$pattern]
+        }
+    }
+    return $pins
+}
+
+# worst of the design and of each group
+set groups [dict merge $groups $die_groups]
 set figures [open $out w]
 dict for {group patterns} $groups {
-    set names [lsort -unique [lmap pin [get_pins -quiet [lmap pattern $patterns { string cat u_pair0/ $pattern }]] {
-        string range [get_full_name $pin] [string length u_pair0/] end
-    }]]
+    if {[string match top_* $group]} {
+        set names [lsort -unique [lmap port [get_ports -quiet $patterns] { get_full_name $port }]]
+    } else {
+        set names [lsort -unique [lmap pin [get_pins -quiet [lmap pattern $patterns { string cat u_pair0/ $pattern }]] {
+            string range [get_full_name $pin] [string length u_pair0/] end
+        }]]
+    }
     puts $figures [join [list $group ports {*}$names] \t]
 }
 foreach check {setup hold} delay {max min} {
@@ -129,12 +165,7 @@ foreach check {setup hold} delay {max min} {
     puts $figures [join [list design $check {*}$found] \t]
     puts "boundary: design $check [lindex $found 0] ps, [lindex $found 1] to [lindex $found 2]"
     dict for {group patterns} $groups {
-        set pins {}
-        foreach instance $partitions {
-            foreach pattern $patterns {
-                lappend pins {*}[get_pins -quiet $instance/$pattern]
-            }
-        }
+        set pins [group_pins $group $patterns]
         if {![llength $pins]} {
             error "boundary: no pins of group $group"
         }

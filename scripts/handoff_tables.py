@@ -11,10 +11,12 @@ MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
 TAGS = {"slow": "SS", "fast": "FF"}
 UNTIMED_REASONS = {
-    "scan_out_clk func": "not timed, the top's constraints cut ``scan_out`` in ``func``",
-    "scan_out_ring func": "not timed, the top's constraints cut ``scan_out`` in ``func``",
-    "scan_control": "not timed, held constant by case analysis in both modes",
-    "resets hold": "hold not timed, released through synchronizers",
+    "scan_out_clk func": "the top's constraints cut ``scan_out`` in ``func``",
+    "scan_out_ring func": "the top's constraints cut ``scan_out`` in ``func``",
+    "scan_control": "``scan_en`` and ``test_mode`` are held constant by case analysis in both modes",
+    "resets hold": "the resets have no hold check, because they are released through synchronizers",
+    "rst_n hold": "the resets have no hold check, because they are released through synchronizers",
+    "ring_rst_n hold": "the resets have no hold check, because they are released through synchronizers",
 }
 
 
@@ -59,14 +61,15 @@ def list_table(header, rows, widths):
     return lines
 
 
-def header(title, generator_note):
-    return [title, "=" * len(title), ""] + wrap(generator_note) + [""]
+def header(generator_note):
+    return wrap(generator_note) + [""]
 
 
 def bus_names(ports):
+    """Names the buses of a group once, with the pair index of a die port as P."""
     bases = []
     for port in ports:
-        base = re.sub(r"\[\d+\]$", "", port)
+        base = re.sub(r"^(adc|eq)\d_", r"\1P_", re.sub(r"\[\d+\]$", "", port))
         if base not in bases:
             bases.append(base)
     return ", ".join(f"``{base}``" for base in sorted(bases))
@@ -82,11 +85,11 @@ def signed(value):
     return f"{value:+.1f}"
 
 
-def budget_rows(check, sdc_path):
+def budget_rows(check, level, sdc_path):
     """Budgets of each mode from the records of the constraints' commands."""
     budgets = {}
     for mode in MODES:
-        records = read_tsv(os.path.join(check, f"budgets.{mode}.tsv"))
+        records = read_tsv(os.path.join(check, f"budgets.{level}.{mode}.tsv"))
         entries, references = [], {}
         for row in records:
             line, command, fields = int(row[0]), row[1], row[2:]
@@ -95,7 +98,7 @@ def budget_rows(check, sdc_path):
             else:
                 entries.append((line, command, fields))
         if set(references) != {"clk", "ring_clk"}:
-            fail(f"budgets.{mode}.tsv lacks a clock reference")
+            fail(f"budgets.{level}.{mode}.tsv lacks a clock reference")
         budgets[mode] = (entries, references)
     with open(sdc_path) as handle:
         sdc_lines = handle.read().splitlines()
@@ -130,8 +133,9 @@ def group_budget(ports, mode, budgets):
         if command in ("set_input_delay", "set_output_delay") and ports & set(objects):
             if not ports <= set(objects):
                 fail(f"line {line} of the constraints splits a port group")
-            side = "max" if "-max" in values else "min"
-            found["delay"][side] = (command, float(values["-" + side]))
+            sides = [side for side in ("max", "min") if "-" + side in values] or ["max", "min"]
+            for side in sides:
+                found["delay"][side] = (command, float(values.get("-" + side, values.get("value", "nan"))))
             found["clock"] = values["-clock"]
             found["lines"].append(line)
         elif command == "set_driving_cell" and ports & set(objects):
@@ -146,11 +150,14 @@ def group_budget(ports, mode, budgets):
     return found, references
 
 
-def port_budget_table(arguments, boundary):
-    budgets, sdc_lines = budget_rows(arguments.check, arguments.sdc)
-    ports_of = boundary[("flat", "func", "slow")][0]
+def port_budget_table(arguments, boundary, level):
+    sdc_path = f"constraints/rfc_{level}.sdc"
+    budgets, sdc_lines = budget_rows(arguments.check, level, sdc_path)
+    ports_of = {group: ports for group, ports in boundary[("flat", "func", "slow")][0].items()
+                if group.startswith("top_") == (level == "top")}
     rows = []
     for group, ports in ports_of.items():
+        reason_key = group[len("top_"):] if level == "top" else group
         for mode in MODES:
             found, references = group_budget(ports, mode, budgets)
             direction = "input" if found["driver"] else "output"
@@ -163,8 +170,10 @@ def port_budget_table(arguments, boundary):
                 clock = found["clock"]
                 reference, slow, fast = references[clock]
                 counted = f"``{clock}`` mean arrival, {slow:.1f} SS, {fast:.1f} FF"
+                if found["max_delay"]:
+                    delay += f", max_delay {found['max_delay'][0]:g}"
             elif found["max_delay"]:
-                delay = f"max_delay {found['max_delay'][0]:g}, no hold"
+                delay = f"max_delay {found['max_delay'][0]:g}"
                 counted = "none, asynchronous"
             else:
                 fail(f"no budget for {group} in mode {mode}")
@@ -175,7 +184,7 @@ def port_budget_table(arguments, boundary):
             lines = sorted(set(found["lines"]) | {found["driver"][1] if found["driver"] else found["load"][1]})
             for line in lines:
                 if not 0 < line <= len(sdc_lines):
-                    fail(f"line {line} is outside {arguments.sdc}")
+                    fail(f"line {line} is outside {sdc_path}")
 
             # slack of the group in flat timing, and the top's side of its worst setup path
             cells = []
@@ -185,34 +194,51 @@ def port_budget_table(arguments, boundary):
                 for corner in CORNERS:
                     value = boundary[("flat", mode, corner)][1].get((group, check_kind))
                     if value is None:
-                        reason = (UNTIMED_REASONS.get(f"{group} {mode}") or UNTIMED_REASONS.get(group)
-                                  or UNTIMED_REASONS.get(f"{group} {check_kind}"))
+                        reason = (UNTIMED_REASONS.get(f"{reason_key} {mode}") or UNTIMED_REASONS.get(reason_key)
+                                  or UNTIMED_REASONS.get(f"{reason_key} {check_kind}"))
                         if not reason:
                             fail(f"{group} {check_kind} is untimed in {mode} at {corner} with no reason known")
                         parts.append("not timed")
                     else:
                         parts.append(signed(value[0]))
+                        # The far end is the register across the boundary, outside
+                        # the partition or inside the top.
                         if check_kind == "setup" and corner == "slow":
-                            across = short(value[1] if direction == "input" else value[2])
+                            far_is_start = direction == "input" if level == "pair" else direction == "output"
+                            across = short(value[1] if far_is_start else value[2])
                 cells.append(" / ".join(parts))
             rows.append([bus_names(ports), mode, delay, counted, outside, ", ".join(str(line) for line in lines),
                          f"``{across}``" if across != "none" else "none", cells[0], cells[1]])
-    notes = sorted({reason for reason in UNTIMED_REASONS.values()})
-    lines = header("rfc_pair port budgets and boundary slack",
-                   "This file is generated by ``scripts/handoff_tables.py`` (``make handoff-check``) from the "
-                   f"partition's constraints read on the layout of run {arguments.pair_run} and from flat timing "
-                   f"of runs {arguments.pair_run} and {arguments.top_run}. Change the scripts or the constraints, "
-                   "not this file.")
+    notes = sorted({reason for key, reason in UNTIMED_REASONS.items()
+                    if any(key.split()[0] == (group[len("top_"):] if level == "top" else group) for group in ports_of)})
+    if level == "pair":
+        source = f"the partition's constraints read on the layout of run {arguments.pair_run}"
+        registers = "the partition's registers"
+        far = ("The register across names the register or die pin of the top at the other end of the group's "
+               "worst setup path at SS.")
+        where = "at the partition pins, the worst over the four partitions,"
+        column = "Register across"
+    else:
+        source = f"the top's constraints read on the layout of run {arguments.top_run}"
+        registers = "the top's own registers"
+        far = ("The register inside names the register at the inner end of the group's worst setup path at SS, "
+               "in the top or in a partition.")
+        where = "at the die pins"
+        column = "Register inside"
+    lines = header("This table is generated by ``scripts/handoff_tables.py`` (``make handoff-check``) from "
+                   f"{source} and from flat timing of runs {arguments.pair_run} and {arguments.top_run}. Change "
+                   "the scripts or the constraints, not the table.")
     lines += wrap(
-        "Delays are in ps and count from the mean arrival of the named clock at the partition's registers, "
-        "given at SS and FF. The budgets are those that ``constraints/rfc_pair.sdc`` sets, read by wrapping its "
-        "commands in a session on the partition's final layout, and the lines are where they stand in that file. "
-        "The top's side names the register or die pin at the other end of the group's worst setup path at SS. "
-        "Slack is the worst over the four partitions in flat timing with the hand-off parasitics, at SS and FF.")
+        f"Delays are in ps and count from the mean arrival of the named clock at {registers}, given at SS and "
+        f"FF. The budgets are those that ``{sdc_path}`` sets, read by wrapping its commands in a session on the "
+        "final layout, and the lines are where they stand in that file. " + far + f" Slack is {where} in flat "
+        "timing with the hand-off parasitics, at SS and FF.")
     lines += [""]
-    lines += wrap("A slack reads 'not timed' where no constrained path crosses the group: " + "; ".join(notes) + ".")
-    lines += [""]
-    lines += list_table(["Ports", "Mode", "Delay", "Counted from", "Driver or load", "Lines", "Top's side",
+    if notes:
+        lines += wrap("A slack reads 'not timed' where no constrained path crosses the group: " + "; ".join(notes)
+                      + ".")
+        lines += [""]
+    lines += list_table(["Ports", "Mode", "Delay", "Counted from", "Driver or load", "Lines", column,
                          "Setup slack SS / FF", "Hold slack SS / FF"], rows, [16, 6, 12, 14, 12, 6, 16, 9, 9])
     return lines
 
@@ -242,9 +268,8 @@ def views_table(arguments, boundary):
                 rows.append([mode, TAGS[corner], check_kind, signed(views[("design", check_kind)][0]),
                              signed(flat[("design", check_kind)][0]), signed(worst_views), signed(worst_flat),
                              f"{max(differences):.1f}"])
-    lines = header("rfc_top on the partition's views against flat timing",
-                   "This file is generated by ``scripts/handoff_tables.py`` (``make handoff-check``) from timing "
-                   f"of runs {arguments.pair_run} and {arguments.top_run}. Change the scripts, not this file.")
+    lines = header("This table is generated by ``scripts/handoff_tables.py`` (``make handoff-check``) from timing "
+                   f"of runs {arguments.pair_run} and {arguments.top_run}. Change the scripts, not the table.")
     lines += wrap(
         "Slack is in ps. The views columns time the top's final netlist with each partition as its Liberty view "
         "of the corner, the flat columns read both levels' final netlists. Both take the hand-off parasitics and "
@@ -301,10 +326,9 @@ def clocks_table(arguments):
         inside = figures[f"rfc_pair.{corner}"][0]["clk"][1]
         cells.append(f"{min(pins.values()) + inside:.1f} to {max(pins.values()) + inside:.1f}")
     rows.append(["partition registers through the top", "``clk``", *cells])
-    lines = header("Titicaca-RFC clock insertion",
-                   "This file is generated by ``scripts/handoff_tables.py`` (``make handoff-check``) from the clock "
+    lines = header("This table is generated by ``scripts/handoff_tables.py`` (``make handoff-check``) from the clock "
                    f"report of each level on the final layouts of runs {arguments.pair_run} and {arguments.top_run}, "
-                   "with the hand-off parasitics. Change the scripts, not this file.")
+                   "with the hand-off parasitics. Change the scripts, not the table.")
     lines += wrap(
         "Insertion is the late arrival of the rising edge at the registers' clock pins, in ps from the level's "
         "clock pin, as min / mean / max with the skew in parentheses. The top is timed with the partition's view "
@@ -337,10 +361,9 @@ def scan_table(arguments):
         else:
             fail(f"chain {bit} belongs to no level")
         rows.append([f"{bit}", level, f"{chain}", f"``{clock}``", f"{length}"])
-    lines = header("Titicaca-RFC scan chains",
-                   "This file is generated by ``scripts/handoff_tables.py`` (``make handoff-check``) from the "
+    lines = header("This table is generated by ``scripts/handoff_tables.py`` (``make handoff-check``) from the "
                    f"scan shift check on the final netlists of runs {arguments.pair_run} and {arguments.top_run}. "
-                   "Change the scripts, not this file.")
+                   "Change the scripts, not the table.")
     lines += wrap("Each chain was shifted through in the simulator, and its length is the number of flops that "
                   "the pattern passed. Bit is the index of ``scan_in`` and ``scan_out`` at the die pins.")
     lines += [""]
@@ -353,7 +376,6 @@ def main():
     parser.add_argument("--check", required=True, help="folder of the check's results")
     parser.add_argument("--pair-run", required=True)
     parser.add_argument("--top-run", required=True)
-    parser.add_argument("--sdc", required=True, help="the partition's constraints")
     parser.add_argument("--pair-chain-bits", required=True, help="first die bit of each partition's chains")
     parser.add_argument("--out", required=True, help="folder of the tables")
     arguments = parser.parse_args()
@@ -372,7 +394,8 @@ def main():
                 print(f"tables: {mode} {TAGS[corner]} worst {check_kind}, top on views {views:+.1f} ps, "
                       f"flat {flat:+.1f} ps")
     os.makedirs(arguments.out, exist_ok=True)
-    for name, lines in (("port_budgets.rst", port_budget_table(arguments, boundary)),
+    for name, lines in (("port_budgets_pair.rst", port_budget_table(arguments, boundary, "pair")),
+                        ("port_budgets_top.rst", port_budget_table(arguments, boundary, "top")),
                         ("views_flat.rst", views_table(arguments, boundary)),
                         ("clocks.rst", clocks_table(arguments)),
                         ("scan_chains.rst", scan_table(arguments))):

@@ -27,7 +27,8 @@ def read_def(path):
     entries = re.split(r"^\s*- ", section.group(2), flags=re.M)[1:]
     if len(entries) != int(section.group(1)):
         fail(f"{path} declares {section.group(1)} pins and holds {len(entries)}")
-    return scale, die, entries
+    blocks = re.findall(r"^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+) ;", text, re.M)
+    return scale, die, entries, blocks
 
 
 def parse_pin(entry):
@@ -80,9 +81,13 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--design", required=True)
     parser.add_argument("--run", required=True)
+    parser.add_argument("--blocks", nargs="*", default=[], help="masters of hardened blocks to place in the table")
     arguments = parser.parse_args()
 
-    scale, die, entries = read_def(arguments.def_file)
+    scale, die, entries, components = read_def(arguments.def_file)
+    blocks = [block for block in components if block[1] in arguments.blocks]
+    if arguments.blocks and not blocks:
+        fail(f"{arguments.def_file} places none of {arguments.blocks}")
     signals = []
     supplies = {}
     for entry in entries:
@@ -125,6 +130,14 @@ def main():
         "pin centres in um from the south-west corner, along the edge: x on the north and south edges, y on the "
         "west and east edges. Width is the pin's extent along the edge and depth its extent into the outline.",
         88, break_on_hyphens=False) + [""]
+    if blocks:
+        lines += textwrap.wrap(
+            "The hardened blocks stand as follows, with the position of their origin in um and their DEF "
+            "orientation (N is R0).", 88, break_on_hyphens=False) + [""]
+        lines += table([(f"``{name}``", master, f"{int(x) / scale:.3f}", f"{int(y) / scale:.3f}", orientation)
+                        for name, master, x, y, orientation in sorted(blocks)],
+                       ("Instance", "Master", "x", "y", "Orientation"))
+        lines += [""]
     lines += table([(edge, str(counts[edge])) for edge in EDGE_ORDER if counts[edge]], ("Edge", "Signal pins"))
     lines += [""]
     lines += table([(f"``{name}``", ", ".join(f"{layer} ({count} shapes)" for layer, count in sorted(layers.items())))

@@ -1,10 +1,15 @@
-# Port budgets of the partition as its constraints set them
+# Port budgets of one level as its constraints set them
 
-source flow/pair/config.tcl
-source flow/common/libraries.tcl
+set level $::env(BUDGET_LEVEL)
+source flow/$level/config.tcl
+if {$level eq "top"} {
+    source flow/top/libraries.tcl
+} else {
+    source flow/common/libraries.tcl
+}
 set mode $::env(BUDGET_MODE)
 set out $::env(BUDGET_OUT)
-set sdc constraints/rfc_pair.sdc
+set sdc constraints/$design.sdc
 
 read_db $::env(BUDGET_DB)
 foreach corner {slow fast} {
@@ -51,4 +56,4 @@ foreach clock {clk ring_clk} {
     puts "budgets: $clock counts from $reference, mean arrival [join $means { ps at SS and }] ps at FF"
 }
 close $records
-puts "budgets: wrote $out for mode $mode"
+puts "budgets: wrote $out for $design in mode $mode"
