@@ -6,7 +6,7 @@ import re
 import sys
 import textwrap
 
-COLUMNS = ["name", "width", "copies", "segments", "stations", "reach", "farthest", "wire", "layers", "feedthroughs",
+COLUMNS = ["name", "width", "copies", "route", "segments", "stations", "reach", "farthest", "wire", "layers", "feedthroughs",
            "repeaters", "setup_slow", "setup_fast", "hold_slow", "hold_fast"]
 
 
@@ -72,14 +72,14 @@ def main():
         lines += textwrap.wrap(
             f"The rows {', '.join(short)} reach less than a partition width ({partition_width:.3f} um) "
             "and stand here to complete the named groups.", 88, break_on_hyphens=False) + [""]
-    lines += [".. list-table::", "   :header-rows: 1", "   :widths: 14 6 7 12 10 12 18 6 6 9 9", ""]
-    header = ["Bus", "Width", "Mode", "Stations", "Reach (um)", "Wire (um)", "Layers", "Feed-throughs",
+    lines += [".. list-table::", "   :header-rows: 1", "   :widths: 12 5 16 11 10 7 15 6 6 9 9", ""]
+    header = ["Bus", "Width", "Route", "Stations", "Reach (um)", "Wire (um)", "Layers", "Feed-throughs",
               "Repeaters", "Setup SS / FF", "Hold SS / FF"]
     rows = [header]
     for bus in buses:
         copies = int(bus["copies"])
-        name = bus["name"] + (f", {copies} copies" if copies > 1 else "")
-        rows.append([name, bus["width"], f"``{bus['mode']}``", bus["stations"],
+        name = bus["name"] + (f", {copies} copies" if copies > 1 else "") + f" (``{bus['mode']}``)"
+        rows.append([name, bus["width"], bus["route"], bus["stations"],
                      f"{bus['reach']} to ``{bus['farthest']}``", bus["wire"], bus["layers"], bus["feedthroughs"],
                      bus["repeaters"], f"{slack(bus['setup_slow'])} / {slack(bus['setup_fast'])}",
                      f"{slack(bus['hold_slow'])} / {slack(bus['hold_fast'])}"])

@@ -107,7 +107,7 @@ proc segment {from to} {
 # width counts the start points of the first segment over the copies of the
 # bus that the row covers, and the farthest end is that of the first
 # segment.
-proc bus {name copies stations segments} {
+proc bus {name copies route stations segments} {
     set results [lmap {from to} $segments { segment $from $to }]
     set nets {}
     set repeaters {}
@@ -133,12 +133,12 @@ proc bus {name copies stations segments} {
         set values [lsearch -all -inline -not [lmap result $results { dict get $result $key }] none]
         lappend slack [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "none"}]
     }
-    set row [list $name $width $copies [llength $results] $stations [format %.0f $reach] \
+    set row [list $name $width $copies $route [llength $results] $stations [format %.0f $reach] \
         [dict get [lindex $results 0] farthest] [format %.0f $total] [join $layers ", "] [dict size $feedthroughs] \
         [dict size $repeaters] {*}$slack]
     puts $::figures [join $row \t]
-    set line [format "%s: width %d, %d copies, %d segments, stations %s, reach %s um to %s, %s um of wire (%s),\
-        %d feedthroughs, %d repeaters, setup %s / %s ps, hold %s / %s ps at SS / FF" {*}$row]
+    set line [format "%s: width %d, %d copies, %s, %d segments, stations %s, reach %s um to %s, %s um of wire\
+        (%s), %d feedthroughs, %d repeaters, setup %s / %s ps, hold %s / %s ps at SS / FF" {*}$row]
     puts $::report $line
     puts "buses: $line"
 }
@@ -160,49 +160,52 @@ if {$sdc_mode eq "func"} {
             [registers u_column*.ref_in_valid\[$index\]*]]
         set partition_pins [concat {*}[lmap bit $bits { pins u_pair*/ref_in\[$bit\] }] \
             [pins u_pair*/ref_in_valid\[$index\]]]
-        bus "reference $index broadcast" 1 "u_column0 to u_column3" [list \
+        bus "reference $index broadcast" 1 "lane $index along the strip to the four column stations, down to the ref_in pins" \
+            "u_column0 to u_column3" [list \
             [registers u_lane$index.reference*] $column_registers \
             $column_registers $partition_pins]
     }
 
     # common-mode samples into the lanes
-    bus "cm_out to the lanes" 4 none [list [pins u_pair*/cm_out*] [registers u_lane*.sample*]]
+    bus "cm_out to the lanes" 4 "north pins of each partition up to its lane" none [list [pins u_pair*/cm_out*] [registers u_lane*.sample*]]
 
     # register ring through the partitions and back
-    bus "ring through the partitions" 1 "u_ring_node, u_pair0 to u_pair2" [list \
+    bus "ring through the partitions" 1 "west-edge pins to the top's node, then u_pair0 to u_pair3 along the strip" \
+        "u_ring_node, u_pair0 to u_pair2" [list \
         [get_ports ring_in*] [registers u_ring_node.*] \
         [registers u_ring_node.ring_out*] [pins u_pair0/ring_in*] \
         [pins u_pair0/ring_out*] [pins u_pair1/ring_in*] \
         [pins u_pair1/ring_out*] [pins u_pair2/ring_in*] \
         [pins u_pair2/ring_out*] [pins u_pair3/ring_in*]]
-    bus "ring return" 1 "u_ring_station0, u_ring_station1" [list \
+    bus "ring return" 1 "u_pair3 back along the strip to the west-edge pins" "u_ring_station0, u_ring_station1" [list \
         [pins u_pair3/ring_out*] [registers u_ring_station0.*] \
         [registers u_ring_station0.*] [registers u_ring_station1.*] \
         [registers u_ring_station1.*] [get_ports ring_out*]]
 
     # equalizer pin groups
-    bus "eqP_error" 4 "u_eqP.pair_error" [list \
+    bus "eqP_error" 4 "north die pins across the strip to the partition pins" "u_eqP.pair_error" [list \
         [get_ports eq*_error*] [registers u_eq*.pair_error*] \
         [registers u_eq*.pair_error*] [pins u_pair*/eq_error*]]
-    bus "eqP_sample" 4 "u_eqP.pin_sample" [list \
+    bus "eqP_sample" 4 "partition pins across the strip to the north die pins" "u_eqP.pin_sample" [list \
         [pins u_pair*/eq_sample*] [registers u_eq*.pin_sample*] \
         [registers u_eq*.pin_sample*] [get_ports eq*_sample*]]
 
     # step sizes
-    bus "lms_step" 4 "u_columnP.lms_step" [list \
+    bus "lms_step" 4 "step schedule along the strip to the column station, down to the partition pins" \
+        "u_columnP.lms_step" [list \
         [registers u_step*.step*] [registers u_column*.lms_step*] \
         [registers u_column*.lms_step*] [pins u_pair*/lms_step*]]
 
     # resets
-    bus "rst_n" 1 none [list [get_ports rst_n] [pins u_pair*/rst_n]]
-    bus "ring_rst_n" 1 none [list [get_ports ring_rst_n] [pins u_pair*/ring_rst_n]]
+    bus "rst_n" 1 "west-edge pin along the strip to every partition" none [list [get_ports rst_n] [pins u_pair*/rst_n]]
+    bus "ring_rst_n" 1 "west-edge pin along the strip to every partition" none [list [get_ports ring_rst_n] [pins u_pair*/ring_rst_n]]
 } else {
     # scan chains through the partitions
     # The partitions' chains are die bits 4 to 27, six for each partition.
     set bits [lmap bit [lsearch -all [lrepeat 28 x] x] { expr {$bit >= 4 ? $bit : [continue]} }]
-    bus "scan_in to the partitions" 4 none [list [get_ports [lmap bit $bits { string cat scan_in\[$bit\] }]] \
+    bus "scan_in to the partitions" 4 "west-edge pins along the strip to each partition" none [list [get_ports [lmap bit $bits { string cat scan_in\[$bit\] }]] \
         [pins u_pair*/scan_in*]]
-    bus "scan_out from the partitions" 4 none [list [pins u_pair*/scan_out*] \
+    bus "scan_out from the partitions" 4 "each partition along the strip to the west-edge pins" none [list [pins u_pair*/scan_out*] \
         [get_ports [lmap bit $bits { string cat scan_out\[$bit\] }]]]
 }
 close $report
