@@ -292,8 +292,8 @@ HANDOFF_PAIR_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rfc_pair.$(co
 HANDOFF_TOP_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rfc_top.$(corner).spef)
 HANDOFF_PAIR_LIBS = $(foreach corner,$(PAIR_CORNERS),$(PAIR_VIEWS)/rfc_pair_$(corner).lib)
 
-.PHONY: handoff handoff-check pin-orders selftest-views
-handoff handoff-check pin-orders selftest-views: THREADS = 4
+.PHONY: handoff handoff-check pin-orders selftest-handoff selftest-views selftest-pins
+handoff handoff-check pin-orders selftest-handoff selftest-views selftest-pins: THREADS = 4
 
 # parasitics at each corner, by the flow's extraction
 $(HANDOFF_PAIR_SPEF) &: $(PAIR)/6_final.odb scripts/handoff_spef.tcl
@@ -338,7 +338,19 @@ handoff: gds-pair abstract-pair gds-top $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF)
 	done
 	@ls $(HANDOFF)
 
-# The fast view swapped for the slow one must fail the comparison.
+# The hand-off scripts on bad inputs: the fast view swapped for the slow one
+# must fail the comparison, and a DEF with a signal pin moved off the edges
+# must fail the pin order.
+selftest-handoff: selftest-views selftest-pins
+
+selftest-pins: $(PAIR)/6_final.odb
+	@mkdir -p $(SELFTEST)
+	awk '/^PINS/ { pins = 1 } pins && /USE SIGNAL/ { signal = 1 } signal && !moved && /\+ FIXED/ { \
+		sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( 20000 30000 )"); moved = 1 } { print }' $(PAIR)/6_final.def \
+		> $(SELFTEST)/pin_moved.def
+	$(call expect_failure,$@,python3 scripts/pin_order.py $(SELFTEST)/pin_moved.def $(SELFTEST)/pins.rst \
+		--design rfc_pair --run selftest,pins: FAIL pin .* touches the edges none)
+
 selftest-views: $(HANDOFF_PAIR_LIBS)
 	$(call expect_failure,$@,$(VIEW_ARCS) --libs $(PAIR_VIEWS)/rfc_pair_slow.lib $(PAIR_VIEWS)/rfc_pair_typical.lib \
 		$(PAIR_VIEWS)/rfc_pair_slow.lib --out $(SELFTEST)/views.rst,views: FAIL)
