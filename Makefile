@@ -357,8 +357,9 @@ selftest-views: $(HANDOFF_PAIR_LIBS)
 
 # Trying the views as a user: the top timed on the partition's views and
 # flat across both levels, each mode at each corner, with the slack of every
-# port group at the partition boundary, the partition's budgets as its
-# constraints set them, and the clock trees of both levels.
+# port group at the die pins and the partition boundary, the budgets of both
+# levels as their constraints set them, the clock trees of both levels and
+# the scan chains.
 HANDOFF_CHECK = $(HANDOFF)/check
 BOUNDARY_RUNS = $(foreach view,views flat,$(foreach mode,func shift,$(foreach corner,slow fast,$(view).$(mode).$(corner))))
 BUDGET_RUNS = $(foreach level,pair top,$(foreach mode,func shift,$(level).$(mode)))
@@ -387,7 +388,7 @@ $(HANDOFF_CHECK)/budgets.%.tsv: $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) $(HANDO
 		PAIR_LIB_FAST=$(PAIR_VIEWS)/rfc_pair_fast.lib \
 		$(LAYOUT) scripts/port_budgets.tcl,$(HANDOFF_CHECK)/budgets.$*.log,budgets $*)
 
-# The clock report runs in the open tool, which reads the final DEFs.
+# The clock report runs in the open tool on the final DEFs, as check-clocks does.
 CLOCK_REPORT_ENV_rfc_pair = CLOCK_DEF=$(PAIR)/6_final.def CLOCK_SDC=constraints/rfc_pair.sdc
 CLOCK_REPORT_ENV_rfc_top = CLOCK_DEF=$(TOP)/6_final.def CLOCK_SDC=constraints/rfc_top.sdc \
 	CLOCK_LEFS=$(PAIR_VIEWS)/rfc_pair.lef CLOCK_LIBS=$(PAIR_VIEWS)/rfc_pair_$$corner.lib
@@ -396,7 +397,7 @@ $(HANDOFF_CHECK)/clock.%.log: $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) $(HANDOFF
 	@mkdir -p $(@D)
 	@echo "clock $*: log in $@"
 	@corner=$(call dot_word,$*,2); $(CLOCK_REPORT_ENV_$(call dot_word,$*,1)) CLOCK_CORNER=$$corner \
-		CLOCK_SPEF=$(HANDOFF)/$*.spef openroad -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl \
+		CLOCK_SPEF=$(HANDOFF)/$*.spef $(CHECK_CLOCK) \
 		> $@.new 2>&1 || { grep "^clock:" $@.new; echo "clock $*: FAILED"; exit 1; }
 	@mv $@.new $@
 	@grep -h "^clock: PASS" $@
