@@ -274,8 +274,8 @@ def views_table(arguments, boundary):
         "Slack is in ps. The views columns time the top's final netlist with each partition as its Liberty view "
         "of the corner, the flat columns read both levels' final netlists. Both take the hand-off parasitics and "
         "the top's constraints. The design's worst includes paths inside the partitions only in flat timing. "
-        "The boundary columns are the worst over the port groups of the partition boundary, and the last column "
-        "the largest difference of one group between the two.")
+        "The boundary columns are the worst over the port groups at the die pins and at the partition pins, and "
+        "the last column the largest difference of one group between the two.")
     lines += [""]
     lines += list_table(["Mode", "Corner", "Check", "Design, views", "Design, flat", "Boundary, views",
                          "Boundary, flat", "Largest group difference"], rows, [8, 8, 8, 12, 12, 12, 12, 14])
