@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the hand-off check's tables: port budgets, views against flat, and clocks."""
+"""Writes the hand-off check's tables: port budgets, views against flat, clocks and scan chains."""
 
 import argparse
 import os
@@ -76,9 +76,9 @@ def bus_names(ports):
 
 
 def short(pin):
-    """A register's instance from its pin, or a port as it stands."""
+    """The instance of a register's pin, or a port as it stands."""
     name = re.sub(r"\$_\w+", "", pin)
-    return re.sub(r"/\w+$", "", name) if "/" in name and not name.startswith("u_pair") or "." in name else name
+    return re.sub(r"/\w+$", "", name) if "." in name else name
 
 
 def signed(value):

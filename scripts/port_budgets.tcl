@@ -42,7 +42,7 @@ foreach command {set_input_delay set_output_delay set_driving_cell set_load set_
     }]
 }
 
-# constraints after the tree, as sign-off reads them
+# constraints of the mode after the tree
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 source $sdc
