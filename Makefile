@@ -412,6 +412,25 @@ handoff-check: $(HANDOFF_CHECK_FILES) $(HANDOFF_CHECK)/scan/top.log scripts/hand
 		--top-run $(HANDOFF_TOP_RUN) --pair-chain-bits $(CHECK_PAIR_CHAIN_BITS) \
 		--out $(HANDOFF_TABLES)
 
+# The flat timing of handoff-check against the project's flat timing script
+# in the open timer, on the same netlists and parasitics. It takes about two
+# minutes a run, so it stands apart from handoff-check.
+CROSSCHECK_RUNS = $(foreach mode,func shift,$(foreach corner,slow fast,$(mode).$(corner)))
+
+.PHONY: handoff-crosscheck
+handoff-crosscheck: $(foreach run,$(CROSSCHECK_RUNS),$(HANDOFF_CHECK)/flat/$(run).log) \
+	$(foreach run,$(BOUNDARY_RUNS),$(HANDOFF_CHECK)/boundary.$(run).tsv) scripts/handoff_tables.py FORCE
+	python3 scripts/handoff_tables.py --check $(HANDOFF_CHECK) --pair-run $(HANDOFF_PAIR_RUN) \
+		--top-run $(HANDOFF_TOP_RUN) --crosscheck --out $(HANDOFF_TABLES)
+
+$(HANDOFF_CHECK)/flat/%.log: $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) scripts/flat_timing.tcl constraints/rfc_top.sdc
+	$(call run_check,flat $*,$@.new,FLAT_TOP_NETLIST=$(TOP)/6_final.v FLAT_PARTITION_NETLIST=$(PAIR)/6_final.v \
+		FLAT_SDC=constraints/rfc_top.sdc FLAT_MODE=$(call dot_word,$*,1) FLAT_CORNER=$(call dot_word,$*,2) \
+		FLAT_TOP_SPEF=$(HANDOFF)/rfc_top.$(call dot_word,$*,2).spef \
+		FLAT_PARTITION_SPEF=$(HANDOFF)/rfc_pair.$(call dot_word,$*,2).spef FLAT_REPORTS=$(HANDOFF_CHECK)/flat \
+		sta -no_splash -exit -threads 1 scripts/flat_timing.tcl,flat)
+	@mv $@.new $@
+
 # The bus plan's table, from the bus reports of the routed top
 .PHONY: bus-plan
 bus-plan: buses-top scripts/bus_table.py
