@@ -69,7 +69,9 @@
       "+test=capture",
       "+test=gaps",
       "+test=delay",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=reset_phase",
+      "+test=slots"
     ]
   },
   "spec": "doc/interface.rst",

@@ -74,6 +74,10 @@ package rfc_model_pkg;
     bit applied;
     bit deferred;
     bit orphan;
+    bit exact;
+    int pending_edge;
+    int landing_edge;
+    bit rider;
     bit [7:0] outcome;
     int unsigned old_value;
     bit any_value;
@@ -267,6 +271,10 @@ package rfc_model_pkg;
     rfc_frame out_frame;
     int out_position;
 
+    // Place ring writes to coefficients in their exact slot, three clk edges
+    // after the core side samples the request.
+    bit exact_slots;
+
     // scratch lists
     bit [7:0] scratch_outcomes[$];
     bit scratch_late[$];
@@ -309,6 +317,7 @@ package rfc_model_pkg;
       end
       out_frame = null;
       out_position = 8;
+      exact_slots = 0;
     endfunction
 
     // report mismatches
@@ -587,6 +596,7 @@ package rfc_model_pkg;
       apply_accesses(c);
       for (int p = 0; p < PAIRS; p++)
         adapt(p, c);
+      serve_exact(c);
       for (int p = 0; p < PAIRS; p++)
         filter(p, c);
       for (int p = 0; p < PAIRS; p++) begin
@@ -1007,13 +1017,13 @@ package rfc_model_pkg;
         rfc_access a = open_accesses[i];
         if (a.canceled)
           continue;
-        if (a.write && !a.applied && !a.deferred && c >= a.first_edge) begin
+        if (a.write && !a.applied && !a.deferred && !a.exact && c >= a.first_edge) begin
           if (a.tentative || a.withdrawn || a.sweep_risk || reset_between(a.early_edge, c))
             a.deferred = 1;
           else
             apply_write(a, c);
         end
-        if (c <= a.last_edge + 2)
+        if (c <= a.last_edge + 2 || (a.exact && !a.applied))
           kept.push_back(a);
       end
       open_accesses = kept;
@@ -1326,6 +1336,10 @@ package rfc_model_pkg;
       a.first_edge = core_edge_after(t);
       a.last_edge = core_edge_before(a.deadline_ps);
       a.tentative = refused != 0;
+      if (exact_slots && a.coef && a.write && !a.withdrawn && !a.tentative) begin
+        a.exact = 1;
+        a.pending_edge = request_edge(t) + 3;
+      end
       a.outcome = 0;
       record.started = a;
       if (!a.tentative)
@@ -1341,6 +1355,40 @@ package rfc_model_pkg;
       end
       if (!a.write && !a.withdrawn && core_ready(j, edge_now))
         add_values(a, edge_now);
+    endfunction
+
+    // first clk edge that samples a request raised at t
+    function int request_edge(longint t);
+      return core_edge_after(t);
+    endfunction
+
+    // Serve exact writes by the slot rule. The copies load one edge after the
+    // word's LMS slot, or two edges after the edge that frees a slot.
+    function void serve_exact(int c);
+      foreach (open_accesses[i]) begin
+        rfc_access a = open_accesses[i];
+        int p;
+        int word;
+        if (!a.exact || a.applied || a.canceled)
+          continue;
+        p = a.node - 1;
+        word = (a.addr - 'h100) >> 1;
+        if (a.landing_edge == 0 && c >= a.pending_edge) begin
+          if (ev_history[(c - 1) & MASK][p] && pointer[p] == word) begin
+            a.landing_edge = c + 1;
+            a.rider = 1;
+          end else if (!ev_history[c & MASK][p]) begin
+            a.landing_edge = c + 2;
+            a.rider = 0;
+          end
+        end
+        if (a.landing_edge == c) begin
+          int i = a.addr - 'h100;
+          apply_write(a, c);
+          coef_unsure_from[p][i] = NEVER;
+          coef_unsure_until[p][i] = -1;
+        end
+      end
     endfunction
 
     // check the ring output
@@ -1446,7 +1494,7 @@ package rfc_model_pkg;
                 buffer_generation[j]++;
               end
             previous[j] = s;
-            if (s.write && !s.applied && !s.withdrawn && !s.sweep_risk)
+            if (s.write && !s.applied && !s.withdrawn && !s.sweep_risk && !s.exact)
               apply_write(s, edge_now);
           end
         end

@@ -1753,6 +1753,385 @@ module rfc_tb;
     wait_cycles(300);
   endtask
 
+  // Reset values of the registers read back after a core reset
+  function automatic int unsigned reset_value(int node, int unsigned addr);
+    if (node == 0) begin
+      if (addr == 0)
+        return TOP_ID;
+      if (addr == 1)
+        return 6;
+      if (addr >= 'h10 && addr < 'h14)
+        return 16;
+      return 0;
+    end
+    if (addr == 0)
+      return PAIR_ID;
+    if (addr == 2)
+      return 3;
+    if (addr == 3)
+      return TAPS;
+    return 0;
+  endfunction
+
+  // Pull rst_n low at an exact instant for three clk edges
+  task automatic short_core_reset_at(longint at_ps, output int c1);
+    while (now_ps() + 1000 < at_ps)
+      @(negedge clk);
+    if (now_ps() > at_ps)
+      model.guard($sformatf("core reset meant for %0d ps comes at %0d ps", at_ps, now_ps()));
+    else
+      #(real'(at_ps - now_ps()) / 1000.0);
+    assert_core_reset();
+    c1 = model.core_edge_after(at_ps) + 3;
+    release_core_reset(c1);
+  endtask
+
+  // Place one short core reset at one phase of the handshake of one access.
+  // The core side serves a request two clk edges after it first samples it,
+  // and raises the acknowledge 3 edges later at the top, 4 at a partition
+  // register and 7 at a coefficient in a free slot. The node takes two
+  // ring_clk edges to see the acknowledge. A reset before it sees it withdraws
+  // the access, so the node reports LOST up to the acknowledge rise.
+  task automatic reset_phase_attempt(int node, int phase_index, bit read_access, int unsigned addr,
+                                     int unsigned data);
+    string names[6] = '{"request rise", "core copy", "acknowledge rise", "acknowledge synchronized",
+                        "request fall", "acknowledge fall"};
+    bit coef = is_coef(node, addr);
+    int unsigned read_before;
+    int k0;
+    int start;
+    int request;
+    int answer;
+    int seen;
+    int fall;
+    int c1;
+    longint at_ps;
+    bit [7:0] expected;
+    rfc_frame setup_read;
+    rfc_frame test_frame;
+    rfc_frame status_frame;
+
+    // set up a running step, or a coefficient and DELAY, and read one back
+    wait_queue_empty();
+    wait_ring(4);
+    if (node == 0) begin
+      void'(post(0, 1, 'h20, 5));
+      void'(post(0, 1, 'h22, 'hffff));
+      void'(post(0, 1, 'h23, 1));
+      void'(post(0, 1, 1, 9));
+      setup_read = post(0, 2, 'h23, 0);
+      read_before = 'h105;
+    end else begin
+      void'(post(node, 1, 'h100 + 2 * phase_index + 1, 32'h0012_3400 + phase_index));
+      post_idle(8);
+      void'(post(node, 1, 1, 40 + phase_index));
+      setup_read = post(node, 2, 1, 0);
+      read_before = 40 + phase_index;
+    end
+    wait_queue_empty();
+    k0 = ring_cycle + 3;
+    test_frame = post(node, read_access ? 2 : 1, addr, data, k0);
+
+    // place the reset
+    start = byte6_edge(k0, node) + 1;
+    request = model.request_edge(model.ring_time(start));
+    answer = request + ((node == 0) ? 3 : coef ? 7 : 4);
+    seen = model.ring_edge_after(model.core_time(answer));
+    fall = model.request_edge(model.ring_time(seen + 2));
+    case (phase_index)
+      0: at_ps = model.ring_time(start) + 300;
+      1: at_ps = model.core_time(request + (coef ? 4 : 2)) + 250;
+      2: at_ps = model.core_time(answer) + 250;
+      3: at_ps = model.ring_time(seen + 1) + 2000;
+      4: at_ps = model.ring_time(seen + 2) + 300;
+      default: at_ps = model.core_time(fall + 2) + 250;
+    endcase
+    expected = TAKEN | ((phase_index <= 2) ? LOST : DONE);
+    short_core_reset_at(at_ps, c1);
+    $display("tb: node %0d %s %04h, access starts at ring edge %0d, core reset at %0d ps (%s), C1 = %0d",
+             node, read_access ? "read" : "write", addr, start, at_ps, names[phase_index], c1);
+
+    // read the outcome and the registers
+    wait_frame(test_frame);
+    if (test_frame.status() !== (TAKEN | DONE) || test_frame.data() !== read_before)
+      fail($sformatf("node %0d before the reset: status %02h data %08h, expected %02h data %08h", node,
+                     test_frame.status(), test_frame.data(), TAKEN | DONE, read_before));
+    wait_ring(6);
+    status_frame = post(node, 0, 0, 0);
+    wait_frame(status_frame);
+    $display("tb: node %0d after a core reset at %s: status %02h data %08h", node, names[phase_index],
+             status_frame.status(), status_frame.data());
+    if (status_frame.status() !== expected)
+      fail($sformatf("node %0d: core reset at %s gave status %02h, expected %02h", node, names[phase_index],
+                     status_frame.status(), expected));
+    else if (read_access && phase_index > 2 && status_frame.data() !== (node == 0 ? 9 : 40 + phase_index))
+      fail($sformatf("node %0d: read answered before the reset returned %08h", node, status_frame.data()));
+    else if (read_access && phase_index <= 2 && status_frame.data() !== read_before)
+      fail($sformatf("node %0d: lost read changed the buffer to %08h", node, status_frame.data()));
+    begin
+      int nodes[$];
+      int unsigned addrs[$];
+      int unsigned expected_values[$];
+      if (node == 0)
+        addrs = '{addr, 'h23, 'h20, 'h22, 1};
+      else
+        addrs = '{addr, 'h100 + 2 * phase_index + 1, 1, 2};
+      foreach (addrs[i]) begin
+        nodes.push_back(node);
+        expected_values.push_back(reset_value(node, addrs[i]));
+      end
+      expect_list(nodes, addrs, expected_values, $sformatf("register after a core reset at %s", names[phase_index]));
+    end
+  endtask
+
+  task automatic run_reset_phase();
+    int unsigned top_addrs[6] = '{'h21, 'h11, 1, 'h26, 'h2c, 'h12};
+    int unsigned top_data[6] = '{9, 99, 3, 'h1234, 11, 200};
+    phase("phase setup");
+    blank_references(15, 20);
+
+    // the top's node
+    phase("phase core reset at each handshake phase of the top's node");
+    for (int i = 0; i < 6; i++)
+      reset_phase_attempt(0, i, 0, top_addrs[i], top_data[i]);
+    reset_phase_attempt(0, 2, 1, 1, 0);
+    reset_phase_attempt(0, 3, 1, 1, 0);
+
+    // a partition's node, register and coefficient accesses
+    phase("phase core reset at each handshake phase of u_pair0's node");
+    for (int i = 0; i < 6; i++)
+      if (i >= 1 && i <= 3)
+        reset_phase_attempt(1, i, 0, 'h100 + 2 * i, 32'h0055_0000 + i);
+      else
+        reset_phase_attempt(1, i, 0, 1, 70 + i);
+
+    // read every register of both nodes
+    phase("phase every register after the resets");
+    begin
+      int nodes[$];
+      int unsigned addrs[$];
+      int unsigned expected[$];
+      int unsigned top_list[$] = '{0, 1, 2, 'h10, 'h11, 'h12, 'h13};
+      int unsigned pair_list[$] = '{0, 1, 2, 3};
+      for (int a = 'h20; a < 'h30; a++)
+        top_list.push_back(a);
+      for (int i = 0; i < COEFS; i++)
+        pair_list.push_back('h100 + i);
+      for (int i = 0; i < pair_list.size(); i++) begin
+        if (i < top_list.size()) begin
+          nodes.push_back(0);
+          addrs.push_back(top_list[i]);
+          expected.push_back(reset_value(0, top_list[i]));
+        end
+        nodes.push_back(1);
+        addrs.push_back(pair_list[i]);
+        expected.push_back(reset_value(1, pair_list[i]));
+      end
+      expect_list(nodes, addrs, expected, "register after the last core reset");
+    end
+  endtask
+
+  // Read STATUS of u_pair0 at an exact edge of its refill hold. The register
+  // block samples the read at the third clk edge after the synchronized
+  // request, which places FILLED exactly against C3 + DELAY + TAPS + 8.
+  task automatic refill_status_read();
+    int k1 = ring_cycle + 10;
+    int k0_delay = k1 - 6;
+    int c1 = 0;
+    int c3;
+    int k0_read = 0;
+    int read_edge = 0;
+    longint release_ps;
+    rfc_frame reply;
+    wait_queue_empty();
+    for (int shift = 0; shift < 6 && k0_read == 0; shift++)
+      for (int k0 = k0_delay + 8; k0 < k0_delay + 24 && k0_read == 0; k0++) begin
+        int candidate = model.core_edge_after(model.ring_time(k1) - 4000 - 1000 * shift);
+        int read_at = model.request_edge(model.ring_time(byte6_edge(k0, 1) + 1)) + 3;
+        if (read_at - (candidate + 2) >= 139 && read_at - (candidate + 2) <= 141) begin
+          c1 = candidate;
+          k0_read = k0;
+          read_edge = read_at;
+        end
+      end
+    if (k0_read == 0) begin
+      model.guard("no read frame places STATUS 139 to 141 edges after C3");
+      return;
+    end
+    c3 = c1 + 2;
+    void'(post(1, 1, 1, 128, k0_delay));
+    void'(post(1, 2, 2, 0, k0_read));
+    reply = post(1, 0, 0, 0);
+    @(negedge clk);
+    #0.4;
+    assert_core_reset();
+    release_core_reset(c1);
+    check_k1(k1);
+    wait_frame(reply);
+    $display("tb: STATUS of u_pair0 sampled at edge %0d, C3 + %0d, with DELAY 128: %0d", read_edge, read_edge - c3,
+             reply.data());
+    if (reply.status() !== (TAKEN | DONE) || reply.data() !== 1)
+      fail($sformatf("STATUS at C3 + %0d with DELAY 128 reads %0d status %02h, expected READY alone", read_edge - c3,
+                     reply.data(), reply.status()));
+    expect_read(1, 2, 3, "STATUS after the refill hold");
+  endtask
+
+  // Case 3: a coefficient read that waits for its slot, and a frame right behind it
+  task automatic back_to_back_reads(int p, int rounds);
+    int node = p + 1;
+    int pending = 0;
+    int done = 0;
+    error_on[p] = 1;
+    error_mode[p] = ERROR_RANDOM;
+    error_period[p] = 1;
+    error_pattern[p] = 1;
+    expect_read(node, 0, PAIR_ID, "ID before the back-to-back frames");
+    for (int round = 0; round < rounds; round++) begin
+      int i = (5 * round + 3) % COEFS;
+      rfc_frame first;
+      rfc_frame second;
+      rfc_frame third;
+      wait_queue_empty();
+      first = post(node, 2, 'h100 + i, 0);
+      second = post(node, 2, 0, 0);
+      post_idle(8);
+      third = post(node, 0, 0, 0);
+      wait_frame(third);
+      if ((second.status() & PENDING) && !(second.status() & DONE) && second.data() === PAIR_ID) begin
+        pending++;
+        $display("tb: round %0d, coefficient %0d: second frame PENDING with the older buffer %08h%s", round, i,
+                 second.data(), (second.status() & REFUSED) ? ", refused" : "");
+      end else if ((second.status() & DONE) && !(second.status() & (PENDING | REFUSED)) && second.data() !== PAIR_ID) begin
+        done++;
+        $display("tb: round %0d, coefficient %0d: second frame DONE with %08h", round, i, second.data());
+      end else
+        fail($sformatf("round %0d: the frame behind a read of coefficient %0d returned status %02h data %08h", round, i,
+                       second.status(), second.data()));
+      if (third.status() !== (TAKEN | DONE) || ((second.status() & REFUSED) ? third.data() === PAIR_ID : third.data() !== PAIR_ID))
+        fail($sformatf("round %0d: the third frame returned status %02h data %08h", round, third.status(), third.data()));
+      post_idle(round % 4);
+    end
+    $display("tb: %0d second frames PENDING, %0d DONE", pending, done);
+    error_on[p] = 0;
+  endtask
+
+  // Case 5: the slot of a pending ring write when the pointer's error is held
+  // valid or invalid by the top's register
+  task automatic slot_choice(int p, bit held_valid);
+    int node = p + 1;
+    int word = 7;
+    int i = 2 * word;
+    int pointer_word = 3;
+    int unsigned value = 32'h000c_0000 + 32'h0001_0000 * held_valid;
+    int k0;
+    int start;
+    int pending;
+    int moves;
+    int landing;
+    int first_move;
+    rfc_frame write_frame;
+
+    // stop the errors, then move the pointer to word 3
+    error_on[p] = 0;
+    error_from[p] = 1;
+    error_to[p] = 0;
+    error_mode[p] = ERROR_FIXED;
+    error_value[p] = held_valid ? 300 : -300;
+    wait_queue_empty();
+    wait_cycles(8);
+    k0 = ring_cycle + 14;
+    start = byte6_edge(k0, node) + 1;
+    pending = model.request_edge(model.ring_time(start)) + 3;
+    moves = (pointer_word - model.pointer[p] + WORDS) % WORDS;
+    first_move = pending - 40;
+    if (first_move < cycle + 4)
+      model.guard("too little time to move the pointer before the write turns pending");
+    if (moves > 0) begin
+      error_from[p] = first_move;
+      error_to[p] = first_move + moves - 1;
+    end
+    write_frame = post(node, 1, 'h100 + i, value, k0);
+    post_idle(8);
+    while (cycle < first_move + moves + 2)
+      @(negedge clk);
+    if (model.pointer[p] != pointer_word)
+      model.guard($sformatf("pointer of pair %0d at word %0d, not %0d", p, model.pointer[p], pointer_word));
+
+    // the pointer's error at the edge the write turns pending
+    if (held_valid) begin
+      error_from[p] = pending;
+      error_to[p] = pending;
+    end else begin
+      error_from[p] = 1;
+      error_to[p] = 0;
+    end
+    while (cycle < pending + 3)
+      @(negedge clk);
+
+    // errors on every cycle, so that word 7 soon takes its LMS slot
+    error_from[p] = pending + 4;
+    error_to[p] = pending + 60;
+    while (cycle < pending + 70)
+      @(negedge clk);
+    error_from[p] = 1;
+    error_to[p] = 0;
+    wait_frame(write_frame);
+    landing = (write_frame.started != null) ? write_frame.started.landing_edge : 0;
+    $display("tb: pair %0d, pointer at word %0d, write to coefficient %0d pending from edge %0d, error there %s:",
+             p, pointer_word, i, pending, held_valid ? "valid" : "invalid");
+    $display("tb:   %s, copies of word %0d loaded at edge %0d (model %0d, %s slot)",
+             held_valid ? "word 3 takes the slot, the write the next free one" : "the write takes the free slot", word,
+             pending + (held_valid ? 3 : 2), landing,
+             (write_frame.started != null && write_frame.started.rider) ? "LMS" : "free");
+    if (landing != pending + (held_valid ? 3 : 2))
+      fail($sformatf("the model serves the write at edge %0d, the slot rule gives %0d", landing,
+                     pending + (held_valid ? 3 : 2)));
+    wait_cycles(10);
+    begin
+      int nodes[$] = '{node, node, node, node};
+      int unsigned addrs[$] = '{'h100 + 2 * pointer_word, 'h100 + 2 * pointer_word + 1, 'h100 + i, 'h100 + i + 1};
+      int unsigned expected[$];
+      foreach (addrs[k])
+        expected.push_back(32'(model.coef_of(p, addrs[k] - 'h100)));
+      $display("tb:   model coefficients %0d, %0d, %0d, %0d: %08h %08h %08h %08h", 2 * pointer_word,
+               2 * pointer_word + 1, i, i + 1, expected[0], expected[1], expected[2], expected[3]);
+      expect_list(nodes, addrs, expected, $sformatf("coefficients after the slot choice (error %s)",
+                                                     held_valid ? "valid" : "invalid"));
+    end
+  endtask
+
+  task automatic run_slots();
+    int steps[PAIRS] = '{9, 9, 9, 9};
+    int delays[PAIRS] = '{20, 20, 20, 20};
+    phase("phase setup");
+
+    // FILLED against the refill hold
+    phase("phase STATUS in the refill hold");
+    refill_status_read();
+    wait_cycles(200);
+
+    // adapt first, so that the coefficients are not zero
+    interference_mix();
+    set_delays(delays);
+    set_steps(steps);
+    for (int p = 0; p < PAIRS; p++)
+      error_on[p] = 1;
+    wait_cycles(400);
+    for (int p = 0; p < PAIRS; p++)
+      error_on[p] = 0;
+
+    phase("phase back-to-back frames behind a coefficient read");
+    back_to_back_reads(0, 12);
+
+    phase("phase slot choice, error held valid");
+    model.exact_slots = 1;
+    slot_choice(0, 1);
+    phase("phase slot choice, error held invalid");
+    slot_choice(0, 0);
+    model.exact_slots = 0;
+    wait_cycles(100);
+  endtask
+
   // run the selected test
   initial begin
     running = 0;
@@ -1822,6 +2201,8 @@ module rfc_tb;
       "gaps": limit_cycles = 20000;
       "delay": limit_cycles = 12000;
       "sweep": limit_cycles = 8000;
+      "reset_phase": limit_cycles = 30000;
+      "slots": limit_cycles = 12000;
       default: begin
         $display("tb: unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -1851,6 +2232,8 @@ module rfc_tb;
       "gaps": run_gaps();
       "delay": run_delay();
       "sweep": run_sweep();
+      "reset_phase": run_reset_phase();
+      "slots": run_slots();
       default: ;
     endcase
 
