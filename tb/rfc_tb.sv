@@ -1773,15 +1773,23 @@ module rfc_tb;
     return 0;
   endfunction
 
-  // Pull rst_n low at an exact instant for three clk edges
+  // Pull rst_n low at an exact instant for three clk edges. Count the delay
+  // from a falling clk edge in steps given in ps, because Verilator reads
+  // $realtime in whole ns inside a function here.
   task automatic short_core_reset_at(longint at_ps, output int c1);
-    while (now_ps() + 1000 < at_ps)
+    longint from_ps;
+    @(negedge clk);
+    while (model.core_time(cycle) + 3 * half_ps <= at_ps)
       @(negedge clk);
-    if (now_ps() > at_ps)
-      model.guard($sformatf("core reset meant for %0d ps comes at %0d ps", at_ps, now_ps()));
-    else
-      #(real'(at_ps - now_ps()) / 1000.0);
-    assert_core_reset();
+    from_ps = model.core_time(cycle) + half_ps;
+    if (from_ps > at_ps)
+      model.guard($sformatf("core reset meant for %0d ps comes at %0d ps", at_ps, from_ps));
+    repeat ((at_ps - from_ps) / 100)
+      #100ps;
+    repeat ((at_ps - from_ps) % 100)
+      #1ps;
+    rst_n = 0;
+    model.core_reset_assert(at_ps);
     c1 = model.core_edge_after(at_ps) + 3;
     release_core_reset(c1);
   endtask
