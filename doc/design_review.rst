@@ -191,3 +191,79 @@ again in the same way. The review found one fault, which shows in two cases.
      - As DR-16.
      - ``coef``: ring writes to each half of a word at step 0 leave the other
        half unchanged.
+   * - DR-18
+     - minor
+     - A core reset of three ``clk`` cycles lands at each phase of a ring
+       access, at the top's node and at the node of ``u_pair0``. A reset after
+       the core side has raised its acknowledge, but before the node has
+       synchronized it (10 to 20 ns), is reported LOST. The interface
+       document (Titicaca-RFC interface) says in section "Status byte" that a
+       reset after the core side has answered leaves DONE, and in sections
+       "Resets" and "Meetings on one resource" that a reset during an access
+       is reported LOST.
+     - None in the design. Every register reads its reset value after each
+       reset. The status is LOST up to the acknowledge rise and DONE from the
+       node's synchronized acknowledge on, and a read answered then returns
+       its value from before the reset. The sentence in "Status byte" stays
+       open until it counts the answer from the node's synchronized
+       acknowledge.
+     - ``reset_phase``: six phases at each node, reads at two phases, every
+       register of both nodes read back. Passes on the RTL, with LOST
+       expected at the acknowledge rise.
+   * - DR-19
+     - minor
+     - Two frames reach ``u_pair0`` back to back. The first reads a
+       coefficient that waits for its word's LMS slot while errors are valid
+       in every cycle, and the second is a read.
+     - None needed. The node freezes its buffer and status as byte 3 leaves,
+       so the second frame carries PENDING with the older buffer or DONE with
+       the coefficient, and a frame that reports DONE is not refused.
+     - ``slots``: 12 rounds, 8 PENDING and 4 DONE, each checked against the
+       model. Passes on the RTL.
+   * - DR-21
+     - minor
+     - The LMS pointer is at word 3, a ring write to coefficient 14 (word 7)
+       turns pending, and in that cycle the top's ``eqP_error_valid``
+       register holds a valid error, or an invalid one.
+     - None needed. With the error valid, word 3 takes the slot and the
+       write the next free one, and the copies of word 7 load 3 edges after
+       the write turns pending. With the error invalid the write takes that
+       slot, and they load after 2 edges. The choice comes from the
+       partition's ``eq_error_valid`` pin through the read address of the
+       coefficient regfile, a path with 369 ps of setup slack at the slow
+       corner on the routed layouts.
+     - ``slots``: both variants, the served slot checked against the model in
+       every ``eq0_sample``, both coefficients of words 3 and 7 read back.
+       Passes on the RTL. Flat timing in the run record of the bench cases.
+   * - DR-23
+     - minor
+     - A partition answers BUSY only to an access that reaches its register
+       block during the reset sweep. The sweep ends at ``clk`` edge C1 + 13.
+       The earliest access starts at K3, at least 20 ns after ``rst_n``
+       rises, and reaches the register block two ``clk`` edges after the core
+       side first samples its request, at C1 + 21 or later. BUSY cannot be
+       reached at the specified clock rates.
+     - None. The safeguard stays and no case can exercise it.
+     - Reasoning in the run record of the bench cases. The partition's mutant
+       that drops BUSY survives for this reason.
+   * - DR-24
+     - minor
+     - The refill hold cannot change a coefficient. A core reset sets every
+       step to 0, and a nonzero step needs two frames to the top's node after
+       K3, so it reaches the partition at least 100 edges after C3. The hold
+       ends at C3 + 14 while ``DELAY`` keeps its reset value, and raising
+       ``DELAY`` takes a third frame, which moves the step past C3 + 183,
+       beyond the longest hold of C3 + 142. The hold only sets
+       STATUS.FILLED.
+     - None. The hold stays as a safeguard and as the source of FILLED.
+     - ``slots``: STATUS read at C3 + 139 with ``DELAY`` 128 must read READY
+       alone. Passes on the RTL.
+   * - DR-25
+     - minor
+     - The reset of a node's acknowledge synchronizer acts only in the two
+       ``ring_clk`` edges after a ring reset ends. No access can start there,
+       because ``ring_in`` takes a frame from Q3 on and its access starts at
+       byte 7.
+     - None. The reset stays and no case can exercise it.
+     - Reasoning in the run record of the bench cases. The top's mutant that
+       drops this reset in ``u_pair2`` survives for this reason.
