@@ -204,9 +204,9 @@ again in the same way. The review found one fault, which shows in two cases.
      - None in the design. Every register reads its reset value after each
        reset. The status is LOST up to the acknowledge rise and DONE from the
        node's synchronized acknowledge on, and a read answered then returns
-       its value from before the reset. The sentence in "Status byte" stays
-       open until it counts the answer from the node's synchronized
-       acknowledge.
+       its value from before the reset. The interface document's section
+       "Status byte" now counts the answer from the node's synchronized
+       acknowledge, as the design does.
      - ``reset_phase``: six phases at each node, reads at two phases, every
        register of both nodes read back. Passes on the RTL, with LOST
        expected at the acknowledge rise.

@@ -280,7 +280,10 @@ completed read, and is 0 after a ring reset. A write does not change it.
 
 An access that the core side refuses as BUSY leaves the read buffer unchanged.
 An access that starts while the core is in reset is reported LOST. A core reset
-that arrives after the core side has answered leaves the outcome DONE.
+leaves the outcome DONE once the node has synchronized the core side's answer,
+which takes two ``ring_clk`` edges (up to 20 ns). A reset that arrives before
+that is reported LOST, even where the core side had already answered, and the
+reset undoes the effect of a write.
 
 An access completes within 12 ``ring_clk`` cycles of byte 6 leaving the node.
 Register accesses complete within 4 cycles, so a frame that follows with no
