@@ -105,8 +105,18 @@ if {$sdc_mode eq "func"} {
 }
 
 # Scan and test enables
-set_input_delay {*}$core_edge -max $scan_budget [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_en test_mode}]
+# Both sign-off modes hold them by case analysis, and the tester changes them
+# only between shift and capture, on the 10 ns shift clock. The flow's merged
+# mode leaves them free so that both inputs of every scan multiplexer are
+# repaired, and gives their own paths the ten core cycles and the budget of
+# one shift cycle.
+set enables [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_edge -max 4500 $enables
+set_input_delay {*}$core_edge -min 0 $enables
+if {$sdc_mode eq "flow"} {
+    set_multicycle_path -setup 10 -from $enables
+    set_multicycle_path -hold 9 -from $enables
+}
 
 # Resets
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
@@ -129,3 +139,8 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks 
 # Crossings are asynchronous, so hold has no meaning across them.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# The enables' ten shift cycles hold into the ring clock's registers too.
+if {$sdc_mode eq "flow"} {
+    set_max_delay -ignore_clock_latency 10000 -from $enables -to [get_clocks ring_clk]
+}

@@ -22,3 +22,7 @@ top-route-4,rfc_top,placed,-13.6,-19.8,2.9,8.38,6567,943.5,,
 top-route-4,rfc_top,cts,-143.5,-1956.9,5.5,8.89,6962,1004.3,,
 top-route-4,rfc_top,repaired,-113.8,-991.7,6.9,9.10,7157,1029.1,0,
 top-route-4,rfc_top,6_final,-87.3,-447.7,5.9,9.10,7157,1029.1,0,0
+top-grid-2,rfc_top,placed,67.5,0.0,0.9,8.61,6936,970.9,,
+top-grid-2,rfc_top,cts,33.8,0.0,6.2,9.01,7288,1018.4,,
+top-grid-2,rfc_top,repaired,27.1,0.0,7.7,9.15,7459,1034.8,0,
+top-grid-2,rfc_top,6_final,30.7,0.0,7.6,9.15,7459,1034.8,0,0

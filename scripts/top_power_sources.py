@@ -10,7 +10,8 @@ HEADER = """\
 # {width:g} x {height:g} um. Do not edit.
 # VDD and VSS bumps each stand on a {pitch:g} um pitch with {pad:g} um pads, VSS offset
 # by half a pitch in both directions, and a VDD bump at ({vdd_x:g}, {vdd_y:g}) um. Each pad
-# feeds its rail at {points} points on every {layer} strap of that rail that it covers.
+# feeds its rail at {points} points, 2 um apart, on every {layer} strap of that rail that it
+# covers.
 """
 
 
@@ -92,9 +93,10 @@ def main():
     half = args.pitch / 2
     origins = {"VDD": (vdd_x, vdd_y), "VSS": (vdd_x + half, vdd_y + half)}
 
-    # Feed each rail under its pads, at the pad's middle and near both of its edges
-    margin = 2.0
-    offsets = (-(args.pad / 2 - margin), 0.0, args.pad / 2 - margin)
+    # Feed each rail every 2 um along each strap under its pads
+    step = 2.0
+    count = int(args.pad / step)
+    offsets = tuple(-args.pad / 2 + step * (index + 0.5) for index in range(count))
     sources = {}
     for net, (origin_x, origin_y) in origins.items():
         points = []

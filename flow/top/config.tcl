@@ -32,12 +32,20 @@ set tap_distance 25
 
 # power grid
 # width, spacing, pitch and offset of each strap layer, in um
+# M6 runs at about half the M5 pitch, so that no partition pin strap carries
+# its current more than 1.4 um to a crossing. The offset centres one VDD and
+# VSS pair on the partitions' mid-height (y 40.5), and the pitch puts both
+# partition edges midway between two pairs, so that the top's wires reach the
+# partition pins clear of the straps. M7 stands every 5.4 um, so
+# that the regfile columns lie at most 2.7 um from an M7 strap. M8 and M9 are
+# at the layers' widest (2.0 um) with the 1.0 um spacing that long parallel
+# runs of wide metal need.
 set straps {
     M5 {0.12 0.072 5.4 0.3}
-    M6 {0.288 0.096 5.4 0.513}
-    M7 {0.544 0.096 10.8 1.0}
-    M8 {1.6 2.4 8.0 2.0}
-    M9 {1.6 2.4 8.0 2.0}
+    M6 {0.288 0.096 2.765 1.328}
+    M7 {0.544 0.096 5.4 1.0}
+    M8 {2.0 1.0 6.0 2.0}
+    M9 {2.0 1.0 6.0 2.0}
 }
 
 # placement

@@ -21,26 +21,9 @@ proc extract {} {
     }
 }
 
-# The worst setup and hold slack, each at its own corner. The flow's mode
-# leaves scan_en and test_mode free at the core period, which neither mode of
-# sign-off does, so paths from these two ports are passed over here.
+# The worst setup and hold slack, each at its own corner
 proc worst {} {
-    set found {}
-    foreach side {max min} corner {slow fast} {
-        set slack ""
-        foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000 \
-            -endpoint_path_count 1 -sort_by_slack] {
-            if {[get_full_name [get_property $path startpoint]] ni {scan_en test_mode}} {
-                set slack [get_property $path slack]
-                break
-            }
-        }
-        if {$slack eq ""} {
-            error "eco: no timed path at the $corner corner"
-        }
-        lappend found $slack
-    }
-    return $found
+    return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
 extract

@@ -9,7 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and M5 straps reach only the rows of the strip and the band, because
 # the partitions obstruct M1 to M5. M6 and M7 cross the whole die, and the M8
 # and M9 mesh carries the bumps' current. Each rail has an M8 and an M9 strap
-# every 8 um, so that every 16 um bump pad covers two straps of its own rail.
+# every 6 um, so that every 16 um bump pad covers two or three straps of its
+# own rail.
 # The platform gives M8 and M9 no resistance, so OpenROAD's own drop analysis
 # stops on this grid (PSM-0021) until they get a set_layer_rc. Sign-off's drop
 # check takes its own values.

@@ -71,11 +71,38 @@ check_placement -verbose
 
 # detailed route
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
-set markers $::env(REPORTS_DIR)/route_drc_check.rpt
-drt::check_drc -output_file $markers
-set channel [open $markers]
-set violations [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
-close $channel
+
+# Counts the router's markers and returns the signal nets in them
+proc markers {} {
+    set markers $::env(REPORTS_DIR)/route_drc_check.rpt
+    drt::check_drc -output_file $markers
+    set channel [open $markers]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni {VDD VSS} && $name ni $nets} {
+            lappend nets $name
+        }
+    }
+    return [list [llength [regexp -all -inline -line {^\s*violation type} $text]] $nets]
+}
+
+# Reroute the nets of markers left at the pins under the straps, from their
+# guides, up to three times.
+lassign [markers] violations nets
+set block [ord::get_db_block]
+for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+    puts "route: round $round reroutes [llength $nets] nets of $violations markers: $nets"
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+    lassign [markers] violations nets
+}
 puts "routed: $violations router violations"
 
 save_stage routed
