@@ -214,8 +214,10 @@ $(PAIR_VIEWS)/rfc_pair.lef: $(PAIR_VIEWS)/rfc_pair_slow.lib
 abstract-pair: $(PAIR_VIEWS)/rfc_pair.lef $(foreach corner,$(PAIR_CORNERS),$(PAIR_VIEWS)/rfc_pair_$(corner).lib)
 
 # The whole sign-off of the partition, which takes tens of minutes.
+SIGNOFF_JOBS ?= 8
+
 signoff-pair: $(PAIR)/6_final.gds
-	signoff run signoff/rfc_pair.toml -j $(THREADS)
+	signoff run signoff/rfc_pair.toml -j $(SIGNOFF_JOBS)
 
 ci-pair: $(PAIR)/global_place.targets
 
@@ -271,6 +273,7 @@ FINAL_NETLISTS = CHECK_PAIR_NETLIST=build/rfc_pair/6_final.v CHECK_TOP_NETLIST=b
 signoff:
 	@status=0; \
 	$(MAKE) signoff-pair || status=1; \
+	$(MAKE) abstract-pair || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) $(FINAL_NETLISTS) || status=1; \
 	echo "signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \

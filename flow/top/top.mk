@@ -147,7 +147,7 @@ buses-top: $(TOP)/6_final.odb flow/top/buses.tcl
 # Sign-off of the top; the partition's own run must have passed first.
 # SIGNOFF_ARGS="--only slack,electrical" runs the quick checks alone.
 signoff-top: $(TOP)/6_final.gds
-	signoff run signoff/rfc_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/rfc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The bumps' feed points for the drop check. The list is a generated file that
 # is committed, so rerun make power-sources-top whenever the grid changes.
