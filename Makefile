@@ -434,6 +434,30 @@ $(HANDOFF_CHECK)/flat/%.log: $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) scripts/fl
 		sta -no_splash -exit -threads 1 scripts/flat_timing.tcl,flat)
 	@mv $@.new $@
 
+# The workload run's latencies and throughput on the RTL and on every netlist
+# that sign-off's gate-level check ran, from the logs of the last whole
+# sign-off of each level.
+SIGNOFF_DIR = build/signoff
+BENCH_FIGURES = python3 scripts/bench_figures.py --run $(HANDOFF_TOP_RUN)
+
+.PHONY: bench-figures selftest-bench-figures
+bench-figures: scripts/bench_figures.py
+	@mkdir -p $(HANDOFF_TABLES)
+	$(BENCH_FIGURES) --signoff $(SIGNOFF_DIR) --out $(HANDOFF_TABLES)/bench_figures.rst
+
+# A netlist's log that gives another latency than the RTL must fail it.
+selftest-bench-figures: scripts/bench_figures.py
+	@rm -rf $(SELFTEST)/bench_figures
+	@cd $(SIGNOFF_DIR) && find rfc_pair rfc_top -path '*bench/run.test=workload.log' -o -path '*gatesim/*/run.test=workload.*.log' \
+		| while read log; do mkdir -p $(CURDIR)/$(SELFTEST)/bench_figures/$$(dirname $$log); \
+		cp $$log $(CURDIR)/$(SELFTEST)/bench_figures/$$log; done
+	@sed -i 's/^FIGURE sample_latency_cycles .*/FIGURE sample_latency_cycles 99/' \
+		'$(SELFTEST)/bench_figures/rfc_pair/gatesim/final/run.test=workload.ones.log'
+	$(call expect_failure,$@,$(BENCH_FIGURES) --signoff $(SELFTEST)/bench_figures \
+		--out $(SELFTEST)/bench_figures.rst,bench figures: FAIL final rfc_pair (ones) gives sample_latency_cycles 99)
+
+selftest-handoff: selftest-bench-figures
+
 # The bus plan's table, from the bus reports of the routed top
 .PHONY: bus-plan
 bus-plan: buses-top scripts/bus_table.py
