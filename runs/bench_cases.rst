@@ -58,8 +58,9 @@ side has answered leaves DONE. The node drops its request as soon as its
 core-reset flag falls, and only completes an access whose acknowledge it has
 already synchronized, so for 10 to 20 ns after the core side answers it
 reports LOST. The sections "Resets" and "Meetings on one resource" give LOST
-for an access in progress, and the run expects LOST there. The sentence is
-listed as open in DR-18.
+for an access in progress, and the run expects LOST there. The interface
+document's "Status byte" section was then corrected to count the answer from
+the node's synchronized acknowledge, and DR-18 closed with it.
 
 Frame behind a waiting coefficient read (case 3, DR-19)
 -------------------------------------------------------
