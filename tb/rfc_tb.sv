@@ -12,6 +12,7 @@ module rfc_tb;
   localparam int ERROR_FIXED = 1;
   localparam int ERROR_RANDOM = 2;
   localparam int ERROR_PARITY = 3;
+  localparam int ERROR_EQUALIZER = 4;
   localparam int SEEN = 512;
   localparam longint RING_HALF_PS = 5015;
   localparam longint RING_PHASE_PS = 3700;
@@ -103,6 +104,7 @@ module rfc_tb;
   int cm_parity [PAIRS];
   int diff_percent [PAIRS];
   int data_level;
+  int data_pam;
   int noise_level;
   real mix [PAIRS][PAIRS][TAPS];
   int error_mode [PAIRS];
@@ -243,7 +245,7 @@ module rfc_tb;
       x_now[r] = model.peek_reference(r, value, valid);
     end
     for (int p = 0; p < PAIRS; p++) begin
-      int symbol = $urandom_range(1, 0) ? data_level : -data_level;
+      int symbol = (2 * int'($urandom_range(data_pam - 1, 0)) - data_pam + 1) * data_level;
       real interference = 0.0;
       int diff;
       int launched = n - 1 - round_trip[p];
@@ -266,6 +268,7 @@ module rfc_tb;
         ERROR_SLICER: error = y - ((y >= 0) ? 4 * data_level : -4 * data_level);
         ERROR_FIXED: error = error_value[p];
         ERROR_PARITY: error = (((launched - 10) & 1) == error_value[p]) ? y - ((y >= 0) ? 4 * data_level : -4 * data_level) : 0;
+        ERROR_EQUALIZER: error = equalizer_error(p, launched);
         default: error = random_between(-2048, 2047);
       endcase
       valid = error_on[p] && ((error_pattern[p] >> (n % error_period[p])) & 1);
@@ -579,6 +582,7 @@ module rfc_tb;
   // set default stimulus
   task automatic default_stimulus();
     data_level = 64;
+    data_pam = 2;
     noise_level = 3;
     toggle_scan = 0;
     for (int p = 0; p < PAIRS; p++) begin
@@ -1753,6 +1757,191 @@ module rfc_tb;
     wait_cycles(300);
   endtask
 
+  // Slice the port's sample to the nearest PAM level. The equalizer sees the
+  // partition's own output, not the model's, so the loop closes through the design.
+  function automatic int equalizer_error(int p, int launched);
+    logic [11:0] sample = seen_sample[launched & (SEEN - 1)][p];
+    int spacing = 8 * data_level;
+    int level;
+    int y;
+    if ($isunknown(sample))
+      return 0;
+    y = int'($signed(sample));
+    level = (y >= 0) ? y / spacing : -((-y - 1) / spacing) - 1;
+    if (level < -data_pam / 2)
+      level = -data_pam / 2;
+    if (level > data_pam / 2 - 1)
+      level = data_pam / 2 - 1;
+    return y - (2 * level + 1) * 4 * data_level;
+  endfunction
+
+  // closed-loop residual
+  localparam int LOOP_WINDOW = 256;
+  localparam int LOOP_SETTLE = 5120;
+  localparam int LOOP_HOLD = 2048;
+  localparam int LOOP_BOUND = 150;
+  bit loop_on = 0;
+  longint loop_square [PAIRS];
+  int loop_peak [PAIRS];
+  int loop_count;
+
+  always @(negedge clk)
+    if (running && loop_on && model.data_checked(cycle)) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        // count an unknown sample as full scale
+        int residual = 4096;
+        if (!$isunknown(eq_sample[p]))
+          residual = int'($signed(eq_sample[p])) - 4 * data_history[(cycle - 10) & MASK][p];
+        if (residual < 0)
+          residual = -residual;
+        loop_square[p] += longint'(residual) * residual;
+        if (residual > loop_peak[p])
+          loop_peak[p] = residual;
+      end
+      loop_count++;
+    end
+
+  task automatic loop_window(output real square[PAIRS], output int peak[PAIRS]);
+    for (int p = 0; p < PAIRS; p++) begin
+      loop_square[p] = 0;
+      loop_peak[p] = 0;
+    end
+    loop_count = 0;
+    loop_on = 1;
+    wait_cycles(LOOP_WINDOW);
+    loop_on = 0;
+    if (loop_count < LOOP_WINDOW / 2)
+      fail($sformatf("only %0d of %0d samples in a residual window were checked", loop_count, LOOP_WINDOW));
+    for (int p = 0; p < PAIRS; p++) begin
+      square[p] = real'(loop_square[p]) / real'((loop_count > 0) ? loop_count : 1);
+      peak[p] = loop_peak[p];
+    end
+  endtask
+
+  task automatic run_converge();
+    int delays[PAIRS] = '{0, 23, 64, 128};
+    real gains[PAIRS][PAIRS] = '{'{0.20, -0.10, 0.08, -0.12}, '{-0.15, 0.18, -0.05, 0.10},
+                                 '{0.09, -0.19, 0.14, 0.06}, '{-0.11, 0.04, -0.16, 0.21}};
+    int step_init = 7;
+    int step_final = 4;
+    int step_period = 999;
+    real square[PAIRS];
+    int peak[PAIRS];
+    real first[PAIRS];
+    real worst_square;
+    int worst_peak;
+    int settled;
+    int elapsed;
+    int misses = 0;
+    bit over;
+
+    // couple every reference into every pair
+    phase("phase setup");
+    data_pam = 4;
+    noise_level = 2;
+    for (int r = 0; r < PAIRS; r++)
+      cm_level[r] = 100;
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int r = 0; r < PAIRS; r++)
+        mix[p][r][(p + r) % 4] = gains[p][r];
+      error_mode[p] = ERROR_EQUALIZER;
+    end
+    set_delays(delays);
+    for (int p = 0; p < PAIRS; p++) begin
+      void'(post(0, 1, 'h20 + 4 * p, step_init));
+      void'(post(0, 1, 'h21 + 4 * p, step_final));
+      void'(post(0, 1, 'h22 + 4 * p, step_period));
+    end
+    wait_queue_empty();
+    for (int p = 0; p < PAIRS; p++)
+      error_on[p] = 1;
+    wait_cycles(200);
+
+    // measure the residual at step 0
+    phase("phase residual before adaptation");
+    loop_window(square, peak);
+    for (int p = 0; p < PAIRS; p++)
+      first[p] = square[p];
+    $display("tb: residual at step 0, mean square %0.0f %0.0f %0.0f %0.0f, peak %0d %0d %0d %0d", square[0], square[1],
+             square[2], square[3], peak[0], peak[1], peak[2], peak[3]);
+
+    // start the schedules and follow the residual
+    phase("phase adaptation");
+    begin
+      rfc_frame last;
+      for (int p = 0; p < PAIRS; p++)
+        last = post(0, 1, 'h23 + 4 * p, 1);
+      wait_frame(last);
+    end
+    settled = -1;
+    elapsed = 0;
+    while (elapsed < LOOP_SETTLE + LOOP_HOLD) begin
+      loop_window(square, peak);
+      elapsed += LOOP_WINDOW;
+      over = 0;
+      worst_square = 0.0;
+      worst_peak = 0;
+      for (int p = 0; p < PAIRS; p++) begin
+        if (square[p] > LOOP_BOUND)
+          over = 1;
+        if (square[p] > worst_square)
+          worst_square = square[p];
+        if (peak[p] > worst_peak)
+          worst_peak = peak[p];
+      end
+      $display("tb: residual after %0d samples, mean square %0.0f %0.0f %0.0f %0.0f, peak %0d %0d %0d %0d", elapsed,
+               square[0], square[1], square[2], square[3], peak[0], peak[1], peak[2], peak[3]);
+      if (over)
+        settled = -1;
+      else if (settled < 0)
+        settled = elapsed;
+      if (over && elapsed > LOOP_SETTLE) begin
+        fail($sformatf("closed loop: residual mean square %0.0f after %0d samples, bound %0d", worst_square, elapsed,
+                       LOOP_BOUND));
+        misses++;
+      end
+    end
+    if (settled < 0 || settled > LOOP_SETTLE) begin
+      fail($sformatf("closed loop did not settle below a mean square of %0d within %0d samples", LOOP_BOUND, LOOP_SETTLE));
+      misses++;
+    end
+
+    // read back the coupling coefficients
+    phase("phase coupling coefficients");
+    begin
+      int nodes[$];
+      int unsigned addrs[$];
+      int unsigned values[$];
+      bit [7:0] statuses[$];
+      for (int p = 0; p < PAIRS; p++)
+        for (int r = 0; r < PAIRS; r++) begin
+          nodes.push_back(p + 1);
+          addrs.push_back('h100 + r * TAPS + (p + r) % 4);
+        end
+      read_list(nodes, addrs, values, statuses);
+      for (int p = 0; p < PAIRS; p++) begin
+        string line = "";
+        for (int r = 0; r < PAIRS; r++) begin
+          int copy = int'(values[4 * p + r]) >>> 11;
+          int ideal = int'(512.0 * gains[p][r]);
+          line = {line, $sformatf(" %0d/%0d", copy, ideal)};
+          if ((copy < 0) != (ideal < 0) || copy - ideal > 10 || ideal - copy > 10) begin
+            fail($sformatf("closed loop: pair %0d reference %0d has copy %0d for a coupling of %0d", p, r, copy, ideal));
+            misses++;
+          end
+        end
+        $display("tb: pair %0d copies against couplings:%s", p, line);
+      end
+    end
+
+    $display("FIGURE loop_settle_samples %0d", settled);
+    $display("FIGURE loop_residual_ms %0.1f", worst_square);
+    $display("FIGURE loop_residual_peak %0d", worst_peak);
+    $display("tb: residual mean square fell from %0.0f %0.0f %0.0f %0.0f", first[0], first[1], first[2], first[3]);
+    if (misses > 0)
+      $error("closed loop: %0d convergence checks failed", misses);
+  endtask
+
   // run the selected test
   initial begin
     running = 0;
@@ -1822,6 +2011,7 @@ module rfc_tb;
       "gaps": limit_cycles = 20000;
       "delay": limit_cycles = 12000;
       "sweep": limit_cycles = 8000;
+      "converge": limit_cycles = 16000;
       default: begin
         $display("tb: unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -1851,6 +2041,7 @@ module rfc_tb;
       "gaps": run_gaps();
       "delay": run_delay();
       "sweep": run_sweep();
+      "converge": run_converge();
       default: ;
     endcase
 
