@@ -70,7 +70,8 @@
       "+test=capture",
       "+test=gaps",
       "+test=delay",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=converge"
     ]
   },
   "spec": "doc/interface.rst",
