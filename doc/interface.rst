@@ -45,7 +45,7 @@ Port                         Dir    Width Clock   Description
 ``adcP_cm_valid``            in     1     clk     ``adcP_cm`` holds a sample
 ``eqP_sample``               out    12    clk     corrected sample
 ``eqP_sample_valid``         out    1     clk     ``eqP_sample`` holds a sample
-``eqP_error``                in     12    clk     slicer error for a corrected sample
+``eqP_error``                in     12    clk     slicer error, sample minus decision
 ``eqP_error_valid``          in     1     clk     ``eqP_error`` holds an error
 ``ring_in_data``             in     8     ring    ring byte in
 ``ring_in_frame``            in     1     ring    first byte of a frame
@@ -159,6 +159,14 @@ E must be presented so that the top captures it at edge E + 1 + R. ``R`` is
 programmed in the partition's ``DELAY`` register and may be 0 to 128. ``R`` = 0
 means the equalizer answers within the same cycle.
 
+The error is the slicer input minus the decision, ``e(t) = y(t) - a(t)``,
+where ``a(t)`` is the level that the slicer chose for ``y(t)``, both in units
+of ``eqP_sample``. A positive error therefore means that the corrected sample
+stands above its decision. Because the filter subtracts ``S(t)``, the update
+below raises a coefficient whose reference has the sign of the error, which
+lowers the next such sample. An equalizer that returns ``a(t) - y(t)`` drives
+the coefficients away from the interference.
+
 Each valid error updates one word of two coefficients, at the LMS pointer
 ``w`` (0 to ``2 x TAPS - 1``), which then moves to the next word, wrapping
 from the last to 0. An invalid error updates nothing and leaves the pointer.
@@ -170,8 +178,10 @@ The pointer is 0 after a core reset. For each coefficient ``i`` of word ``w``
    inc_i = sgn(e) * (x_r(t - k) <<< (s - 1))     for s = 1 to 15, 0 for s = 0
    c_i   = clamp(c_i + inc_i)                    clamp limits to -2^22 to 2^22 - 1
 
-``sgn(e)`` is +1, 0 or -1. ``x_r(t - k)`` is the reference sample that the
-filter multiplied with ``c_i`` to form ``y(t)``, for every ``R`` in range.
+``sgn(e)`` is +1, 0 or -1, and ``sgn(0)`` is 0: a valid error of 0 leaves
+both coefficients of its word unchanged and still moves the pointer.
+``x_r(t - k)`` is the reference sample that the filter multiplied with ``c_i``
+to form ``y(t)``, for every ``R`` in range.
 ``s`` is the step of the pair: an error that the top captures at edge n uses
 the value that the top's step register held after edge n - 1.
 
@@ -195,6 +205,48 @@ after a reset can return it to 0 for a while. STATUS.READY can only be read as
 
 A write of ``DELAY`` takes effect at once. For the next 128 cycles the updates
 use misaligned references, so set the step to 0 around such a change.
+
+Convergence
+~~~~~~~~~~~
+
+Under the conditions below, the residual interference of every pair falls
+under the bound given in "Latency and throughput" within 5,120 samples of the
+write that starts the step schedules, and stays under it. The residual is
+``y(t)`` minus its ideal level, four times the symbol sent on ``adcP_diff``.
+Its mean square is taken over windows of 256 consecutive samples.
+
+=============================== ===============================================================
+Condition                       Value
+=============================== ===============================================================
+data on ``adcP_diff``           PAM-4, symbols -3, -1, 1 and 3 times 64
+slicer levels on ``eqP_sample`` -768, -256, 256 and 768, thresholds at -512, 0 and 512
+noise on ``adcP_diff``          uniform integer, -2 to 2
+``adcP_cm``                     uniform integer, -100 to 100, valid every cycle
+coupling                        reference r reaches pair P at lag (P + r) mod 4 with gain G(P, r)
+``GAIN_r`` and ``DC_SHIFT``     16 and 6, the reset values
+``DELAY`` and round trip        0, 23, 64 and 128 for pairs 0 to 3
+step schedule                   ``STEP_INIT_P`` 7, ``STEP_FINAL_P`` 4, ``STEP_PERIOD_P`` 999
+``eqP_error_valid``             high every cycle
+=============================== ===============================================================
+
+===== ======= ======= ======= =======
+Pair  G(P, 0) G(P, 1) G(P, 2) G(P, 3)
+===== ======= ======= ======= =======
+0      0.20   -0.10    0.08   -0.12
+1     -0.15    0.18   -0.05    0.10
+2      0.09   -0.19    0.14    0.06
+3     -0.11    0.04   -0.16    0.21
+===== ======= ======= ======= =======
+
+Each row of G sums to at most 0.52 in magnitude, so with references of about
+100 the largest input is near 192 + 52 + 2, well inside the 10-bit
+``adcP_diff``, and four times it fits the 12-bit corrected sample. The
+interference alone stays under half the level spacing (64 on ``adcP_diff``,
+256 on ``eqP_sample``), so the slicer decides correctly from the start. In
+the testbench run ``converge`` over 64 seeds, its mean square before adaptation
+was 3,052 to 5,408 in units of ``eqP_sample``, about 100 times that of the
+noise (32). After convergence each coupling copy ``q`` must lie within 10 of
+``512 x G(P, r)``.
 
 Register ring
 -------------
@@ -457,4 +509,9 @@ Figure                                       Value    Bound
 differential sample in to corrected sample   11       18 cycles
 slicer error in to updated coefficient       3        7 cycles
 samples per pair per cycle                   1        1
+samples until the residual stays under bound 2,560    5,120 samples
+residual mean square after convergence       58       150
 ============================================ ======== ===============
+
+The two convergence figures are those of the testbench run ``converge`` at
+seed 1 under the conditions of "Convergence", for the worst pair.
