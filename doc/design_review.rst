@@ -191,3 +191,18 @@ again in the same way. The review found one fault, which shows in two cases.
      - As DR-16.
      - ``coef``: ring writes to each half of a word at step 0 leave the other
        half unchanged.
+   * - DR-20
+     - serious
+     - Case 4 of the second review. The interface called ``eqP_error`` the
+       slicer error and gave no polarity. An equalizer that returns the
+       decision minus the sample drives the coefficients away from the
+       interference: in the closed loop the residual mean square rose from
+       about 4,000 to about 30,000. The reference model takes the error from
+       the pins and is written from the same document as the RTL, so it
+       cannot show whether the filter and the update agree in sign.
+     - None in the RTL, which already uses ``e = y - d`` with ``sgn(0) = 0``.
+       The interface document states the polarity, the zero case and a
+       convergence bound with its conditions.
+     - ``converge``: a PAM-4 slicer in the testbench answers from
+       ``eqP_sample`` through the programmed round trip. The run fails when
+       the error's sign is flipped (closed-loop run record).
