@@ -1902,7 +1902,8 @@ module rfc_tb;
       end
     end
     if (settled < 0 || settled > LOOP_SETTLE) begin
-      fail($sformatf("closed loop did not settle below a mean square of %0d within %0d samples", LOOP_BOUND, LOOP_SETTLE));
+      fail($sformatf("closed loop did not settle below a mean square of %0d within %0d samples", LOOP_BOUND,
+                     LOOP_SETTLE));
       misses++;
     end
 
@@ -1926,7 +1927,8 @@ module rfc_tb;
           int ideal = int'(512.0 * gains[p][r]);
           line = {line, $sformatf(" %0d/%0d", copy, ideal)};
           if ((copy < 0) != (ideal < 0) || copy - ideal > 10 || ideal - copy > 10) begin
-            fail($sformatf("closed loop: pair %0d reference %0d has copy %0d for a coupling of %0d", p, r, copy, ideal));
+            fail($sformatf("closed loop: pair %0d reference %0d has copy %0d for a coupling of %0d", p, r, copy,
+                           ideal));
             misses++;
           end
         end
@@ -1937,7 +1939,8 @@ module rfc_tb;
     $display("FIGURE loop_settle_samples %0d", settled);
     $display("FIGURE loop_residual_ms %0.1f", worst_square);
     $display("FIGURE loop_residual_peak %0d", worst_peak);
-    $display("tb: residual mean square fell from %0.0f %0.0f %0.0f %0.0f", first[0], first[1], first[2], first[3]);
+    $display("tb: residual mean square before adaptation %0.0f %0.0f %0.0f %0.0f", first[0], first[1], first[2],
+             first[3]);
     if (misses > 0)
       $error("closed loop: %0d convergence checks failed", misses);
   endtask
