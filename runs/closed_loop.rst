@@ -4,10 +4,10 @@ Closed-loop convergence run (converge)
 The testbench run ``converge`` closes the adaptation loop through the design.
 An equalizer in the testbench takes each pair's ``eqP_sample`` at the port,
 slices it to PAM-4 levels and returns ``e = y - a`` on ``eqP_error`` after the
-round trip programmed in ``DELAY``. The conditions are those of the interface
-document, section "Convergence": PAM-4 data of 64 per level step on
-``adcP_diff``, noise of -2 to 2, common-mode samples of -100 to 100, and a
-signed coupling matrix that brings each reference into each pair at lag
+round trip programmed in ``DELAY``. The conditions are those of
+Titicaca-RFC interface, section "Convergence": PAM-4 symbols of -3, -1, 1 and
+3 times 64 on ``adcP_diff``, noise of -2 to 2, common-mode samples of -100 to
+100, and a signed coupling matrix that brings each reference into each pair at lag
 (P + r) mod 4. The step schedule of each pair is set through the ring to run
 from 7 to 4, one step every 1,000 cycles, as a user would set it.
 
@@ -103,16 +103,21 @@ top's final netlist, Verilator, seeds 1 to 3     pass, 2,816  0.67 to 0.72 s
                                                  to 3,072
 ================================================ ============ ===========
 
+The whole run is 12,421 cycles. Both ``--only bench`` checks passed with 14
+of 14 items and the ten runs, in 80 s each, most of it the Verilator build.
 The four-state run used the simulator on the RTL, the macros' models and the
-kit's cell model for the clock gate. Both ``--only bench`` checks passed with 14 of 14 items and the ten runs,
-in 80 s each, most of it the Verilator build. The whole run is 12,421 cycles.
+kit's cell model for the clock gate.
+
 The netlist runs used the flattened final netlist of the top from the main
-build's last gate-level sign-off (``gatesim/final/flat.sv`` and its cell
-models, with the partitions as RTL), built with the commands of its
-``build.log.cmd`` and this bench, in this branch's build folder. They were run
-as that check runs them: ``+verilator+rand+reset+1`` for all ones, and
-``+verilator+rand+reset+2`` with seeds 1 to 3. The netlist bench took 26 s to
-convert and 2 min 40 s to compile with four jobs.
+checkout's last gate-level sign-off (``build/signoff/rfc_top/gatesim/final``,
+its ``flat.sv`` and cell models, with the partitions as RTL). It was built
+with the commands of that folder's ``build.log.cmd`` and this branch's bench,
+in this branch's build folder, and run as that check runs it:
+``+verilator+rand+reset+1`` for all ones, and ``+verilator+rand+reset+2`` with
+seeds 1 to 3. The netlist bench took 26 s to convert and 2 min 40 s to compile
+with four jobs. Sign-off repeats each run on two netlists from four starts, so
+this run adds about 6 s to that check if the synthesized netlist runs as fast
+as the final one, which was not measured.
 
 The flipped sign
 ----------------
@@ -142,8 +147,8 @@ Not run
 - The gate-level runs on the synthesized netlist, and the partition's own
   gate-level runs. Only the top's final netlist was run, and only this run.
 - Coverage and mutants with the new run.
-- The step where the schedule changes the step: the testbench drops the errors
-  of the few cycles in which the model cannot know which step the design
-  holds, as in the other runs. An equalizer in use would not, so these cycles
-  are not covered by this run.
+- Errors at a step change. The testbench drops the errors of the few cycles
+  around each step change in which the model cannot know which step the
+  design holds, as in the other runs. An equalizer in use would not, so this
+  run does not cover those cycles.
 - The plan's list of testbench runs does not yet name ``converge``.
