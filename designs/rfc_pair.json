@@ -72,7 +72,8 @@
       "+test=delay",
       "+test=sweep",
       "+test=reset_phase",
-      "+test=slots"
+      "+test=slots",
+      "+test=converge"
     ]
   },
   "spec": "doc/interface.rst",

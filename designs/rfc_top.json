@@ -71,7 +71,8 @@
       "+test=delay",
       "+test=sweep",
       "+test=reset_phase",
-      "+test=slots"
+      "+test=slots",
+      "+test=converge"
     ]
   },
   "spec": "doc/interface.rst",

@@ -162,7 +162,12 @@ Second review
 -------------
 
 The fix of DR-2 changed the clock gating, so the gating at step 0 was reviewed
-again in the same way. The review found one fault, which shows in two cases.
+again in the same way. The review found one fault, which shows in two cases
+(DR-16 and DR-17). It also raised four cases of the ring handshake, the LMS
+slots and the slicer error (DR-18 to DR-21). Each was given a directed run.
+Two corrected the interface document and none changed the RTL. Logic that
+the mutant survivors showed to be unreachable from the ports at the specified
+clock rates is entered as DR-22 to DR-24.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +225,21 @@ again in the same way. The review found one fault, which shows in two cases.
        the coefficient, and a frame that reports DONE is not refused.
      - ``slots``: 12 rounds, 8 PENDING and 4 DONE, each checked against the
        model. Passes on the RTL.
+   * - DR-20
+     - serious
+     - Case 4 of the second review. The interface called ``eqP_error`` the
+       slicer error and gave no polarity. An equalizer that returns the
+       decision minus the sample drives the coefficients away from the
+       interference: in the closed loop the residual mean square rose from
+       about 4,000 to about 30,000. The reference model takes the error from
+       the pins and is written from the same document as the RTL, so it
+       cannot show whether the filter and the update agree in sign.
+     - None in the RTL, which already uses ``e = y - d`` with ``sgn(0) = 0``.
+       The interface document states the polarity, the zero case and a
+       convergence bound with its conditions.
+     - ``converge``: a PAM-4 slicer in the testbench answers from
+       ``eqP_sample`` through the programmed round trip. The run fails when
+       the error's sign is flipped (closed-loop run record).
    * - DR-21
      - minor
      - The LMS pointer is at word 3, a ring write to coefficient 14 (word 7)
@@ -235,7 +255,7 @@ again in the same way. The review found one fault, which shows in two cases.
      - ``slots``: both variants, the served slot checked against the model in
        every ``eq0_sample``, both coefficients of words 3 and 7 read back.
        Passes on the RTL. Flat timing in the run record of the bench cases.
-   * - DR-23
+   * - DR-22
      - minor
      - A partition answers BUSY only to an access that reaches its register
        block during the reset sweep. The sweep ends at ``clk`` edge C1 + 13.
@@ -246,7 +266,7 @@ again in the same way. The review found one fault, which shows in two cases.
      - None. The safeguard stays and no case can exercise it.
      - Reasoning in the run record of the bench cases. The partition's mutant
        that drops BUSY survives for this reason.
-   * - DR-24
+   * - DR-23
      - minor
      - The refill hold cannot change a coefficient. A core reset sets every
        step to 0, and a nonzero step needs two frames to the top's node after
@@ -258,7 +278,7 @@ again in the same way. The review found one fault, which shows in two cases.
      - None. The hold stays as a safeguard and as the source of FILLED.
      - ``slots``: STATUS read at C3 + 139 with ``DELAY`` 128 must read READY
        alone. Passes on the RTL.
-   * - DR-25
+   * - DR-24
      - minor
      - The reset of a node's acknowledge synchronizer acts only in the two
        ``ring_clk`` edges after a ring reset ends. No access can start there,

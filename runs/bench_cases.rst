@@ -220,7 +220,7 @@ rates.
 - 94 (partition), BUSY recorded as no outcome. BUSY needs an access at the
   register block before the sweep ends at ``clk`` edge C1 + 13, and the
   earliest access after a core reset starts at K3 and reaches it at C1 + 21
-  or later. A safeguard for a case that cannot arise (DR-23).
+  or later. A safeguard for a case that cannot arise (DR-22).
 - 97 (partition), the copy of the access taken in every cycle except the one
   of the synchronized request. The node holds the command, address and data
   from the request's rise until the acknowledge falls, and changes them only
@@ -232,7 +232,7 @@ rates.
   saves read power and stays.
 - 102 (top), no reset on the acknowledge synchronizer of ``u_pair2``'s node.
   It differs only in the two ``ring_clk`` edges after a ring reset ends, and
-  no access starts there (DR-25).
+  no access starts there (DR-24).
 
 Not checked
 -----------
