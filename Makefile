@@ -217,7 +217,7 @@ abstract-pair: $(PAIR_VIEWS)/rfc_pair.lef $(foreach corner,$(PAIR_CORNERS),$(PAI
 SIGNOFF_JOBS ?= 8
 
 signoff-pair: $(PAIR)/6_final.gds
-	signoff run signoff/rfc_pair.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rfc_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 ci-pair: $(PAIR)/global_place.targets
 
@@ -265,7 +265,8 @@ include scripts/checks.mk
 
 # Every level from its sources to GDS, the sign-off command at each level, and
 # the project's own checks on the final netlists. A failure stops nothing
-# after it, and the target fails at the end.
+# after it, and the target fails at the end. SIGNOFF_ARGS=--release holds
+# both levels to the release bars.
 SIGNOFF_CHECKS = check-xprop check-scan-pair check-scan-top check-slvt check-clocks check-flat check-selftest
 FINAL_NETLISTS = CHECK_PAIR_NETLIST=build/rfc_pair/6_final.v CHECK_TOP_NETLIST=build/rfc_top/6_final.v
 
