@@ -18,16 +18,16 @@ rfc_pair,wire_length_um,53753
 rfc_top,bench_error_latency_cycles,3
 rfc_top,bench_pair_samples_per_cycle,1
 rfc_top,bench_sample_latency_cycles,11
-rfc_top,cell_area_um2,1029.13
+rfc_top,cell_area_um2,1034.84
 rfc_top,core_area_um2,31793.7
 rfc_top,die_area_um2,31931.4
 rfc_top,excepted_endpoints,384
 rfc_top,exceptions,13
-rfc_top,hold_slack_ns,0.005714
+rfc_top,hold_slack_ns,0.005495
 rfc_top,max_delays_ns,1
 rfc_top,period_ns,1
-rfc_top,power_mw,95.3189
-rfc_top,setup_slack_ns,0.055521
-rfc_top,synth_cells,5332
+rfc_top,power_mw,79.2622
+rfc_top,setup_slack_ns,0.038436
+rfc_top,synth_cells,5752
 rfc_top,timed_endpoints,5889
-rfc_top,wire_length_um,69192.7
+rfc_top,wire_length_um,70408.8
