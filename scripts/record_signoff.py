@@ -1,4 +1,4 @@
-"""Sign-off figures into runs/signoff.csv"""
+"""Sign-off figures into runs/signoff.csv, and each mode's slack into the run table"""
 
 import csv
 import json
@@ -11,11 +11,30 @@ FIGURES = ("bench_error_latency_cycles", "bench_pair_samples_per_cycle", "bench_
            "timed_endpoints", "wire_length_um")
 
 
+def append_modes(name, figures, runs_file, run):
+    """Append one row a sign-off mode to the run table: setup at SS, hold at FF."""
+    rows = []
+    for mode in ("func", "shift"):
+        setup = figures.get(f"setup_slack_{mode}_SS_ns")
+        hold = figures.get(f"hold_slack_{mode}_FF_ns")
+        if setup is None or hold is None:
+            print(f"record: no {mode} slack at SS and FF in the report", file=sys.stderr)
+            return 1
+        rows.append([run, name, f"signoff {mode}", f"{setup * 1000:.1f}", "", f"{hold * 1000:.1f}",
+                     f"{figures['utilisation_pct']:.2f}", str(figures["placed_cells"]), f"{figures['cell_area_um2']:.1f}",
+                     "", str(figures.get("router_violations", ""))])
+    with open(runs_file, "a", newline="") as out:
+        csv.writer(out, lineterminator="\n").writerows(rows)
+    for row in rows:
+        print("record: " + ",".join(row))
+    return 0
+
+
 def main():
-    if len(sys.argv) != 4:
-        print("usage: record_signoff.py NAME REPORT_JSON CSV", file=sys.stderr)
+    if len(sys.argv) not in (4, 6):
+        print("usage: record_signoff.py NAME REPORT_JSON CSV [RUNS_CSV RUN]", file=sys.stderr)
         return 2
-    name, report_file, table_file = sys.argv[1:]
+    name, report_file, table_file = sys.argv[1:4]
     report = json.load(open(report_file))
     figures = report.get("figures", {})
     missing = [figure for figure in FIGURES if figure not in figures]
@@ -35,6 +54,8 @@ def main():
         writer.writerow(["name", "figure", "value"])
         writer.writerows(rows)
     print(f"record: {name} from {report_file}, verdict {report.get('verdict')}, {len(FIGURES)} figures")
+    if len(sys.argv) == 6:
+        return append_modes(name, figures, sys.argv[4], sys.argv[5])
     return 0
 
 
