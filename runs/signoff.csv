@@ -1,5 +1,8 @@
 name,figure,value
 rfc_pair,bench_error_latency_cycles,3
+rfc_pair,bench_loop_residual_ms,57.9
+rfc_pair,bench_loop_residual_peak,21
+rfc_pair,bench_loop_settle_samples,2560
 rfc_pair,bench_pair_samples_per_cycle,1
 rfc_pair,bench_sample_latency_cycles,11
 rfc_pair,cell_area_um2,1775.04
@@ -16,6 +19,9 @@ rfc_pair,synth_cells,10326
 rfc_pair,timed_endpoints,7705
 rfc_pair,wire_length_um,53753
 rfc_top,bench_error_latency_cycles,3
+rfc_top,bench_loop_residual_ms,57.9
+rfc_top,bench_loop_residual_peak,21
+rfc_top,bench_loop_settle_samples,2560
 rfc_top,bench_pair_samples_per_cycle,1
 rfc_top,bench_sample_latency_cycles,11
 rfc_top,cell_area_um2,1034.84

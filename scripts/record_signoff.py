@@ -5,7 +5,8 @@ import json
 import sys
 
 # The figures that the sign-off record check holds to the table
-FIGURES = ("bench_error_latency_cycles", "bench_pair_samples_per_cycle", "bench_sample_latency_cycles",
+FIGURES = ("bench_error_latency_cycles", "bench_loop_residual_ms", "bench_loop_residual_peak",
+           "bench_loop_settle_samples", "bench_pair_samples_per_cycle", "bench_sample_latency_cycles",
            "cell_area_um2", "core_area_um2", "die_area_um2", "excepted_endpoints", "exceptions",
            "hold_slack_ns", "max_delays_ns", "period_ns", "power_mw", "setup_slack_ns", "synth_cells",
            "timed_endpoints", "wire_length_um")
