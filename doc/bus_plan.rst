@@ -9,8 +9,8 @@ strip and the south band, because the top has no rows over the partitions.
 Every bus passes a register at each station named below, and no signal of the
 top passes through a partition without a register.
 
-The table gives each bus as the routed top of run top-route-4 has it, with the
-partitions of run pair-grid-1 as their Liberty views. ``make bus-plan`` measures
+The table gives each bus as the routed top of run release-1 has it, with the
+partitions of the same run as their Liberty views. ``make bus-plan`` measures
 every figure with ``flow/top/buses.tcl`` and writes the table, so you rerun it
 on a new layout rather than editing the numbers. A row that covers the four
 pairs gives the worst slack and the longest reach of the four copies, and the
@@ -93,7 +93,7 @@ M7 with double spacing only, because the kit's width table for M6 and M7 steps
 from 0.032 um to 0.16 um and has no double width.
 
 Along the strip M6 offers about 780 tracks (50 um at a 64 nm pitch), less the
-power straps and the ``clk`` trunk. Counted from the widths in the table, the
+power straps, which take about a fifth of them, and the ``clk`` trunk. Counted from the widths in the table, the
 buses along the strip need 36 tracks for the broadcast, 9 for the ring return,
 48 for scan, 4 for the resets and test controls and 16 for the steps, 113
 tracks or about 15%.

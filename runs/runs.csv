@@ -26,3 +26,7 @@ top-grid-2,rfc_top,placed,67.5,0.0,0.9,8.61,6936,970.9,,
 top-grid-2,rfc_top,cts,33.8,0.0,6.2,9.01,7288,1018.4,,
 top-grid-2,rfc_top,repaired,27.1,0.0,7.7,9.15,7459,1034.8,0,
 top-grid-2,rfc_top,6_final,30.7,0.0,7.6,9.15,7459,1034.8,0,0
+release-1,rfc_pair,signoff func,51.6,,6.6,54.82,11348,1775.0,,0
+release-1,rfc_pair,signoff shift,698.0,,6.6,54.82,11348,1775.0,,0
+release-1,rfc_top,signoff func,38.4,,5.5,58.44,7459,1034.8,,0
+release-1,rfc_top,signoff shift,344.6,,5.5,58.44,7459,1034.8,,0
