@@ -205,8 +205,8 @@ Two survivors of the partition are now caught by ``slots``:
   increment of the written coefficient. ``slots`` lets word 7 adapt right
   after the write, and ``eq0_sample`` and the read-back differ from the model.
 
-The other survivors cannot be reached from the ports at the specified clock
-rates.
+The other survivors, but for 92, cannot be reached from the ports at the
+specified clock rates.
 
 - 19 (partition), ``access_open`` stuck at 0 in the node's in-progress term.
   A frame that follows with no idle byte has its byte 7 eight ``ring_clk``
@@ -228,8 +228,9 @@ rates.
   condition makes the crossing qualified, as the plan's ring handshake and the
   crossing list of the sign-off configuration declare it. It stays.
 - 92 (top), the coefficient regfile's read enable of ``u_pair2`` stuck at 1.
-  The extra reads fall in cycles whose read data nothing uses. The enable
-  saves read power and stays.
+  This one is reached in every run, but the extra reads fall in cycles whose
+  read data nothing uses, so only the power changes, and no port shows it.
+  No test catches it. The enable saves read power and stays.
 - 102 (top), no reset on the acknowledge synchronizer of ``u_pair2``'s node.
   It differs only in the two ``ring_clk`` edges after a ring reset ends, and
   no access starts there (DR-24).
