@@ -846,7 +846,7 @@ Budgets
      - at most 12 um
      - 4 um
      - project floorplan check
-     - 4.428 um (top-route-4)
+     - 4.428 um (top-route-4, the same floorplan in release-1)
 
 Verification
 ------------

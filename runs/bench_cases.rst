@@ -230,7 +230,18 @@ specified clock rates.
 - 92 (top), the coefficient regfile's read enable of ``u_pair2`` stuck at 1.
   This one is reached in every run, but the extra reads fall in cycles whose
   read data nothing uses, so only the power changes, and no port shows it.
-  No test catches it. The enable saves read power and stays.
+  The read enable is ``move | fetch`` (``rtl/pair/rfc_lms.sv``), and the read
+  data reaches the rest of the LMS only through ``fetched``. Every user of
+  ``fetched`` is qualified by the registered copy of one of those two terms:
+  ``current`` and the slot's write take it under ``update_q`` (the registered
+  ``move``), and the access's answer and the merged write under
+  ``access_fetched`` (the registered ``fetch``). In a cycle after a read that
+  the RTL skips, the regfile's output is therefore never used, whatever it
+  holds, and no sequence at the ports can tell the mutant apart. The
+  sign-off command replaces such a mutant once its proof shows that no
+  output changes, but its proof did not finish at the top's size, so it
+  stays a survivor. No test can catch it; this is reasoning, not a proof run
+  by the project. The enable saves read power and stays.
 - 102 (top), no reset on the acknowledge synchronizer of ``u_pair2``'s node.
   It differs only in the two ``ring_clk`` edges after a ring reset ends, and
   no access starts there (DR-24).
