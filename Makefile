@@ -137,7 +137,7 @@ $(PAIR)/cts.odb: $(PAIR)/cts.sha
 	@grep -h "^cts:\|CTS-0901" $(PAIR)/logs/cts.log
 
 # Insertion delay and skew of both trees, at each corner.
-$(PAIR)/cts.clocks: $(PAIR)/cts.checked scripts/clock_report.tcl
+$(PAIR)/cts.clocks: $(PAIR)/cts.checked scripts/clock_report.tcl scripts/corner_libs.tcl
 	@rm -f $@
 	@for corner in slow fast; do \
 		log=$(PAIR)/logs/clock.cts.$$corner.log; \
@@ -228,11 +228,11 @@ equivalence-pair: $(PAIR)/global_place.checked
 # layout pictures
 picture-pair: doc/images/rfc_pair_placed.png doc/images/rfc_pair_routed.png
 
-doc/images/rfc_pair_placed.png: $(PAIR)/placed.odb flow/pair/picture.tcl
+doc/images/rfc_pair_placed.png: $(PAIR)/placed.odb flow/pair/picture.tcl flow/common/picture.tcl
 	@mkdir -p $(@D)
 	$(call logged,PICTURE_DEF=$(PAIR)/placed.def PICTURE_FILE=$@ $(PICTURE) flow/pair/picture.tcl,$(PAIR)/logs/picture.log,picture-pair)
 
-doc/images/rfc_pair_routed.png: $(PAIR)/6_final.odb flow/pair/picture.tcl
+doc/images/rfc_pair_routed.png: $(PAIR)/6_final.odb flow/pair/picture.tcl flow/common/picture.tcl
 	@mkdir -p $(@D)
 	$(call logged,PICTURE_DEF=$(PAIR)/6_final.def PICTURE_FILE=$@ $(PICTURE) flow/pair/picture.tcl,$(PAIR)/logs/picture_routed.log,picture-pair)
 
@@ -374,7 +374,7 @@ HANDOFF_CHECK_FILES = $(foreach run,$(BOUNDARY_RUNS),$(HANDOFF_CHECK)/boundary.$
 dot_word = $(word $(2),$(subst ., ,$(1)))
 
 $(HANDOFF_CHECK)/boundary.%.tsv: $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) $(HANDOFF_PAIR_LIBS) \
-	scripts/boundary_timing.tcl constraints/rfc_top.sdc
+	scripts/boundary_timing.tcl scripts/corner_libs.tcl constraints/rfc_top.sdc
 	$(call logged,BOUNDARY_VIEW=$(call dot_word,$*,1) BOUNDARY_MODE=$(call dot_word,$*,2) \
 		BOUNDARY_CORNER=$(call dot_word,$*,3) BOUNDARY_TOP_NETLIST=$(TOP)/6_final.v \
 		BOUNDARY_TOP_SPEF=$(HANDOFF)/rfc_top.$(call dot_word,$*,3).spef BOUNDARY_PAIR_NETLIST=$(PAIR)/6_final.v \
@@ -397,7 +397,7 @@ CLOCK_REPORT_ENV_rfc_pair = CLOCK_DEF=$(PAIR)/6_final.def CLOCK_SDC=constraints/
 CLOCK_REPORT_ENV_rfc_top = CLOCK_DEF=$(TOP)/6_final.def CLOCK_SDC=constraints/rfc_top.sdc \
 	CLOCK_LEFS=$(PAIR_VIEWS)/rfc_pair.lef CLOCK_LIBS=$(PAIR_VIEWS)/rfc_pair_$$corner.lib
 
-$(HANDOFF_CHECK)/clock.%.log: $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) $(HANDOFF_PAIR_LIBS) scripts/clock_report.tcl
+$(HANDOFF_CHECK)/clock.%.log: $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) $(HANDOFF_PAIR_LIBS) scripts/clock_report.tcl scripts/corner_libs.tcl
 	@mkdir -p $(@D)
 	@echo "clock $*: log in $@"
 	@corner=$(call dot_word,$*,2); $(CLOCK_REPORT_ENV_$(call dot_word,$*,1)) CLOCK_CORNER=$$corner \
@@ -427,7 +427,7 @@ handoff-crosscheck: $(foreach run,$(CROSSCHECK_RUNS),$(HANDOFF_CHECK)/flat/$(run
 	python3 scripts/handoff_tables.py --check $(HANDOFF_CHECK) --pair-run $(HANDOFF_PAIR_RUN) \
 		--top-run $(HANDOFF_TOP_RUN) --crosscheck --out $(HANDOFF_TABLES)
 
-$(HANDOFF_CHECK)/flat/%.log: $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) scripts/flat_timing.tcl constraints/rfc_top.sdc
+$(HANDOFF_CHECK)/flat/%.log: $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) scripts/flat_timing.tcl scripts/corner_libs.tcl constraints/rfc_top.sdc
 	$(call run_check,flat $*,$@.new,FLAT_TOP_NETLIST=$(TOP)/6_final.v FLAT_PARTITION_NETLIST=$(PAIR)/6_final.v \
 		FLAT_SDC=constraints/rfc_top.sdc FLAT_MODE=$(call dot_word,$*,1) FLAT_CORNER=$(call dot_word,$*,2) \
 		FLAT_TOP_SPEF=$(HANDOFF)/rfc_top.$(call dot_word,$*,2).spef \

@@ -57,19 +57,10 @@ foreach lef $extra_lefs {
     read_lef $lef
 }
 
-# libraries of the corner
-set tag [dict get {slow SS fast FF} $corner]
-foreach vt {RVT LVT SLVT} {
-    foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-        OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib] {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
-    }
-}
-
-# The macros have a typical view only, which serves every corner.
-foreach macro $macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
+# libraries of the corner; the macros have a typical view only, which serves
+# every corner
+source scripts/corner_libs.tcl
+read_corner_libs $platform $corner $macros
 foreach lib $extra_libs {
     read_liberty $lib
 }

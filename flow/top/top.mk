@@ -73,7 +73,7 @@ $(TOP)/cts.odb: $(TOP)/cts.sha
 
 # Insertion delay and skew of both clocks at each corner, with the
 # partition's view of that corner.
-$(TOP)/cts.clocks: $(TOP)/cts.odb scripts/clock_report.tcl
+$(TOP)/cts.clocks: $(TOP)/cts.odb scripts/clock_report.tcl scripts/corner_libs.tcl
 	@rm -f $@
 	@for corner in slow fast; do \
 		log=$(TOP)/logs/clock.cts.$$corner.log; \
@@ -163,7 +163,7 @@ doc/images/rfc_top_placed.png: $(TOP)/placed.targets scripts/top_image.py
 		ADDITIONAL_LEFS="$(lastword $(TOP_LEFS)) $(TOP_PAIR_LEF)" \
 		python3 scripts/top_image.py $(TOP)/placed.def $@,$(TOP)/logs/picture.log,picture-top)
 
-doc/images/rfc_top_routed.png: $(TOP)/6_final.odb flow/top/picture.tcl
+doc/images/rfc_top_routed.png: $(TOP)/6_final.odb flow/top/picture.tcl flow/common/picture.tcl
 	@mkdir -p $(@D)
 	$(call logged,PICTURE_DEF=$(TOP)/6_final.def PICTURE_FILE=$@ PICTURE_LEFS="$(TOP_LEFS) $(TOP_PAIR_LEF)" \
 		$(PICTURE) flow/top/picture.tcl,$(TOP)/logs/picture_routed.log,picture-top)

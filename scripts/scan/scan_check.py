@@ -4,14 +4,12 @@
 import argparse
 import os
 import re
-import shlex
-import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+import cellsim  # noqa: E402
+
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "rfc_scan_tb.sv")
-KIT_MODELS = ["asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
-              "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
-              "asap7sc7p5t_SEQ_RVT_TT_220101.v", "empty.v"]
 CHAIN_LIMIT = 500
 STITCH_LINE = re.compile(r"^scan stitch: chain (\d+) on (\S+), (\d+) flops")
 SCAN_FLOP = re.compile(r"^\s*SDFH\w*_ASAP7_75t_\w+\s", re.M)
@@ -87,12 +85,9 @@ def main():
     parser.add_argument("--time-limit", type=int, default=600, help="seconds")
     arguments = parser.parse_args()
 
-    simulator = shlex.split(os.environ.get("SIMULATOR", ""))
-    if not simulator:
-        fail("SIMULATOR is not set (tools/tools.mk)")
-    platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")
-    model_folder = os.path.join(platform, "verilog/stdcell")
-    for path in arguments.models + [BENCH] + [os.path.join(model_folder, name) for name in KIT_MODELS]:
+    simulator = cellsim.simulator(fail)
+    model_folder = cellsim.model_folder(fail)
+    for path in arguments.models + [BENCH]:
         if not os.path.isfile(path):
             fail(f"missing input {path}")
     os.makedirs(arguments.out, exist_ok=True)
@@ -123,44 +118,20 @@ def main():
             text.write("".join(str(streams[bit][shift]) for bit in reversed(range(chains))) + "\n")
     print(f"scan: {chains} chains, longest {longest} flops, pattern of {pattern_length} bits, {shifts} shifts")
 
-    # The kit has models of its RVT cells only, so the netlists are read with every cell named as its RVT twin.
-    netlists = []
-    for index, level in enumerate(arguments.level):
-        renamed = os.path.join(arguments.out, f"rvt{index}_{os.path.basename(level[0])}")
-        with open(level[0]) as netlist:
-            text = re.sub(r"\b(\w+_ASAP7_75t_)(?:L|SL)\b", r"\1R", netlist.read())
-        with open(renamed, "w") as netlist:
-            netlist.write(text)
-        netlists.append(renamed)
+    netlists = [cellsim.rvt_copy(level[0], arguments.out, index) for index, level in enumerate(arguments.level)]
 
-    # Write the argument file
+    # Write the argument file and run the bench
     arguments_file = os.path.join(arguments.out, "scan.f")
-    with open(arguments_file, "w") as listing:
-        listing.write("-top rfc_scan_tb\n+nospecify\n")
-        listing.write(f"+define+SCAN_DUT={arguments.top}\n")
-        listing.write(f"+define+SCAN_CHAINS={chains}\n+define+SCAN_SHIFTS={shifts}\n")
-        listing.write(f"+stimulus={os.path.abspath(stimulus)}\n")
-        for path in netlists + arguments.models + [BENCH]:
-            listing.write(os.path.abspath(path) + "\n")
-        for name in KIT_MODELS:
-            listing.write("-v " + os.path.join(model_folder, name) + "\n")
-
-    # Run the bench
+    cellsim.write_listing(arguments_file, "rfc_scan_tb",
+                          ["+nospecify", f"+define+SCAN_DUT={arguments.top}",
+                           f"+define+SCAN_CHAINS={chains}", f"+define+SCAN_SHIFTS={shifts}",
+                           f"+stimulus={os.path.abspath(stimulus)}"],
+                          netlists + arguments.models + [BENCH], model_folder)
     log_path = os.path.join(arguments.out, "scan.log")
-    command = simulator + ["-f", arguments_file]
-    print(f"scan: {' '.join(command)}, log in {log_path}")
-    try:
-        with open(log_path, "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=arguments.time_limit)
-    except subprocess.TimeoutExpired:
-        fail(f"time-out after {arguments.time_limit} s")
-    except OSError as error:
-        fail(f"cannot start the simulator: {error.strerror}")
-    with open(log_path) as log:
-        lines = log.read().splitlines()
-    if result.returncode != 0 or "scan: shifted" not in lines:
+    returncode, lines = cellsim.run(simulator + ["-f", arguments_file], log_path, arguments.time_limit, fail, "scan")
+    if returncode != 0 or "scan: shifted" not in lines:
         print("\n".join(lines[-15:]))
-        fail(f"simulator exit {result.returncode}")
+        fail(f"simulator exit {returncode}")
 
     # Collect each chain's output after every shift
     outputs = [[None] * (shifts + 1) for _ in range(chains)]
