@@ -42,6 +42,10 @@ step "function rfc_pair" signoff_partial build/ci/pair_function.log signoff/rfc_
 step "function rfc_top" signoff_partial build/ci/top_function.log signoff/rfc_top.toml -j "${jobs}" \
     --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_function
 
+# The project's own checks that need no layout: reset X on the RTL, and the
+# self-tests of the reset-X and SLVT checks on their bad inputs
+step "own checks" make check-xprop-rtl selftest-xprop selftest-slvt
+
 # Run the partition through global placement
 step "flow rfc_pair" make ci-pair THREADS="${jobs}"
 
