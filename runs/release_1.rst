@@ -106,6 +106,27 @@ The hand-off targets then ran in the same clone (``make handoff handoff-check
 bus-plan bench-figures`` and ``make handoff-crosscheck``, with the run names
 set to release-1) and wrote the tables under ``doc/tables``.
 
+release-1 repeated (release-1r)
+-------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran again from a fresh clone of
+commit f48cf3a, which differs from 4b326a4 only in documents and records,
+with an empty build folder, in 44 minutes. Both levels gave SIGNOFF PASS with
+the release bars, and the project's own checks passed::
+
+    SIGNOFF PASS rfc_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rfc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    check-selftest: PASS, every check failed on its bad input
+    signoff: PASS
+
+The final DEFs of both levels have the same SHA-256 as in release-1, and every
+figure of both sign-off reports equals release-1's but the bench's simulation
+time. The GDS files differ in their bytes, not in their DEFs. In the same
+clone, the project's own checks ran again at commit 63043d1, whose scripts
+share the corner libraries, the simulator run and the picture saving, and
+gave the same lines as above; that run also redrew the partition's pictures
+under ``doc/images`` from the release layouts.
+
 Timing of the flow against sign-off
 -----------------------------------
 
