@@ -45,7 +45,7 @@ Port                         Dir    Width Clock   Description
 ``adcP_cm_valid``            in     1     clk     ``adcP_cm`` holds a sample
 ``eqP_sample``               out    12    clk     corrected sample
 ``eqP_sample_valid``         out    1     clk     ``eqP_sample`` holds a sample
-``eqP_error``                in     12    clk     slicer error, sample minus decision
+``eqP_error``                in     12    clk     slicer error, its sign as set by ``CONTROL``
 ``eqP_error_valid``          in     1     clk     ``eqP_error`` holds an error
 ``ring_in_data``             in     8     ring    ring byte in
 ``ring_in_frame``            in     1     ring    first byte of a frame
@@ -164,8 +164,14 @@ where ``a(t)`` is the level that the slicer chose for ``y(t)``, both in units
 of ``eqP_sample``. A positive error therefore means that the corrected sample
 stands above its decision. Because the filter subtracts ``S(t)``, the update
 below raises a coefficient whose reference has the sign of the error, which
-lowers the next such sample. An equalizer that returns ``a(t) - y(t)`` drives
-the coefficients away from the interference.
+lowers the next such sample.
+
+An equalizer of another PHY variant returns the opposite error,
+``a(t) - y(t)``. For it, set ``CONTROL.ERROR_INVERT`` to 1 in every partition,
+and the update then uses the error's negated sign. With ``ERROR_INVERT`` at the
+wrong setting the coefficients are driven away from the interference.
+``CONTROL`` exists from release 1.1. In release 1.0 its address reads 0 and
+ignores writes, so that release takes ``y(t) - a(t)`` only.
 
 Each valid error updates one word of two coefficients, at the LMS pointer
 ``w`` (0 to ``2 x TAPS - 1``), which then moves to the next word, wrapping
@@ -175,11 +181,14 @@ The pointer is 0 after a core reset. For each coefficient ``i`` of word ``w``
 
 .. code-block:: text
 
-   inc_i = sgn(e) * (x_r(t - k) <<< (s - 1))     for s = 1 to 15, 0 for s = 0
-   c_i   = clamp(c_i + inc_i)                    clamp limits to -2^22 to 2^22 - 1
+   inc_i = p * sgn(e) * (x_r(t - k) <<< (s - 1))     for s = 1 to 15, 0 for s = 0
+   c_i   = clamp(c_i + inc_i)                        clamp limits to -2^22 to 2^22 - 1
 
 ``sgn(e)`` is +1, 0 or -1, and ``sgn(0)`` is 0: a valid error of 0 leaves
-both coefficients of its word unchanged and still moves the pointer.
+both coefficients of its word unchanged at either polarity, and still moves
+the pointer. ``p`` is +1 while ``CONTROL.ERROR_INVERT`` is 0 and -1 while it
+is 1: an error that the top captures at edge n uses the value that
+``ERROR_INVERT`` held after edge n.
 ``x_r(t - k)`` is the reference sample that the filter multiplied with ``c_i``
 to form ``y(t)``, for every ``R`` in range.
 ``s`` is the step of the pair: an error that the top captures at edge n uses
@@ -201,10 +210,22 @@ zero increment while ``n - C3 < DELAY + TAPS + 8``, where C3 is defined under
 Resets. The pointer still moves. STATUS.FILLED reads 1 once this hold is
 over. It compares with the current ``DELAY``, so a larger ``DELAY`` written soon
 after a reset can return it to 0 for a while. STATUS.READY can only be read as
-1, because every access during the sweep completes as BUSY.
+1, because an access is served only from K3, after the sweep has ended.
 
-A write of ``DELAY`` takes effect at once. For the next 128 cycles the updates
-use misaligned references, so set the step to 0 around such a change.
+A write of ``DELAY`` takes effect at one ``clk`` edge within the write's
+completion window. For the next 128 cycles the updates use misaligned
+references, so set the step to 0 around such a change.
+
+A write of ``CONTROL`` takes effect at one ``clk`` edge X within the write's
+completion window, after which ``ERROR_INVERT`` holds the new value. Errors
+that the top captures before X use the old polarity, and errors that it
+captures at X or later use the new one, so no error is updated with both or
+dropped. X follows the ``ring_clk`` edge that starts the access and lies
+within the 4 ``ring_clk`` cycles after byte 6 leaves the node, in which a
+register access completes (Status byte). A write during the refill hold takes effect as usual, and the
+increments stay zero until the hold ends. Like every core register,
+``CONTROL`` returns to 0 at a core reset and keeps its value through a ring
+reset.
 
 Convergence
 ~~~~~~~~~~~
@@ -307,8 +328,13 @@ forwards it unchanged but for the count.
 
 The node starts the frame's access after byte 6 has left it, for reads and
 writes alike, so the buffer never changes while a frame carries it. Each node
-has one access in progress at most. A frame that asks for an access while the
-previous one is in progress is refused and has no effect.
+has one access in progress at most. A frame that asks for an access is refused,
+and has no effect, when the previous access is still in progress at the
+``ring_clk`` edge that takes in the frame's byte 7, the edge at which its own
+access would start. The previous access is in progress until the node has
+seen the core side's answer and the handshake has returned to idle. PENDING
+gives the state as byte 3 left, so a frame can show PENDING and still be
+served, and REFUSED is then clear.
 
 Status byte
 ~~~~~~~~~~~
@@ -378,6 +404,7 @@ Address               Name           Access Reset    Description
 0x0001                DELAY          RW     0        bits 7:0, the round trip R; a value above 128 in bits 7:0 stores 128
 0x0002                STATUS         R      0        bit 0 READY (sweep ended), bit 1 FILLED (refill hold over)
 0x0003                PARAMS         R      TAPS     bits 3:0, taps per reference
+0x0004                CONTROL        RW     0        bit 0 ERROR_INVERT, the error's polarity (Adaptation); release 1.1 and later
 0x0100 + i            COEF_i         RW     0        coefficient i, i = 0 to 4 x TAPS - 1; reads sign-extend bit 22, writes take bits 22:0
 ===================== ============== ====== ======== ===========================================
 
@@ -431,7 +458,10 @@ Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 C1 is the first ``clk`` edge at which ``rst_n`` is sampled high. Registers take
-their reset values at every edge up to C2, and run from C3. A core reset alone:
+their reset values at every edge up to C2, and run from C3. Each reset
+synchronizer has two stages, so C2 is C1 + 1 and C3 is C1 + 2, and likewise
+K2 is K1 + 1, K3 is K1 + 2, Q2 is Q1 + 1 and Q3 is Q1 + 2 below. A core reset
+alone:
 
 - returns every core register of the top and the partitions to its reset value,
   stops a capture and the step schedules, and sets every step to 0;
@@ -490,7 +520,7 @@ Meetings on one resource
 Case                                                Outcome
 =================================================== =============================================================
 Two frames addressed to different nodes             each node takes its own frame
-Write and then read of one register, back to back   the read returns the written value
+Write and then read of one register, back to back   the read returns the register's content after the write
 Two reads back to back to one node                  the second frame returns the first read's data with DONE
 Frame to a node while its access is in progress     refused, status REFUSED, no effect
 Ring write to a coefficient under valid errors      served by the first free slot or its word's LMS slot (above)
@@ -501,6 +531,13 @@ Step schedule start while running                   restarts from ``STEP_INIT_P`
 Core reset during a ring access                     the access is withdrawn and reported LOST
 Ring reset during a ring access                     the core finishes or has not begun it, never half
 Step falls to 0 during adaptation                   no coefficient changes from the first error that uses step 0
+``CONTROL`` write while valid errors arrive         errors captured before edge X use the old polarity, from X on the new (Adaptation)
+``CONTROL`` write at step 0 or with a zero error    no coefficient changes at either polarity
+``CONTROL`` write during the refill hold            takes effect; increments stay zero until the hold ends
+``CONTROL`` write that meets the reset sweep        starts at K2 or earlier, so reported LOST, no effect, ``CONTROL`` reads 0
+Core reset during a ``CONTROL`` write               status as under "Status byte"; ``CONTROL`` reads 0 after the reset
+Ring reset during a ``CONTROL`` write               takes effect within its completion window or not at all; a later read returns 1 or 0 to match
+Coefficient write, then ``CONTROL`` write at once   the second is refused only if the first is in progress at its byte 7 (Taking a frame)
 =================================================== =============================================================
 
 Latency and throughput
