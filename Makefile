@@ -277,8 +277,15 @@ signoff:
 	$(MAKE) abstract-pair || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) $(FINAL_NETLISTS) || status=1; \
-	echo "signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
-	exit $$status
+	echo "signoff: release 1.0 $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	eco=0; \
+	$(MAKE) signoff-pair-eco1 || eco=1; \
+	$(MAKE) abstract-pair-eco1 lef-pins-eco1 || eco=1; \
+	$(MAKE) signoff-top-eco1 || eco=1; \
+	$(MAKE) checks-eco1 selftest-lef-pins || eco=1; \
+	$(MAKE) equivalence-pair-eco1 || eco=1; \
+	echo "signoff: release 1.1 $$( [ $$eco -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$((status | eco))
 
 # Hand-off views: the GDS of both levels, the partition's abstract, the final
 # netlists, parasitics at each corner, one resolved SDC per level and mode,
@@ -296,8 +303,8 @@ HANDOFF_PAIR_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rfc_pair.$(co
 HANDOFF_TOP_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rfc_top.$(corner).spef)
 HANDOFF_PAIR_LIBS = $(foreach corner,$(PAIR_CORNERS),$(PAIR_VIEWS)/rfc_pair_$(corner).lib)
 
-.PHONY: handoff handoff-check pin-orders selftest-handoff selftest-views selftest-pins
-handoff handoff-check pin-orders selftest-handoff selftest-views selftest-pins: THREADS = 4
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-check pin-orders selftest-handoff selftest-views selftest-pins
+handoff handoff-1.0 handoff-1.1 handoff-check pin-orders selftest-handoff selftest-views selftest-pins: THREADS = 4
 
 # parasitics at each corner, by the flow's extraction
 $(HANDOFF_PAIR_SPEF) &: $(PAIR)/6_final.odb scripts/handoff_spef.tcl
@@ -325,7 +332,12 @@ $(HANDOFF_TABLES)/rfc_pair_views.rst: $(HANDOFF_PAIR_LIBS) scripts/view_arcs.py 
 	@mkdir -p $(@D)
 	$(VIEW_ARCS) --libs $(HANDOFF_PAIR_LIBS) --out $@
 
-handoff: gds-pair abstract-pair gds-top $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) pin-orders \
+# RELEASE=1.1 builds the views of ECO 1 instead (eco/eco1.mk).
+RELEASE ?= 1.0
+
+handoff: handoff-$(RELEASE)
+
+handoff-1.0: gds-pair abstract-pair gds-top $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) pin-orders \
 	$(HANDOFF_TABLES)/rfc_pair_views.rst
 	@mkdir -p $(HANDOFF)
 	cp $(PAIR)/6_final.gds $(HANDOFF)/rfc_pair.gds
@@ -464,3 +476,6 @@ selftest-handoff: selftest-bench-figures
 bus-plan: buses-top scripts/bus_table.py
 	python3 scripts/bus_table.py --func $(TOP)/reports/buses.func.tsv --shift $(TOP)/reports/buses.shift.tsv \
 		--run $(HANDOFF_TOP_RUN) --partition-def $(PAIR)/6_final.def --out $(HANDOFF_TABLES)/buses.rst
+
+# ECO 1 of release 1.1, on release 1.0's databases
+include eco/eco1.mk

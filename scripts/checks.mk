@@ -3,7 +3,7 @@
 .PHONY: check-xprop check-xprop-rtl check-xprop-netlist check-scan-pair check-scan-top check-slvt \
 	check-clocks check-clocks-pair check-clocks-top check-flat check-selftest
 
-CHECKS = build/checks
+CHECKS ?= build/checks
 CHECK_THREADS ?= 3
 CHECK_PYTHON ?= python3
 CHECK_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SIMULATOR="$(SIMULATOR)"
@@ -23,10 +23,12 @@ CHECK_MACRO_MODELS = $(sort $(wildcard rtl/macros/*.v))
 
 # Flat timing reads sign-off's final netlists and extracted parasitics of
 # both levels, one corner a session.
-CHECK_FLAT_TOP_NETLIST ?= build/signoff/rfc_top/layout/final.v
-CHECK_FLAT_PAIR_NETLIST ?= build/signoff/rfc_pair/layout/final.v
-CHECK_FLAT_TOP_SPEF ?= build/signoff/rfc_top/parasitics/%.spef
-CHECK_FLAT_PAIR_SPEF ?= build/signoff/rfc_pair/parasitics/%.spef
+CHECK_PAIR_SIGNOFF ?= build/signoff/rfc_pair
+CHECK_TOP_SIGNOFF ?= build/signoff/rfc_top
+CHECK_FLAT_TOP_NETLIST ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
+CHECK_FLAT_PAIR_NETLIST ?= $(CHECK_PAIR_SIGNOFF)/layout/final.v
+CHECK_FLAT_TOP_SPEF ?= $(CHECK_TOP_SIGNOFF)/parasitics/%.spef
+CHECK_FLAT_PAIR_SPEF ?= $(CHECK_PAIR_SIGNOFF)/parasitics/%.spef
 CHECK_FLAT_CLOCKS ?= propagated
 
 # Runs one check with its log and shows its own lines. It passes only on exit
@@ -77,12 +79,12 @@ check-clocks: check-clocks-pair check-clocks-top
 
 check-clocks-pair:
 	$(call run_check,$@,$(CHECKS)/clocks/pair.log,CLOCK_DEF=$(CHECK_PAIR_DEF) CLOCK_SDC=constraints/rfc_pair.sdc \
-		CLOCK_SPEF=$(wildcard build/signoff/rfc_pair/parasitics/SS.spef) $(CHECK_CLOCK),clock)
+		CLOCK_SPEF=$(wildcard $(CHECK_PAIR_SIGNOFF)/parasitics/SS.spef) $(CHECK_CLOCK),clock)
 
 check-clocks-top:
 	$(call run_check,$@,$(CHECKS)/clocks/top.log,CLOCK_DEF=$(CHECK_TOP_DEF) CLOCK_SDC=constraints/rfc_top.sdc \
 		CLOCK_LEFS=$(CHECK_PAIR_LEF) CLOCK_LIBS=$(CHECK_PAIR_LIB) \
-		CLOCK_SPEF=$(wildcard build/signoff/rfc_top/parasitics/SS.spef) $(CHECK_CLOCK),clock)
+		CLOCK_SPEF=$(wildcard $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef) $(CHECK_CLOCK),clock)
 
 # flat timing, each mode at each corner
 # Sign-off names its parasitics after the kit's corners.
