@@ -287,3 +287,107 @@ clock rates is entered as DR-22 to DR-24.
      - None. The reset stays and no case can exercise it.
      - Reasoning in the run record of the bench cases. The top's mutant that
        drops this reset in ``u_pair2`` survives for this reason.
+
+Review of ECO 1 (release 1.1)
+-----------------------------
+
+ECO 1 adds the partition register ``CONTROL`` with ``ERROR_INVERT``, which
+selects the polarity of the slicer error in the update. Before the patch was
+written, the requirements, the interface document and the change were worked
+through in the same way, case by case. The review found one serious fault and
+six that left an outcome open or stated it wrongly. Each was a fault of the
+interface document, which was corrected. None changed the RTL of the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-25
+     - serious
+     - A ``CONTROL`` write that meets the reset sweep was stated to complete
+       as BUSY. The sweep ends at ``clk`` edge C1 + 13, long before K3, so an
+       access that reaches it started at K2 or earlier and is reported LOST
+       under "Resets". A testbench written from the table would fail a
+       correct design.
+     - The row gives LOST, no effect, and ``CONTROL`` reading 0. The reason
+       that STATUS.READY reads 1 now names K3.
+     - ``control``: after a core reset in mid-traffic, a ``CONTROL`` write
+       whose access starts at K2 is reported LOST and reads 0, and one at K3
+       is DONE and reads 1. Passes on the RTL.
+   * - DR-26
+     - minor
+     - A coefficient write followed at once by a ``CONTROL`` write: the first
+       access may end between the second frame's byte 3 and its byte 7. The
+       document did not say at which instant the second frame counts as
+       asking while an access is in progress, so ``CONTROL`` could end at 0
+       or 1.
+     - "Taking a frame" states that a frame is refused exactly when the
+       previous access is still in progress at the edge that takes in its
+       byte 7, and that PENDING can then show on a served frame. PENDING is
+       defined by the node having seen the answer, as the design does.
+     - ``control``: 16 coefficient writes, each followed with no idle byte by
+       a ``CONTROL`` write, with and without valid errors. REFUSED is
+       checked against the edge at which the handshake returns to idle, and
+       ``CONTROL`` is read back. Every second frame was served (seven showed
+       PENDING), because the handshake always returned to idle before its
+       byte 7. The refused outcome was seen only on an RTL copy that refuses
+       by the state at byte 3, which the check failed.
+   * - DR-27
+     - minor
+     - A ring reset during a ``CONTROL`` write: "keeps the value it then has"
+       could mean the value at the ring reset or after the core finished the
+       write.
+     - The row states that the write takes effect within its completion
+       window or not at all, and that a later read returns the value to
+       match.
+     - ``control``: eight ring resets from 0.3 ns before to four cycles after
+       the edge that starts a ``CONTROL`` write. The value read from Q3 on
+       must match the polarity that the errors took. Only the reset ahead of
+       that edge stopped the write.
+   * - DR-28
+     - minor
+     - The paragraph on ``CONTROL`` said that errors "up to" the edge of
+       effect keep the old polarity, while the update rule uses the value
+       held after the edge at which the top captures the error. The two
+       differ by one error, and the completion window could be read as 4 or
+       12 ``ring_clk`` cycles.
+     - The edge of effect X is named. Errors captured before X use the old
+       polarity, from X on the new one, and X lies within the 4 ``ring_clk``
+       cycles of a register access.
+     - ``control``: under valid errors every cycle the model follows every
+       edge of effect in the window, and the corrected samples must leave
+       exactly one, inside the window. In every window of the run it was the
+       third ``clk`` edge after the core side samples the request.
+   * - DR-29
+     - minor
+     - "Write and then read of one register, back to back: the read returns
+       the written value" fails for ``CONTROL`` written with 0xFFFFFFFF,
+       which reads 1, and for ``DELAY`` written with 0xC8, which reads 0x80.
+     - The row returns the register's content after the write.
+     - ``control``: 0xFFFFFFFF, 0 and 1 written to ``CONTROL`` read back 1, 0
+       and 1. ``ring``: the unlisted address 0x0005 reads 0.
+   * - DR-30
+     - minor
+     - C2, C3, K2, K3, Q2 and Q3 were named but not given, so a testbench
+       could not place an access in the first cycle after a reset ends.
+     - "Core reset" states that each synchronizer has two stages, so C3 is
+       C1 + 2, K3 is K1 + 2 and Q3 is Q1 + 2.
+     - ``control``: accesses at K2 and K3 after a core reset, and a frame at
+       Q3 after a ring reset.
+   * - DR-31
+     - minor
+     - "A write of ``DELAY`` takes effect at once" cannot hold across the
+       ring's clock crossing, and a test that counts the 128 misaligned
+       cycles from the ring edge that starts the access would fail.
+     - ``DELAY`` takes effect at one ``clk`` edge within its completion
+       window, as ``CONTROL`` does.
+     - ``control``: STATUS read at K3 after a core reset shows FILLED, and with
+       ``DELAY`` 128 written at K3 the next frame shows it clear. The edge of
+       effect itself cannot be seen at the ports, since every step is 0 after
+       a core reset and the next frame to the node comes 8 ``ring_clk``
+       cycles later.

@@ -332,9 +332,10 @@ has one access in progress at most. A frame that asks for an access is refused,
 and has no effect, when the previous access is still in progress at the
 ``ring_clk`` edge that takes in the frame's byte 7, the edge at which its own
 access would start. The previous access is in progress until the node has
-seen the core side's answer and the handshake has returned to idle. PENDING
-gives the state as byte 3 left, so a frame can show PENDING and still be
-served, and REFUSED is then clear.
+seen the core side's answer and the handshake has returned to idle, about
+three ``ring_clk`` edges after the answer. PENDING gives the state of the
+answer as byte 3 left, so a frame can show PENDING and still be served, with
+REFUSED clear.
 
 Status byte
 ~~~~~~~~~~~
@@ -347,7 +348,7 @@ Bit Name       Meaning
 2   BUSY       the previous access found the core side in its reset sweep and had no effect
 3   LOST       a core reset withdrew the previous access; its effect, if any, was undone by the reset
 4   REFUSED    this frame asked for an access while the previous one was in progress, and was refused
-5   PENDING    the previous access was still in progress when byte 3 left the node
+5   PENDING    the node had not seen the core side's answer to the previous access when byte 3 left it
 7:6            0
 === ========== ==============================================================
 
