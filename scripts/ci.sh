@@ -42,6 +42,14 @@ step "function rfc_pair" signoff_partial build/ci/pair_function.log signoff/rfc_
 step "function rfc_top" signoff_partial build/ci/top_function.log signoff/rfc_top.toml -j "${jobs}" \
     --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_function
 
+# Release 1.1: the patched copy of the sources, and the lock, design and
+# bench of its two configurations
+step "sources eco1" make eco1-sources
+step "function rfc_pair_eco1" signoff_partial build/ci/pair_eco1_function.log signoff/rfc_pair_eco1.toml \
+    -j "${jobs}" --only lock,design,bench --out build/ci/signoff_pair_eco1_function
+step "function rfc_top_eco1" signoff_partial build/ci/top_eco1_function.log signoff/rfc_top_eco1.toml \
+    -j "${jobs}" --only lock,design,bench --out build/ci/signoff_top_eco1_function
+
 # The project's own checks that need no layout: reset X on the RTL, and the
 # self-tests of the reset-X and SLVT checks on their bad inputs
 step "own checks" make check-xprop-rtl selftest-xprop selftest-slvt
