@@ -282,7 +282,7 @@ signoff:
 	$(MAKE) signoff-pair-eco1 || eco=1; \
 	$(MAKE) abstract-pair-eco1 lef-pins-eco1 || eco=1; \
 	$(MAKE) signoff-top-eco1 || eco=1; \
-	$(MAKE) checks-eco1 selftest-lef-pins || eco=1; \
+	$(MAKE) checks-eco1 selftest-lef-pins frozen-top-eco1 selftest-frozen-top || eco=1; \
 	$(MAKE) equivalence-pair-eco1 || eco=1; \
 	echo "signoff: release 1.1 $$( [ $$eco -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$((status | eco))

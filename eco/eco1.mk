@@ -104,7 +104,13 @@ selftest-lef-pins: $(PAIR_VIEWS)/rfc_pair.lef
 	$(call expect_failure,$@,python3 scripts/lef_pins.py $(PAIR_VIEWS)/rfc_pair.lef $(SELFTEST)/pin_moved.lef,lef_pins: FAIL eq_error\[11\])
 
 # The top keeps its release 1.0 layout; its GDS takes the ECO partition's.
+# The top's final DEF of release 1.1 is a copy of release 1.0's, so that
+# sign-off compares two files.
 ECO1_TOP = $(ECO1)/rfc_top
+
+$(ECO1_TOP)/6_final.def: $(TOP)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(ECO1_TOP)/gds.sha: FORCE | $(TOP)/6_final.gds $(ECO1_PAIR)/6_final.gds
 	$(call stamp,$(TOP)/6_final.def $(TOP_PAIR_LEF) $(ECO1_PAIR)/6_final.gds flow/top/gds.py)
@@ -117,11 +123,31 @@ $(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/gds.sha
 
 gds-top-eco1: $(ECO1_TOP)/6_final.gds
 
+# The top's frozen check, which the sign-off command refuses while the top's
+# final DEF equals its start: both DEFs must be equal byte for byte.
+.PHONY: frozen-top-eco1 selftest-frozen-top
+FROZEN_TOP_START ?= $(TOP)/6_final.def
+FROZEN_TOP_FINAL ?= $(ECO1_TOP)/6_final.def
+
+frozen-top-eco1: $(ECO1_TOP)/6_final.def
+	@if cmp -s $(FROZEN_TOP_START) $(FROZEN_TOP_FINAL); then \
+		echo "frozen-top: PASS $(FROZEN_TOP_FINAL) equals $(FROZEN_TOP_START)"; \
+	else \
+		echo "frozen-top: FAIL $(FROZEN_TOP_FINAL) differs from $(FROZEN_TOP_START)"; exit 1; \
+	fi
+
+# The same check on a copy with one component moved.
+selftest-frozen-top: $(TOP)/6_final.def
+	@mkdir -p $(SELFTEST)
+	sed '0,/ PLACED ( \([0-9]*\) / s// PLACED ( 1000\1 /' $(TOP)/6_final.def > $(SELFTEST)/top_moved.def
+	$(call expect_failure,$@,$(MAKE) --no-print-directory frozen-top-eco1 FROZEN_TOP_FINAL=$(SELFTEST)/top_moved.def,frozen-top: FAIL)
+
 # sign-off of both levels of release 1.1
 signoff-pair-eco1: $(ECO1_PAIR)/6_final.gds $(ECO1_SRC)/applied
 	signoff run signoff/rfc_pair_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-top-eco1: $(ECO1_TOP)/6_final.gds $(ECO1_VIEWS)/rfc_pair.lef $(ECO1_PAIR_LIBS) $(ECO1_SRC)/applied
+signoff-top-eco1: $(ECO1_TOP)/6_final.gds $(ECO1_TOP)/6_final.def $(ECO1_VIEWS)/rfc_pair.lef $(ECO1_PAIR_LIBS) \
+	$(ECO1_SRC)/applied
 	signoff run signoff/rfc_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # equivalence of the ECO netlist with the resynthesized patched RTL

@@ -5,11 +5,11 @@ patience = 3
 
 [files]
 synth = "build/synth/rfc_top/rfc_top.v"
-def = "build/rfc_top/6_final.def"
+def = "build/eco1/rfc_top/6_final.def"
 gds = "build/eco1/rfc_top/6_final.gds"
 
-# The top's own netlist and layout stay those of release 1.0; only the
-# partition's views and layout are the ECO's.
+# The top's own netlist and layout stay those of release 1.0, copied by the
+# ECO's make rules; only the partition's views and layout are the ECO's.
 [frozen]
 start = "build/rfc_top/6_final.def"
 keep = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
