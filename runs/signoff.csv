@@ -18,6 +18,25 @@ rfc_pair,setup_slack_ns,0.051595
 rfc_pair,synth_cells,10326
 rfc_pair,timed_endpoints,7705
 rfc_pair,wire_length_um,53753
+rfc_pair_eco1,bench_error_latency_cycles,3
+rfc_pair_eco1,bench_loop_residual_ms,57.9
+rfc_pair_eco1,bench_loop_residual_peak,21
+rfc_pair_eco1,bench_loop_settle_samples,2560
+rfc_pair_eco1,bench_pair_samples_per_cycle,1
+rfc_pair_eco1,bench_sample_latency_cycles,11
+rfc_pair_eco1,cell_area_um2,1776.25
+rfc_pair_eco1,core_area_um2,3887.26
+rfc_pair_eco1,die_area_um2,4023.61
+rfc_pair_eco1,excepted_endpoints,328
+rfc_pair_eco1,exceptions,10
+rfc_pair_eco1,hold_slack_ns,0.006617
+rfc_pair_eco1,max_delays_ns,1
+rfc_pair_eco1,period_ns,1
+rfc_pair_eco1,power_mw,17.4856
+rfc_pair_eco1,setup_slack_ns,0.051595
+rfc_pair_eco1,synth_cells,10294
+rfc_pair_eco1,timed_endpoints,7709
+rfc_pair_eco1,wire_length_um,54257.4
 rfc_top,bench_error_latency_cycles,3
 rfc_top,bench_loop_residual_ms,57.9
 rfc_top,bench_loop_residual_peak,21
@@ -37,3 +56,22 @@ rfc_top,setup_slack_ns,0.038436
 rfc_top,synth_cells,5752
 rfc_top,timed_endpoints,5889
 rfc_top,wire_length_um,70408.8
+rfc_top_eco1,bench_error_latency_cycles,3
+rfc_top_eco1,bench_loop_residual_ms,57.9
+rfc_top_eco1,bench_loop_residual_peak,21
+rfc_top_eco1,bench_loop_settle_samples,2560
+rfc_top_eco1,bench_pair_samples_per_cycle,1
+rfc_top_eco1,bench_sample_latency_cycles,11
+rfc_top_eco1,cell_area_um2,1034.84
+rfc_top_eco1,core_area_um2,31793.7
+rfc_top_eco1,die_area_um2,31931.4
+rfc_top_eco1,excepted_endpoints,384
+rfc_top_eco1,exceptions,13
+rfc_top_eco1,hold_slack_ns,0.005495
+rfc_top_eco1,max_delays_ns,1
+rfc_top_eco1,period_ns,1
+rfc_top_eco1,power_mw,79.2912
+rfc_top_eco1,setup_slack_ns,0.038436
+rfc_top_eco1,synth_cells,5752
+rfc_top_eco1,timed_endpoints,5889
+rfc_top_eco1,wire_length_um,70408.8
