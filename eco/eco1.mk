@@ -203,3 +203,11 @@ handoff-1.1: gds-pair-eco1 abstract-pair-eco1 gds-top-eco1 lef-pins-eco1 $(ECO1_
 		grep -h "^handoff:" $(ECO1_HANDOFF)/rfc_pair.$$mode.log $(ECO1_HANDOFF)/rfc_top.$$mode.log; \
 	done
 	@ls $(ECO1_HANDOFF)
+
+# picture of the ECO partition with the added cells highlighted
+.PHONY: picture-pair-eco1
+picture-pair-eco1: doc/images/rfc_pair_eco1.png
+
+doc/images/rfc_pair_eco1.png: $(ECO1_PAIR)/6_final.odb flow/pair/eco_picture.tcl flow/common/picture.tcl
+	$(call logged,PICTURE_DEF=$(ECO1_PAIR)/6_final.def PICTURE_CELLS=$(ECO1_PAIR)/eco_cells.txt PICTURE_FILE=$@ \
+		$(PICTURE) flow/pair/eco_picture.tcl,$(ECO1_PAIR)/logs/picture.log,picture-pair-eco1)
