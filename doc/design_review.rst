@@ -333,9 +333,9 @@ interface document, which was corrected. None changed the RTL of the patch.
      - ``control``: 16 coefficient writes, each followed with no idle byte by
        a ``CONTROL`` write, with and without valid errors. REFUSED is
        checked against the edge at which the handshake returns to idle, and
-       ``CONTROL`` is read back. Every second frame was served (seven showed
-       PENDING), because the handshake always returned to idle before its
-       byte 7. The refused outcome was seen only on an RTL copy that refuses
+       ``CONTROL`` is read back. The ``CONTROL`` frame was served in all 16
+       rounds (seven showed PENDING), because the handshake always returned
+       to idle before its byte 7. The refused outcome was seen only on an RTL copy that refuses
        by the state at byte 3, which the check failed.
    * - DR-27
      - minor

@@ -77,6 +77,33 @@ The frozen check of sign-off (``[frozen]`` of ``signoff/rfc_pair_eco1.toml``)::
             pass cells_added: 66 (at most 100)
             pass nets_rerouted: 243 (at most 300)
 
+Bench
+-----
+
+The patched bench adds the runs ``control`` and ``converge_inverted`` (review
+of ECO 1, DR-25 to DR-31). The sign-off command allows twelve runs, so the
+patched bench lets one run hold two tests, the second after both resets
+(``+test=ring_reset +then=capture`` and ``+test=sweep +then=delay``).
+``converge_inverted`` runs ``converge`` with the bench's equalizer returning
+``a(t) - y(t)`` and ``ERROR_INVERT`` at 1 in every partition. It reproduces
+``converge`` sample for sample, since the two sign flips cancel: at seed 1
+the residual's mean square is 57.9 after 2,560 samples, against the bound of
+150 within 5,120.
+
+With ``ERROR_INVERT`` left at 0 (``+error_invert=0``), the same run fails, as
+it must. These lines come from the bench that sign-off built in this run,
+at seed 1::
+
+    tb: inverted loop settle samples -1
+    tb: inverted loop residual mean square 32605.6
+    tb: inverted loop residual peak 512
+    [12932000] %Error: rfc_tb.sv:3055: Assertion failed in rfc_tb.run_converge: closed loop: 25 convergence checks failed
+
+Each new check of ``control`` was seen to fail once on a broken copy of the
+RTL, outside the repository: a node that refuses by the state at byte 3
+(DR-26), a node that can start an access during a ring reset (DR-27), and a
+FILLED that ignores ``DELAY`` (DR-31).
+
 Failed trials
 -------------
 
