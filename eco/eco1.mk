@@ -99,7 +99,7 @@ lef-pins-eco1: $(ECO1_VIEWS)/rfc_pair.lef $(PAIR_VIEWS)/rfc_pair.lef
 
 selftest-lef-pins: $(PAIR_VIEWS)/rfc_pair.lef
 	@mkdir -p $(SELFTEST)
-	awk '/^  PIN eq_error\[11\]/ { pin = 1 } pin && /RECT/ && !moved { $$2 = $$2 + 0.054; moved = 1 } { print }' \
+	awk '/^  PIN eq_error\[11\]/ { pin = 1 } pin && $$1 == "RECT" && !moved { $$2 = $$2 + 0.054; moved = 1 } { print }' \
 		$(PAIR_VIEWS)/rfc_pair.lef > $(SELFTEST)/pin_moved.lef
 	$(call expect_failure,$@,python3 scripts/lef_pins.py $(PAIR_VIEWS)/rfc_pair.lef $(SELFTEST)/pin_moved.lef,lef_pins: FAIL eq_error\[11\])
 
