@@ -49,7 +49,8 @@ Results
 -------
 
 Both columns come from the whole sign-off of the partition: release 1.0 from
-run release-1, ECO 1 from this run.
+run release-1, ECO 1 from run release-1.1 (below), which gave the same figures
+as the first run of the stage in the working build.
 
 ========================== ================ ================
 Figure                     release-1        eco1
@@ -103,6 +104,46 @@ Each new check of ``control`` was seen to fail once on a broken copy of the
 RTL, outside the repository: a node that refuses by the state at byte 3
 (DR-26), a node that can start an access during a ring reset (DR-27), and a
 FILLED that ignores ``DELAY`` (DR-31).
+
+Clean rebuild (release-1.1)
+---------------------------
+
+A clean checkout of commit a47a1bd ran ``make signoff SIGNOFF_ARGS=--release``
+in 87 minutes. It rebuilt release 1.0 and then ECO 1, with these verdicts::
+
+    SIGNOFF PASS rfc_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rfc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: release 1.0 PASS
+    SIGNOFF PASS rfc_pair_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL rfc_top_eco1 (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
+    frozen-top: PASS build/eco1/rfc_top/6_final.def equals build/rfc_top/6_final.def
+    eqcheck: rfc_pair equal to its RTL
+    signoff: release 1.1 FAIL
+
+Release 1.0's final DEFs equal those of run release-1 byte for byte (SHA-256
+824a4768 for ``rfc_pair``, f7166ea5 for ``rfc_top``), and the ECO partition's
+final DEF equals that of the working build (996d1ab7). The project's own
+checks passed on both sets, with each check's self-test.
+
+The top of release 1.1 fails only on its frozen check, which stops with
+"frozen.start is the final layout itself", and on the two goals (cells added,
+nets routed again) whose figures that check would give. The top's DEF of
+release 1.1 is release 1.0's by design, so the check cannot serve this
+level. The release bars allow nothing open, so the 'tool:' rows in
+``signoff/pending`` do not turn these into an open verdict there.
+``make frozen-top-eco1`` compares the two DEFs byte for byte in its place, and
+fails on a copy with one component moved (``selftest-frozen-top``).
+
+============================================ ===================== ==============================
+Own check on release 1.1                     ``rfc_pair_eco1``     ``rfc_top`` with it
+============================================ ===================== ==============================
+reset X, on the patched RTL and the netlists pass                  pass
+scan shift                                   6 chains, longest 346 28 chains, longest 346
+SLVT share                                   6.0%                  1.6%
+clock tree, clk at SS                        skew 8.3 ps           skew 13.5 ps
+flat timing, both modes at SS and FF                               setup +38.4 ps, hold +6.6 ps
+flat timing across the boundary                                    setup +122.3 ps, hold +15.7 ps
+============================================ ===================== ==============================
 
 Failed trials
 -------------

@@ -30,3 +30,8 @@ release-1,rfc_pair,signoff func,51.6,,6.6,54.82,11348,1775.0,,0
 release-1,rfc_pair,signoff shift,698.0,,6.6,54.82,11348,1775.0,,0
 release-1,rfc_top,signoff func,38.4,,5.5,58.44,7459,1034.8,,0
 release-1,rfc_top,signoff shift,344.6,,5.5,58.44,7459,1034.8,,0
+eco1,rfc_pair,eco stage,33.6,0.0,6.9,54.85,11359,1776.3,,0
+release-1.1,rfc_pair_eco1,signoff func,51.6,,6.6,54.85,11359,1776.3,,0
+release-1.1,rfc_pair_eco1,signoff shift,698.0,,6.6,54.85,11359,1776.3,,0
+release-1.1,rfc_top_eco1,signoff func,38.4,,5.5,58.44,7459,1034.8,,0
+release-1.1,rfc_top_eco1,signoff shift,344.7,,5.5,58.44,7459,1034.8,,0
