@@ -892,6 +892,17 @@ names the run that covers each of its cases.
      - a step write in the first cycle after the sweep, the refill hold, a core
        reset at step 0
 
+Release 1.1 adds two runs to the patched testbench (ECO 1, run record of
+eco1). ``control`` checks the ``CONTROL`` register: its reset value and bits,
+a core and a ring reset each alone in mid-traffic, accesses in the first
+cycle after each reset, the edge from which a write takes effect under valid
+errors in every cycle, the zero error and step 0 at both polarities, and the
+refusal, ring-reset and ``DELAY`` cases of the review (DR-25 to DR-31).
+``converge_inverted`` is ``converge`` with the equalizer returning
+``a(t) - y(t)`` and ``ERROR_INVERT`` at 1. To keep twelve runs, the patched
+bench runs ``ring_reset`` and ``capture`` in one run, and ``sweep`` and
+``delay`` in another, each second test after both resets.
+
 Besides the testbench, project scripts run a scan shift simulation through each
 chain, a four-state simulation in which no control output is unknown after
 reset, and flat timing across both levels. None of these runs has been made
