@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
-"""Functional ECO patch from a frozen netlist and a resynthesized one
-
-Every net of both netlists gets a signature by random simulation, with port
-bits, register states and macro outputs as inputs. A register, macro pin or
-output port of the new netlist whose input signature differs from that of the
-same name in the frozen netlist is a changed sink. Its fan-in cone is copied
-from the new netlist back to the first nets whose signature some frozen net
-has. The frozen gates that then drive nothing are removed. The result is a Tcl
-file of database edits for the ECO stage and a report; equivalence of the
-patched netlist with the resynthesized one is proved later, so a signature
-match only chooses where a cone stops.
-"""
+"""Functional ECO patch from a frozen netlist and a resynthesized one"""
 
 import argparse
 import gzip
@@ -492,6 +481,9 @@ def main():
         report(f"changed sink {key}")
 
     # old nets by signature
+    # A changed sink's cone is copied from the new netlist back to the first
+    # nets that some frozen net matches; the patched netlist is proved equal to
+    # the new one afterwards, so a match only chooses where a cone stops.
     by_signature = {}
     for net in sorted(set(old.driver) | set(start.inputs)):
         instance = old.driver.get(net, (None, None))[0]
