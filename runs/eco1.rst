@@ -125,6 +125,10 @@ Release 1.0's final DEFs equal those of run release-1 byte for byte (SHA-256
 final DEF equals that of the working build (996d1ab7). The project's own
 checks passed on both sets, with each check's self-test.
 
+CI (``.ci/run``) on a fresh clone of commit 214b4b2, with an empty home
+folder, passed 11 of 11 steps in 15 minutes 35 seconds, the lock, design and
+bench checks of both release 1.1 configurations among them.
+
 The top of release 1.1 fails only on its frozen check, which stops with
 "frozen.start is the final layout itself", and on the two goals (cells added,
 nets routed again) whose figures that check would give. The top's DEF of
