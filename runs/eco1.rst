@@ -117,8 +117,10 @@ in 87 minutes. It rebuilt release 1.0 and then ECO 1, with these verdicts::
     SIGNOFF PASS rfc_pair_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF FAIL rfc_top_eco1 (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
     frozen-top: PASS build/eco1/rfc_top/6_final.def equals build/rfc_top/6_final.def
-    eqcheck: rfc_pair equal to its RTL
     signoff: release 1.1 FAIL
+
+The equivalence proof of the ECO netlist against the patched RTL
+(``make equivalence-pair-eco1``) passed in the same run.
 
 Release 1.0's final DEFs equal those of run release-1 byte for byte (SHA-256
 824a4768 for ``rfc_pair``, f7166ea5 for ``rfc_top``), and the ECO partition's
