@@ -1,9 +1,24 @@
 # Titicaca-RFC build
 
+# Where a release is built and where its sources stand. Release 1.2 runs this
+# Makefile again in a folder of its own, on the patched sources and at its
+# speed grade's period (grade/grade1100.mk).
+BUILD ?= build
+SRC ?=
+PAIR_CONFIG ?= rfc_pair
+TOP_CONFIG ?= rfc_top
+ifdef CORE_PERIOD_PS
+export CORE_PERIOD_PS
+endif
+ifdef CORE_AREA
+export CORE_AREA DIE_AREA
+endif
+
 include tools/tools.mk
 -include flow/top/top.mk
 
 SHELL = /bin/bash
+
 .SHELLFLAGS = -o pipefail -c
 .DEFAULT_GOAL := ci-pair
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -32,22 +47,22 @@ define logged
 endef
 
 # sources
-COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
-PAIR_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/pair/*.sv)) rtl/macros/fakeregfile_32x46.v rtl/macros/fakeregfile_64x64.v
-TOP_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/pair/*.sv)) \
-	$(sort $(wildcard rtl/macros/*.v))
+COMMON_RTL = $(sort $(wildcard $(SRC)rtl/common/*.sv))
+PAIR_RTL = $(COMMON_RTL) $(sort $(wildcard $(SRC)rtl/pair/*.sv)) $(SRC)rtl/macros/fakeregfile_32x46.v $(SRC)rtl/macros/fakeregfile_64x64.v
+TOP_RTL = $(COMMON_RTL) $(sort $(wildcard $(SRC)rtl/top/*.sv)) $(sort $(wildcard $(SRC)rtl/pair/*.sv)) \
+	$(sort $(wildcard $(SRC)rtl/macros/*.v))
 PAIR_MACROS = fakeregfile_32x46 fakeregfile_64x64
 TOP_MACROS = fakeram_256x64
 PAIR_MACRO_LIBS = $(foreach macro,$(PAIR_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 PAIR_MACRO_LEFS = $(foreach macro,$(PAIR_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 # The partition's slow view joins the top's libraries once its abstract exists.
-PAIR_SLOW_VIEW = $(wildcard build/rfc_pair/abstract/rfc_pair_slow.lib)
+PAIR_SLOW_VIEW = $(wildcard $(BUILD)/rfc_pair/abstract/rfc_pair_slow.lib)
 TOP_MACRO_LIBS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(PAIR_SLOW_VIEW)
 TOP_MACRO_LEFS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # synthesis
-SYNTH_PAIR = build/synth/rfc_pair
-SYNTH_TOP_DIR = build/synth/rfc_top
+SYNTH_PAIR = $(BUILD)/synth/rfc_pair
+SYNTH_TOP_DIR = $(BUILD)/synth/rfc_top
 
 synth-pair: $(SYNTH_PAIR)/rfc_pair.v
 
@@ -76,7 +91,7 @@ $(SYNTH_TOP_DIR)/rfc_top.v: $(SYNTH_TOP_DIR)/inputs.sha
 	@grep -h "^cells\|^registers\|^area\|^worst" $(SYNTH_TOP_DIR)/results.txt
 
 # partition layout
-PAIR = build/rfc_pair
+PAIR = $(BUILD)/rfc_pair
 PAIR_ENV = RESULTS_DIR=$(PAIR) REPORTS_DIR=$(PAIR)/reports SDC_FILE=constraints/rfc_pair.sdc
 PAIR_COMMON = flow/pair/config.tcl flow/common/libraries.tcl flow/common/save.tcl tools/tools.mk constraints/rfc_pair.sdc
 PAIR_MODES = flow func shift
@@ -84,7 +99,7 @@ PAIR_MODES = flow func shift
 
 $(PAIR)/floorplan.sha: FORCE | $(SYNTH_PAIR)/rfc_pair.v
 	$(call stamp,$(SYNTH_PAIR)/rfc_pair.v $(PAIR_COMMON) flow/pair/floorplan.tcl flow/pair/power_grid.tcl \
-		flow/pair/pins.tcl flow/common/pins.tcl flow/common/scan_swap.tcl)
+		flow/pair/pins.tcl flow/common/pins.tcl flow/common/scan_swap.tcl,$(CORE_AREA) $(DIE_AREA))
 
 $(PAIR)/floorplan.odb: $(PAIR)/floorplan.sha
 	$(call logged,$(PAIR_ENV) NETLIST=$(SYNTH_PAIR)/rfc_pair.v $(LAYOUT) flow/pair/floorplan.tcl,$(PAIR)/logs/floorplan.log,floorplan)
@@ -217,7 +232,7 @@ abstract-pair: $(PAIR_VIEWS)/rfc_pair.lef $(foreach corner,$(PAIR_CORNERS),$(PAI
 SIGNOFF_JOBS ?= 8
 
 signoff-pair: $(PAIR)/6_final.gds
-	signoff run signoff/rfc_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(PAIR_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 ci-pair: $(PAIR)/global_place.targets
 
@@ -263,48 +278,62 @@ FORCE:
 # project checks that the sign-off command does not make
 include scripts/checks.mk
 
-# Every level from its sources to GDS, the sign-off command at each level, and
-# the project's own checks on the final netlists. A failure stops nothing
-# after it, and the target fails at the end. SIGNOFF_ARGS=--release holds
-# both levels to the release bars.
+# Every release from its sources to GDS (RELEASES, all three unless given),
+# the sign-off command at each level, and the project's own checks on the
+# final netlists. A failure stops nothing after it, and the target fails at
+# the end. SIGNOFF_ARGS=--release holds every level to the release bars.
 SIGNOFF_CHECKS = check-xprop check-scan-pair check-scan-top check-slvt check-clocks check-flat check-selftest
-FINAL_NETLISTS = CHECK_PAIR_NETLIST=build/rfc_pair/6_final.v CHECK_TOP_NETLIST=build/rfc_top/6_final.v
+FINAL_NETLISTS = CHECK_PAIR_NETLIST=$(BUILD)/rfc_pair/6_final.v CHECK_TOP_NETLIST=$(BUILD)/rfc_top/6_final.v
 
 .PHONY: signoff
+RELEASES ?= 1.0 1.1 1.2
 signoff:
 	@status=0; \
-	$(MAKE) signoff-pair || status=1; \
-	$(MAKE) abstract-pair || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) $(FINAL_NETLISTS) || status=1; \
-	echo "signoff: release 1.0 $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	if [[ " $(RELEASES) " == *" 1.0 "* ]]; then \
+		$(MAKE) signoff-pair || status=1; \
+		$(MAKE) abstract-pair || status=1; \
+		$(MAKE) signoff-top || status=1; \
+		$(MAKE) -k $(SIGNOFF_CHECKS) $(FINAL_NETLISTS) || status=1; \
+		echo "signoff: release 1.0 $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	fi; \
 	eco=0; \
-	$(MAKE) signoff-pair-eco1 || eco=1; \
-	$(MAKE) abstract-pair-eco1 lef-pins-eco1 || eco=1; \
-	$(MAKE) signoff-top-eco1 || eco=1; \
-	$(MAKE) checks-eco1 selftest-lef-pins frozen-top-eco1 selftest-frozen-top || eco=1; \
-	$(MAKE) equivalence-pair-eco1 || eco=1; \
-	echo "signoff: release 1.1 $$( [ $$eco -eq 0 ] && echo PASS || echo FAIL)"; \
-	exit $$((status | eco))
+	if [[ " $(RELEASES) " == *" 1.1 "* ]]; then \
+		$(MAKE) signoff-pair-eco1 || eco=1; \
+		$(MAKE) abstract-pair-eco1 lef-pins-eco1 || eco=1; \
+		$(MAKE) signoff-top-eco1 || eco=1; \
+		$(MAKE) checks-eco1 selftest-lef-pins frozen-top-eco1 selftest-frozen-top || eco=1; \
+		$(MAKE) equivalence-pair-eco1 || eco=1; \
+		echo "signoff: release 1.1 $$( [ $$eco -eq 0 ] && echo PASS || echo FAIL)"; \
+	fi; \
+	grade=0; \
+	if [[ " $(RELEASES) " == *" 1.2 "* ]]; then \
+		$(MAKE) signoff-pair-1100 || grade=1; \
+		$(MAKE) lef-pins-1100 || grade=1; \
+		$(MAKE) signoff-top-1100 || grade=1; \
+		$(MAKE) checks-1100 || grade=1; \
+		$(MAKE) equivalence-pair-1100 || grade=1; \
+		echo "signoff: release 1.2 $$( [ $$grade -eq 0 ] && echo PASS || echo FAIL)"; \
+	fi; \
+	exit $$((status | eco | grade))
 
 # Hand-off views: the GDS of both levels, the partition's abstract, the final
 # netlists, parasitics at each corner, one resolved SDC per level and mode,
 # and the tables under doc/tables that are generated from them. The run names
 # go into the tables, so give those of the layouts at hand.
-HANDOFF = build/handoff
+HANDOFF = $(BUILD)/handoff
 HANDOFF_PAIR_RUN ?= pair-grid-1
 HANDOFF_TOP_RUN ?= top-route-4
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_TABLES = doc/tables
 HANDOFF_PAIR_ENV = HANDOFF_LEVEL=pair RESULTS_DIR=$(PAIR) SDC_FILE=constraints/rfc_pair.sdc
-HANDOFF_TOP_ENV = HANDOFF_LEVEL=top RESULTS_DIR=build/rfc_top SDC_FILE=constraints/rfc_top.sdc \
+HANDOFF_TOP_ENV = HANDOFF_LEVEL=top RESULTS_DIR=$(BUILD)/rfc_top SDC_FILE=constraints/rfc_top.sdc \
 	PAIR_LIB_SLOW=$(PAIR_VIEWS)/rfc_pair_slow.lib PAIR_LIB_FAST=$(PAIR_VIEWS)/rfc_pair_fast.lib
 HANDOFF_PAIR_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rfc_pair.$(corner).spef)
 HANDOFF_TOP_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rfc_top.$(corner).spef)
 HANDOFF_PAIR_LIBS = $(foreach corner,$(PAIR_CORNERS),$(PAIR_VIEWS)/rfc_pair_$(corner).lib)
 
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-check pin-orders selftest-handoff selftest-views selftest-pins
-handoff handoff-1.0 handoff-1.1 handoff-check pin-orders selftest-handoff selftest-views selftest-pins: THREADS = 4
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-views handoff-check pin-orders selftest-handoff selftest-views selftest-pins
+handoff handoff-1.0 handoff-1.1 handoff-views handoff-check pin-orders selftest-handoff selftest-views selftest-pins: THREADS = 4
 
 # parasitics at each corner, by the flow's extraction
 $(HANDOFF_PAIR_SPEF) &: $(PAIR)/6_final.odb scripts/handoff_spef.tcl
@@ -332,19 +361,22 @@ $(HANDOFF_TABLES)/rfc_pair_views.rst: $(HANDOFF_PAIR_LIBS) scripts/view_arcs.py 
 	@mkdir -p $(@D)
 	$(VIEW_ARCS) --libs $(HANDOFF_PAIR_LIBS) --out $@
 
-# RELEASE=1.1 builds the views of ECO 1 instead (eco/eco1.mk).
+# RELEASE=1.1 builds the views of ECO 1 instead (eco/eco1.mk), and RELEASE=1.2
+# those of the speed grade (grade/grade1100.mk).
 RELEASE ?= 1.0
 
 handoff: handoff-$(RELEASE)
 
-handoff-1.0: gds-pair abstract-pair gds-top $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) pin-orders \
+handoff-1.0: handoff-views
+
+handoff-views: gds-pair abstract-pair gds-top $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) pin-orders \
 	$(HANDOFF_TABLES)/rfc_pair_views.rst
 	@mkdir -p $(HANDOFF)
 	cp $(PAIR)/6_final.gds $(HANDOFF)/rfc_pair.gds
 	cp $(PAIR)/6_final.v $(HANDOFF)/rfc_pair.v
 	cp $(PAIR_VIEWS)/rfc_pair.lef $(HANDOFF_PAIR_LIBS) $(HANDOFF)/
-	cp build/rfc_top/6_final.gds $(HANDOFF)/rfc_top.gds
-	cp build/rfc_top/6_final.v $(HANDOFF)/rfc_top.v
+	cp $(BUILD)/rfc_top/6_final.gds $(HANDOFF)/rfc_top.gds
+	cp $(BUILD)/rfc_top/6_final.v $(HANDOFF)/rfc_top.v
 	@for mode in func shift; do \
 		$(HANDOFF_PAIR_ENV) HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF)/rfc_pair.$$mode.sdc $(LAYOUT) \
 			flow/common/handoff_sdc.tcl > $(HANDOFF)/rfc_pair.$$mode.log 2>&1 || { tail -n 20 $(HANDOFF)/rfc_pair.$$mode.log; exit 1; }; \
@@ -398,7 +430,7 @@ $(HANDOFF_CHECK)/boundary.%.tsv: $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) $(HAND
 $(HANDOFF_CHECK)/budgets.%.tsv: $(HANDOFF_PAIR_SPEF) $(HANDOFF_TOP_SPEF) $(HANDOFF_PAIR_LIBS) scripts/port_budgets.tcl \
 	constraints/rfc_pair.sdc constraints/rfc_top.sdc
 	$(call logged,BUDGET_LEVEL=$(call dot_word,$*,1) BUDGET_MODE=$(call dot_word,$*,2) BUDGET_OUT=$@ \
-		BUDGET_DB=build/rfc_$(call dot_word,$*,1)/6_final.odb \
+		BUDGET_DB=$(BUILD)/rfc_$(call dot_word,$*,1)/6_final.odb \
 		BUDGET_SPEF_SLOW=$(HANDOFF)/rfc_$(call dot_word,$*,1).slow.spef \
 		BUDGET_SPEF_FAST=$(HANDOFF)/rfc_$(call dot_word,$*,1).fast.spef PAIR_LIB_SLOW=$(PAIR_VIEWS)/rfc_pair_slow.lib \
 		PAIR_LIB_FAST=$(PAIR_VIEWS)/rfc_pair_fast.lib \
@@ -479,3 +511,6 @@ bus-plan: buses-top scripts/bus_table.py
 
 # ECO 1 of release 1.1, on release 1.0's databases
 include eco/eco1.mk
+
+# release 1.2, the speed grade of 1,100 MHz
+include grade/grade1100.mk

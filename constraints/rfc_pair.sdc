@@ -13,10 +13,17 @@ if {$mode ni {func shift flow}} {
 }
 
 # clocks
+# The core clock's period is 1,000 ps in releases 1.0 and 1.1, and the speed
+# grade of release 1.2 gives its own in CORE_PERIOD_PS. Shift runs at 10 ns.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set func_period $::env(CORE_PERIOD_PS)
+} else {
+    set func_period 1000
+}
 if {$mode eq "shift"} {
     set core_period 10000
 } else {
-    set core_period 1000
+    set core_period $func_period
 }
 set ring_period 10000
 create_clock -name clk -period $core_period [get_ports clk]
@@ -102,11 +109,11 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[5]}]
 # synchronizers, with address and data held until the acknowledge falls.
 # Bound each crossing to one core period so that held bits settle within one
 # synchronizer cycle, and drop hold, which has no meaning between the clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # The acknowledge, read data, busy flag and the core-reset flag go back the
 # same way and stay stable while the ring side samples them.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # resets
@@ -114,5 +121,5 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # the ring node's core-reset flag. Bound their spread to one core period, and
 # drop hold because release is taken through the synchronizers.
 set reset_inputs [get_ports {rst_n ring_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_max_delay $func_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -12,7 +12,10 @@ if {$sdc_mode ni {func shift flow}} {
 puts "rfc_top.sdc: mode $sdc_mode"
 
 # Core clock
-set core_period [expr {$sdc_mode eq "shift" ? 10000 : 1000}]
+# 1,000 ps in releases 1.0 and 1.1; the speed grade of release 1.2 gives its
+# own period in CORE_PERIOD_PS. Shift runs at 10 ns.
+set func_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1000}]
+set core_period [expr {$sdc_mode eq "shift" ? 10000 : $func_period}]
 create_clock -name clk -period $core_period [get_ports clk]
 
 # Ring clock
@@ -123,7 +126,7 @@ set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
 
 # rst_n is asynchronous. The bound keeps its release within one core cycle at every level's synchronizer and ring node.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $func_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n is asynchronous. The bound keeps its release within a tenth of a ring cycle at every level's synchronizer.
@@ -133,8 +136,8 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # Ring and core crossings
 # The ring node and the configuration port hand over held data behind a two-stage synchronizer. The data must settle
 # within one core cycle, before the first stage of the receiving side can present the request or the acknowledge.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $func_period -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $func_period -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Crossings are asynchronous, so hold has no meaning across them.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -3,7 +3,7 @@
 .PHONY: check-xprop check-xprop-rtl check-xprop-netlist check-scan-pair check-scan-top check-slvt \
 	check-clocks check-clocks-pair check-clocks-top check-flat check-selftest
 
-CHECKS ?= build/checks
+CHECKS ?= $(BUILD)/checks
 CHECK_THREADS ?= 3
 CHECK_PYTHON ?= python3
 CHECK_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SIMULATOR="$(SIMULATOR)"
@@ -11,20 +11,20 @@ CHECK_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SIMULATOR="$(SIMULATOR)"
 # Inputs. The netlists default to the flow's placed stage and move to the
 # routed stage once the flow writes it. The DEFs, abstract and views are
 # those that sign-off reads.
-CHECK_PAIR_NETLIST ?= build/rfc_pair/placed.v
-CHECK_TOP_NETLIST ?= build/rfc_top/placed.v
-CHECK_PAIR_STITCH_LOG ?= build/rfc_pair/logs/global_place.log
-CHECK_TOP_STITCH_LOG ?= build/rfc_top/logs/place.log
-CHECK_PAIR_DEF ?= build/rfc_pair/6_final.def
-CHECK_TOP_DEF ?= build/rfc_top/6_final.def
-CHECK_PAIR_LEF ?= build/rfc_pair/abstract/rfc_pair.lef
-CHECK_PAIR_LIB ?= build/rfc_pair/abstract/rfc_pair_slow.lib
+CHECK_PAIR_NETLIST ?= $(BUILD)/rfc_pair/placed.v
+CHECK_TOP_NETLIST ?= $(BUILD)/rfc_top/placed.v
+CHECK_PAIR_STITCH_LOG ?= $(BUILD)/rfc_pair/logs/global_place.log
+CHECK_TOP_STITCH_LOG ?= $(BUILD)/rfc_top/logs/place.log
+CHECK_PAIR_DEF ?= $(BUILD)/rfc_pair/6_final.def
+CHECK_TOP_DEF ?= $(BUILD)/rfc_top/6_final.def
+CHECK_PAIR_LEF ?= $(BUILD)/rfc_pair/abstract/rfc_pair.lef
+CHECK_PAIR_LIB ?= $(BUILD)/rfc_pair/abstract/rfc_pair_slow.lib
 CHECK_MACRO_MODELS = $(sort $(wildcard rtl/macros/*.v))
 
 # Flat timing reads sign-off's final netlists and extracted parasitics of
 # both levels, one corner a session.
-CHECK_PAIR_SIGNOFF ?= build/signoff/rfc_pair
-CHECK_TOP_SIGNOFF ?= build/signoff/rfc_top
+CHECK_PAIR_SIGNOFF ?= build/signoff/$(PAIR_CONFIG)
+CHECK_TOP_SIGNOFF ?= build/signoff/$(TOP_CONFIG)
 CHECK_FLAT_TOP_NETLIST ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
 CHECK_FLAT_PAIR_NETLIST ?= $(CHECK_PAIR_SIGNOFF)/layout/final.v
 CHECK_FLAT_TOP_SPEF ?= $(CHECK_TOP_SIGNOFF)/parasitics/%.spef
@@ -142,7 +142,7 @@ selftest-slvt:
 	$(call expect_failure,$@,$(CHECK_PYTHON) scripts/slvt_share.py tests/cases/slvt_heavy.v,slvt: FAIL slvt_heavy SLVT)
 
 # The partition's placement, from before the clock tree
-CHECK_PRECTS_DEF ?= build/rfc_pair/placed.def
+CHECK_PRECTS_DEF ?= $(BUILD)/rfc_pair/placed.def
 
 selftest-clocks:
 	$(call expect_failure,$@,CLOCK_DEF=$(CHECK_PRECTS_DEF) CLOCK_SDC=constraints/rfc_pair.sdc $(CHECK_CLOCK),has no tree)

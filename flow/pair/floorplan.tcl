@@ -83,12 +83,28 @@ puts [format "floorplan: A = %.1f um2 gives H = %.2f um, W = %.2f um" $area $hei
 # margin of two rows inside the partition's edge for the rails and pins.
 set rows [expr {2 * int(round($height / $row_height / 2.0))}]
 set sites [expr {int(round($width / $site_width))}]
+
+# A later release keeps release 1.0's outline, which it gives as DIE_AREA and
+# CORE_AREA in place of the sizing above.
+if {[info exists ::env(CORE_AREA)]} {
+    lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+    set rows [expr {int(round(($core_y1 - $core_y0) / $row_height))}]
+    set sites [expr {int(round(($core_x1 - $core_x0) / $site_width))}]
+    puts "floorplan: outline given, core $::env(CORE_AREA) and die $::env(DIE_AREA)"
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
     $core_width $core_height $rows $die_width $die_height]
+if {[info exists ::env(DIE_AREA)]} {
+    set given [lmap value $::env(DIE_AREA) {expr {round($value * $dbu)}}]
+    set sized [lmap value [list 0 0 $die_width $die_height] {expr {round($value * $dbu)}}]
+    if {$given ne $sized} {
+        error "floorplan: DIE_AREA $::env(DIE_AREA) does not hold CORE_AREA with a margin of $core_margin um"
+    }
+}
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -3,13 +3,13 @@
 .PHONY: floorplan-top place-top check-top cts-top route-top gds-top signoff-top buses-top power-sources-top \
 	picture-top record-top clean-top
 
-TOP = build/rfc_top
+TOP = $(BUILD)/rfc_top
 # The partition's files enter the top's stamps by their content and are never
 # prerequisites, so that no target of the top starts a step of the
 # partition's flow.
-TOP_NETLIST ?= build/synth/rfc_top/rfc_top.v
-TOP_PAIR_DB ?= build/rfc_pair/placed.odb
-TOP_PAIR_VIEWS ?= build/rfc_pair/abstract
+TOP_NETLIST ?= $(BUILD)/synth/rfc_top/rfc_top.v
+TOP_PAIR_DB ?= $(BUILD)/rfc_pair/placed.odb
+TOP_PAIR_VIEWS ?= $(BUILD)/rfc_pair/abstract
 TOP_PAIR_LEF ?= $(firstword $(wildcard $(TOP_PAIR_VIEWS)/rfc_pair.lef) $(TOP)/rfc_pair.lef)
 TOP_PAIR_LIB_SLOW ?= $(TOP_PAIR_VIEWS)/rfc_pair_slow.lib
 TOP_PAIR_LIB_FAST ?= $(TOP_PAIR_VIEWS)/rfc_pair_fast.lib
@@ -20,7 +20,7 @@ TOP_COMMON = flow/top/config.tcl flow/top/libraries.tcl flow/top/rows.tcl flow/c
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
-TOP_PAIR_GDS ?= build/rfc_pair/6_final.gds
+TOP_PAIR_GDS ?= $(BUILD)/rfc_pair/6_final.gds
 
 # The top's layout steps run on 4 threads, beside the partition's.
 floorplan-top place-top check-top cts-top route-top gds-top signoff-top buses-top picture-top: THREADS = 4
@@ -147,7 +147,7 @@ buses-top: $(TOP)/6_final.odb flow/top/buses.tcl
 # Sign-off of the top; the partition's own run must have passed first.
 # SIGNOFF_ARGS="--only slack,electrical" runs the quick checks alone.
 signoff-top: $(TOP)/6_final.gds
-	signoff run signoff/rfc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(TOP_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The bumps' feed points for the drop check. The list is a generated file that
 # is committed, so rerun make power-sources-top whenever the grid changes.
