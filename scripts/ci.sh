@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # Continuous integration steps
 set -uo pipefail
-cd "$(dirname "$0")/.."
 
 jobs="${CI_JOBS:-8}"
 passed=0
@@ -24,6 +23,35 @@ step() {
     fi
 }
 
+# Run several steps side by side, each given as a name and a command line,
+# and count each result when all have ended
+side_by_side() {
+    local names=() pids=() logs=()
+    local start=$SECONDS
+    while [ $# -gt 0 ]; do
+        local name="$1" command="$2"
+        shift 2
+        local log="build/ci/${name// /_}.step.log"
+        echo "ci: ${name}: ${command}"
+        bash -c "source scripts/ci.sh --functions; ${command}" > "${log}" 2>&1 &
+        names+=("${name}")
+        pids+=($!)
+        logs+=("${log}")
+    done
+    local index
+    for index in "${!pids[@]}"; do
+        if wait "${pids[$index]}"; then
+            passed=$((passed + 1))
+            echo "ci: ${names[$index]}: pass ($((SECONDS - start)) s, side by side)"
+        else
+            failed=$((failed + 1))
+            failures+=("${names[$index]}")
+            tail -n 20 "${logs[$index]}"
+            echo "ci: ${names[$index]}: FAIL ($((SECONDS - start)) s, side by side)"
+        fi
+    done
+}
+
 # Accept a partial verdict from signoff, never a failure
 signoff_partial() {
     local log="$1"
@@ -34,21 +62,39 @@ signoff_partial() {
     tail -n 1 "${log}" | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)'
 }
 
+# Sourced with --functions by side_by_side, for signoff_partial alone
+if [ "${1:-}" = "--functions" ]; then
+    return 0
+fi
+
+cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# Check the lock, the design and the bench at both levels
-step "function rfc_pair" signoff_partial build/ci/pair_function.log signoff/rfc_pair.toml -j "${jobs}" \
-    --only lock,design,bench,mutants,coverage --out build/ci/signoff_pair_function
-step "function rfc_top" signoff_partial build/ci/top_function.log signoff/rfc_top.toml -j "${jobs}" \
-    --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_function
+# Check the lock, the design and the bench at both levels, side by side on
+# seven eighths of the jobs each
+side_jobs=$(( jobs * 7 / 8 ))
+side_by_side \
+    "function rfc_pair" "signoff_partial build/ci/pair_function.log signoff/rfc_pair.toml -j ${side_jobs} \
+        --only lock,design,bench,mutants,coverage --out build/ci/signoff_pair_function" \
+    "function rfc_top" "signoff_partial build/ci/top_function.log signoff/rfc_top.toml -j ${side_jobs} \
+        --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_function"
 
 # Release 1.1: the patched copy of the sources, and the lock, design and
-# bench of its two configurations
+# bench of its two configurations, side by side
 step "sources eco1" make eco1-sources
-step "function rfc_pair_eco1" signoff_partial build/ci/pair_eco1_function.log signoff/rfc_pair_eco1.toml \
-    -j "${jobs}" --only lock,design,bench --out build/ci/signoff_pair_eco1_function
-step "function rfc_top_eco1" signoff_partial build/ci/top_eco1_function.log signoff/rfc_top_eco1.toml \
-    -j "${jobs}" --only lock,design,bench --out build/ci/signoff_top_eco1_function
+side_by_side \
+    "function rfc_pair_eco1" "signoff_partial build/ci/pair_eco1_function.log signoff/rfc_pair_eco1.toml \
+        -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_pair_eco1_function" \
+    "function rfc_top_eco1" "signoff_partial build/ci/top_eco1_function.log signoff/rfc_top_eco1.toml \
+        -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_top_eco1_function"
+
+# Release 1.2: the lock, design and bench of both speed-grade configurations,
+# on the same patched sources
+side_by_side \
+    "function rfc_pair_1100" "signoff_partial build/ci/pair_1100_function.log signoff/rfc_pair_1100.toml \
+        -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_pair_1100_function" \
+    "function rfc_top_1100" "signoff_partial build/ci/top_1100_function.log signoff/rfc_top_1100.toml \
+        -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_top_1100_function"
 
 # The project's own checks that need no layout: reset X on the RTL, and the
 # self-tests of the reset-X and SLVT checks on their bad inputs
