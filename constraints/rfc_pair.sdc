@@ -89,15 +89,16 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # scan
 # Chains 0 to 4 shift on clk and chain 5 on ring_clk. The tester's budget is
 # 4.5 ns of the 10 ns shift clock, and scan_en and test_mode share it. In the
-# other modes the scan ports take the same share of their clock's period. In
-# use they carry nothing, and in the flow's mode their paths then stay as
-# short as shift needs.
+# other modes the scan ports take the same share of a 1,000 ps core period,
+# which they keep in ns at the faster grade. In use they carry nothing, and in
+# the flow's mode their paths then stay as short as shift needs.
 set scan_share 0.45
+set scan_period [expr {$mode eq "shift" ? 10000 : 1000}]
 set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_en test_mode}]
-set_input_delay {*}$core -max [expr {$scan_share * $core_period}] $scan_inputs
+set_input_delay {*}$core -max [expr {$scan_share * $scan_period}] $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
-set_output_delay {*}$core -max [expr {$scan_share * $core_period}] $scan_outputs
+set_output_delay {*}$core -max [expr {$scan_share * $scan_period}] $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 set_input_delay {*}$ring -max [expr {$scan_share * $ring_period}] [get_ports {scan_in[5]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[5]}]

@@ -92,8 +92,9 @@ for {set bit 0} {$bit < 28} {incr bit} {
     }
 }
 
-# The flow times shift at the core period, so scan ports take the shift budget's share of it.
-set scan_budget [expr {0.45 * $core_period}]
+# The flow times shift at the core period, so scan ports take the shift budget's share of it,
+# of a 1,000 ps core period outside shift, which they keep in ns at the faster grade.
+set scan_budget [expr {0.45 * ($sdc_mode eq "shift" ? 10000 : 1000)}]
 set_input_delay {*}$core_edge -max $scan_budget [get_ports $core_scan_in]
 set_input_delay {*}$core_edge -min 0 [get_ports $core_scan_in]
 set_input_delay {*}$ring_edge -max 4500 [get_ports $ring_scan_in]
