@@ -136,6 +136,36 @@ foreach {kind delay} {setup max hold min} {
     puts [format "flat: %s worst %s across the boundary %.1f ps, %s to %s" $name $kind $boundary_slack($kind) \
         [get_full_name [[[$path path] start_path] pin]] [get_full_name [$path pin]]]
 }
+
+# named path groups
+# FLAT_GROUPS names a file with one group a line: a name and the -from,
+# -through and -to options of report_checks. Each group's worst setup path
+# goes into its own report.
+set groups_file [setting FLAT_GROUPS]
+if {$groups_file ne ""} {
+    if {![file exists $groups_file]} {
+        give_up "missing path groups $groups_file"
+    }
+    set channel [open $groups_file]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach line $lines {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        regexp {^(\S+)\s+(.*)$} $line -> group options
+        set paths [eval [list find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] $options]
+        if {[llength $paths] == 0} {
+            give_up "path group $group matches no constrained path"
+        }
+        # Take the figures before the report, which frees the paths found.
+        set path [lindex $paths 0]
+        set line [format "flat: %s group %s worst setup %.1f ps, %s to %s" $name $group [sta::time_sta_ui [$path slack]] \
+            [get_full_name [[[$path path] start_path] pin]] [get_full_name [$path pin]]]
+        eval [list report_checks -path_delay max -digits 1 -fields {fanout cap slew}] $options \
+            > $reports/$name.group_$group.rpt
+        puts $line
+    }
+}
 puts "flat: paths in $reports/$name.*.rpt"
 
 if {$setup < 0 || $hold < 0} {
