@@ -392,6 +392,15 @@ across both levels with extracted parasitics confirms all four with one
 constraint set. The port budgets of both levels are given in the integration
 notes (Titicaca-RFC integration notes), section "Port budgets".
 
+The speed grade of release 1.2 runs ``clk`` at 909 ps (1.1 GHz) with the same
+function, latencies, outline and pins. The port delays keep their values in
+ns, so every window inside the block loses 91 ps. Between an ``eqP_error`` pin
+and its register in the top, 259 ps remain of the 350 ps at 1.0 GHz, or
+229 ps after the setup uncertainty. The partition's paths from its input pins
+to its first registers keep 369 ps on the ``adc`` pins and 509 ps on the
+north pins. Both levels are laid out anew for the grade, and the integration
+notes give its budgets in section "Release 1.2".
+
 Floorplan
 ---------
 
@@ -902,6 +911,15 @@ refusal, ring-reset and ``DELAY`` cases of the review (DR-25 to DR-31).
 ``a(t) - y(t)`` and ``ERROR_INVERT`` at 1. To keep twelve runs, the patched
 bench runs ``ring_reset`` and ``capture`` in one run, and ``sweep`` and
 ``delay`` in another, each second test after both resets.
+
+Release 1.2 runs the same twelve runs with ``clk`` at 909 ps. Two of them
+assume the 1.0 GHz clock and fail on the bench, not on the design (run record
+of grade-1100). In ``core_reset`` the sign-off simulator hands the model a
+reset time cut to whole ns, so the model takes the reset one edge early. In
+``control`` the frame behind a ``DELAY`` write of 128 lands after the refill
+hold, which is 142 ``clk`` cycles and so about 13 ns shorter. The project's
+simulator keeps the time in ps and passes ``core_reset`` at 909 ps (``make
+bench-core-reset-1100``).
 
 Besides the testbench, project scripts run a scan shift simulation through each
 chain, a four-state simulation in which no control output is unknown after
