@@ -35,3 +35,15 @@ release-1.1,rfc_pair_eco1,signoff func,51.6,,6.6,54.85,11359,1776.3,,0
 release-1.1,rfc_pair_eco1,signoff shift,698.0,,6.6,54.85,11359,1776.3,,0
 release-1.1,rfc_top_eco1,signoff func,38.4,,5.5,58.44,7459,1034.8,,0
 release-1.1,rfc_top_eco1,signoff shift,344.7,,5.5,58.44,7459,1034.8,,0
+grade-1100,rfc_pair,placed,8.6,0.0,-13.3,54.34,11388,1756.7,,
+grade-1100,rfc_pair,cts,27.1,0.0,6.1,55.09,11610,1785.7,,
+grade-1100,rfc_pair,global_route,32.7,0.0,6.8,55.17,11636,1788.8,0,
+grade-1100,rfc_pair,routed,40.5,0.0,6.6,55.17,11636,1788.8,0,0
+grade-1100,rfc_top,placed,2.1,0.0,2.8,8.56,6850,965.4,,
+grade-1100,rfc_top,cts,14.4,0.0,5.2,8.93,7171,1008.6,,
+grade-1100,rfc_top,repaired,29.9,0.0,5.3,9.16,7400,1035.9,0,
+grade-1100,rfc_top,6_final,30.3,0.0,6.5,9.16,7400,1035.9,0,0
+grade-1100,rfc_pair_1100,signoff func,47.8,,6.2,55.17,11636,1788.8,,0
+grade-1100,rfc_pair_1100,signoff shift,594.5,,6.2,55.17,11636,1788.8,,0
+grade-1100,rfc_top_1100,signoff func,29.0,,6.5,58.44,7400,1035.9,,0
+grade-1100,rfc_top_1100,signoff shift,304.2,,6.5,58.44,7400,1035.9,,0

@@ -18,6 +18,25 @@ rfc_pair,setup_slack_ns,0.051595
 rfc_pair,synth_cells,10326
 rfc_pair,timed_endpoints,7705
 rfc_pair,wire_length_um,53753
+rfc_pair_1100,bench_error_latency_cycles,3
+rfc_pair_1100,bench_loop_residual_ms,55.6
+rfc_pair_1100,bench_loop_residual_peak,24
+rfc_pair_1100,bench_loop_settle_samples,2048
+rfc_pair_1100,bench_pair_samples_per_cycle,1
+rfc_pair_1100,bench_sample_latency_cycles,11
+rfc_pair_1100,cell_area_um2,1788.79
+rfc_pair_1100,core_area_um2,3887.26
+rfc_pair_1100,die_area_um2,4023.61
+rfc_pair_1100,excepted_endpoints,328
+rfc_pair_1100,exceptions,10
+rfc_pair_1100,hold_slack_ns,0.006164
+rfc_pair_1100,max_delays_ns,0.909
+rfc_pair_1100,period_ns,0.909
+rfc_pair_1100,power_mw,19.2716
+rfc_pair_1100,setup_slack_ns,0.047817
+rfc_pair_1100,synth_cells,10770
+rfc_pair_1100,timed_endpoints,7709
+rfc_pair_1100,wire_length_um,53805.8
 rfc_pair_eco1,bench_error_latency_cycles,3
 rfc_pair_eco1,bench_loop_residual_ms,57.9
 rfc_pair_eco1,bench_loop_residual_peak,21
@@ -56,6 +75,25 @@ rfc_top,setup_slack_ns,0.038436
 rfc_top,synth_cells,5752
 rfc_top,timed_endpoints,5889
 rfc_top,wire_length_um,70408.8
+rfc_top_1100,bench_error_latency_cycles,3
+rfc_top_1100,bench_loop_residual_ms,55.6
+rfc_top_1100,bench_loop_residual_peak,24
+rfc_top_1100,bench_loop_settle_samples,2048
+rfc_top_1100,bench_pair_samples_per_cycle,1
+rfc_top_1100,bench_sample_latency_cycles,11
+rfc_top_1100,cell_area_um2,1035.88
+rfc_top_1100,core_area_um2,31793.7
+rfc_top_1100,die_area_um2,31931.4
+rfc_top_1100,excepted_endpoints,384
+rfc_top_1100,exceptions,13
+rfc_top_1100,hold_slack_ns,0.006492
+rfc_top_1100,max_delays_ns,1.909
+rfc_top_1100,period_ns,0.909
+rfc_top_1100,power_mw,86.8045
+rfc_top_1100,setup_slack_ns,0.028978
+rfc_top_1100,synth_cells,5595
+rfc_top_1100,timed_endpoints,5889
+rfc_top_1100,wire_length_um,70571.8
 rfc_top_eco1,bench_error_latency_cycles,3
 rfc_top_eco1,bench_loop_residual_ms,57.9
 rfc_top_eco1,bench_loop_residual_peak,21
