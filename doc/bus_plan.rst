@@ -97,3 +97,14 @@ power straps, which take about a fifth of them, and the ``clk`` trunk. Counted f
 buses along the strip need 36 tracks for the broadcast, 9 for the ring return,
 48 for scan, 4 for the resets and test controls and 16 for the steps, 113
 tracks or about 15%.
+
+Release 1.2
+-----------
+
+The grade runs ``clk`` at 909 ps on the same routes, stations and registers.
+The table below gives each bus as the routed top of run grade-1100 has it,
+with the grade's partition views, and ``make buses-1100`` writes it. The
+equalizer error groups keep the least setup slack (+30.3 ps), because their
+window between the die pins and the registers is now 259 ps.
+
+.. include:: tables/1.2/buses.rst
