@@ -1,0 +1,226 @@
+Titicaca-RFC releases
+=====================
+
+Each release below names its commit and the clean rebuild that its figures
+come from. The README gives the targets and results of every release side by
+side.
+
+Release 1.0
+-----------
+
+Release 1.0 is signed off at both levels. From a clean checkout of commit
+4b326a4, ``make signoff SIGNOFF_ARGS=--release`` (run release-1) rebuilt both
+levels to GDS and gave:
+
+- ``rfc_pair``: SIGNOFF PASS with the release bars.
+- ``rfc_top``: SIGNOFF PASS with the release bars.
+- The project's own checks: reset X, scan shift through all 28 chains, SLVT
+  share, clock trees, flat timing in both modes at SS and FF, and each check's
+  self-test, all passing.
+
+A second clean rebuild at commit f48cf3a (run release-1r) gave the same
+layouts, verdicts and figures.
+
+The hand-off views are built by ``make handoff`` from the final databases of
+both levels (integration notes, section "Hand-off views"): the GDS of
+``rfc_pair`` and of ``rfc_top`` with the partitions merged, the partition's
+LEF and its Liberty views at the slow, typical and fast corners, the final
+netlists, SPEF at each corner, one resolved SDC per level and mode, and the
+pin orders of both levels under ``doc/tables``.
+
+Closed in release 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- Both levels' whole sign-off passes from one clean rebuild, with the locked
+  limits and their die-area goals, and nothing stands in ``signoff/pending``.
+  The locked limits changed in this release. Both levels gained a goal on the
+  die area of the outline at RTL freeze (4,024 and 31,932 um2), the regfiles
+  count their own Liberty power with nothing added (the capture RAMs keep
+  their added 3 mW), and the drop is judged at the typical supply of 0.7 V,
+  so the budgets are 4.2 mV in the partition and 9.8 mV in the top. The plan
+  gives the split.
+- The top's static drop, open before, is closed by a new grid over the
+  partitions (record of run top-grid-2): M6 every 2.765 um with a supply pair
+  on the partitions' mid-height, M7 every 5.4 um, M8 and M9 straps at 2.0 um
+  every 6 um, and the bumps fed along each strap under the pad.
+- The flow's merged mode times ``scan_en`` and ``test_mode`` as a shift cycle,
+  so the flow's slack is that of real paths (+30.7 ps after routing in
+  top-grid-2, against -87.3 ps before).
+- Cases 2 to 5 of the second review have directed runs (``reset_phase``,
+  ``slots``, ``converge``), DR-18 to DR-21. No RTL change was needed. The
+  interface document now states the polarity of ``eqP_error`` and counts a
+  ring access as answered from the node's synchronized acknowledge.
+- The mutant survivors got better tests where the ports can reach them
+  (two more caught in the partition). The rest are argued in the record of
+  the bench cases and entered as DR-22 to DR-24 where the logic guards a case
+  that cannot arise.
+- The hand-off views, pin orders, port budgets, bus plan and integration
+  notes are generated from the release run (above).
+
+Release 1.1
+-----------
+
+Release 1.1 adds the partition register ``CONTROL`` at address 0x0004 (reset
+0). Its bit ``ERROR_INVERT`` makes the update use the negated sign of the
+slicer error, so that the partition adapts with an equalizer that returns
+``a(t) - y(t)`` (interface document, "Adaptation"). Ports, pins, clocks,
+macros and latencies are unchanged.
+
+The change is ECO 1 on release 1.0's databases. ``eco/`` holds the RTL and
+testbench patches and their make rules. ``make`` patches a copy of the
+sources, synthesizes the patched partition, copies the changed registers'
+cones into release 1.0's final partition database, places the 66 new cells
+with every other cell locked and routes the 187 changed nets again (run
+record of eco1). The top's netlist and layout are release 1.0's, and its GDS
+is merged with the ECO partition. The frozen design's RTL and scripts are
+unchanged, so ``make`` still rebuilds release 1.0 as before.
+
+Release 1.1 is commit a47a1bd. From a clean checkout of it, ``make signoff
+SIGNOFF_ARGS=--release`` (run release-1.1, 87 minutes, record of eco1)
+rebuilt release 1.0 bit for bit and then ECO 1, and gave:
+
+- ``rfc_pair`` and ``rfc_top``: SIGNOFF PASS with the release bars, from
+  databases equal byte for byte to those of release-1.
+- ``rfc_pair_eco1``: SIGNOFF PASS with the release bars, the frozen check and
+  the ECO's goals included.
+- ``rfc_top_eco1``: SIGNOFF FAIL with the release bars. Its 29 other checks
+  pass. The frozen check stops because the top's final DEF equals its start,
+  and the two goals that need that check's figures are not measured. All
+  three stand as 'tool:' rows in ``signoff/pending``, and ``make
+  frozen-top-eco1`` shows the two DEFs equal byte for byte.
+- The project's own checks on the patched RTL and the ECO netlists (reset X,
+  scan shift through all 28 chains, SLVT share, clock trees, flat timing in
+  both modes at SS and FF), the comparison of the ECO abstract's pins with
+  release 1.0's, and the equivalence proof of the ECO netlist against the
+  patched RTL: all passing.
+
+The sign-off command cannot judge the frozen check and its two goals for a
+top whose layout is unchanged, so the top of release 1.1 is not signed off.
+
+========================== ================= ==================================
+Frozen figure              ``rfc_pair_eco1`` ``rfc_top_eco1``
+========================== ================= ==================================
+cells added                66 (goal 100)     none; the top's DEF is release
+                                             1.0's, byte for byte
+cells removed              55                none
+cells moved or resized     0                 none
+nets routed again          243 (goal 300)    none
+========================== ================= ==================================
+
+``make handoff RELEASE=1.1`` builds the views of release 1.1 into
+``build/handoff_1.1`` (integration notes, section "Release 1.1");
+``make handoff`` alone still builds those of release 1.0.
+
+.. image:: images/rfc_pair_eco1.png
+   :width: 250
+
+The ECO partition, with the added cells highlighted.
+
+Closed and open in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Closed: ``CONTROL.ERROR_INVERT`` is specified, reviewed (DR-25 to DR-31,
+  each a fault of the interface document, corrected) and covered by the runs
+  ``control`` and ``converge_inverted``. The ECO partition passes its whole
+  sign-off, its frozen check with the ECO's own goals, sign-off's
+  equivalence with the resynthesized patched RTL, and the project's
+  equivalence proof of the same netlist against the patched RTL. The
+  project's own checks pass on the patched RTL and the ECO netlists, and the
+  ECO abstract keeps release 1.0's pins.
+- Open, with a 'tool:' row in ``signoff/pending``: sign-off's frozen check of
+  the top stops with "frozen.start is the final layout itself", because the
+  top's final DEF of release 1.1 is release 1.0's, as the ECO intends, and
+  the two goals of the top (cells added, nets routed again) come from that
+  check. ``make frozen-top-eco1``, a byte comparison of the two DEFs with its
+  own self-test, stands in. The top of release 1.1 is therefore not signed off.
+  Sign-off 1.6d, run again on the frozen check and the goals alone on
+  2026-12-22, stopped with the same message.
+- Not reached: the refused outcome of DR-26 occurs only on a broken RTL copy,
+  because at the specified clock rates the handshake always returns to idle
+  before the next frame's byte 7. The ECO's cut points wider than 22 inputs
+  rest on random patterns; the equivalence checks decide, and pass.
+
+Open in releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each is an estimate or a limit that the release states.
+
+- The regfiles and capture RAMs have typical Liberty views only, so timing
+  through them at SS and FF, and their power, are estimates. The regfiles'
+  own views draw about 5.4 mW each, above the 2 mW that the specification
+  assumes, so the drop is judged on the conservative side.
+- Mutants: the partition's draw keeps one survivor of 30 and two of 20
+  control mutants, the top's two of 20 control mutants. The record of the
+  bench cases argues each. Four change logic that no sequence at the ports
+  reaches at the specified clock rates. The fifth (92, the coefficient
+  regfile's read enable of ``u_pair2`` stuck at 1) adds reads whose data
+  nothing uses, so it changes only power, which no port shows, and no test
+  catches it. Both levels meet the mutant bars.
+- The parasitics of every corner come from the kit's one extraction model.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.1 GHz grade of release 1.1: the same function,
+registers, latencies, outline, pins and macros, with ``clk`` at 909 ps. Both
+levels are laid out anew from release 1.1's patched sources through the same
+stages as release 1.0, and release 1.0's final DEFs stay as they were
+(``grade/grade1100.mk``, run record of grade-1100). No RTL, flow setting or
+cell choice had to change. The constraint files take the period from
+``CORE_PERIOD_PS``, the partition's floorplan takes release 1.0's outline,
+and the scan ports keep their 450 ps outside shift.
+
+Release 1.2 is commit 58bb13d. Run release-1.2 rebuilt it in a clean clone
+with an empty HOME, with sign-off 1.6d: ``make signoff SIGNOFF_ARGS=--release``
+(all three releases) and, beside it in the same clone, ``make flow-1100``,
+which built the grade's layouts while the first built releases 1.0 and 1.1.
+Both together took 1 h 56 min. The final DEFs came out bit for bit as before
+(SHA-256 prefixes): release 1.0 ``824a4768`` and ``f7166ea5``, release 1.1's
+partition ``996d1ab7`` with release 1.0's top, and release 1.2 ``3d040e1f``
+and ``ad352f8b``. In the same clone, ``make handoff RELEASE=1.2``,
+``handoff-check-1100``, ``buses-1100`` and ``picture-1100`` then wrote the
+tables under ``doc/tables/1.2`` and both pictures byte for byte as committed.
+The run gave:
+
+- ``rfc_pair``, ``rfc_top`` and ``rfc_pair_eco1``: SIGNOFF PASS, as in run
+  release-1.1. ``rfc_top_eco1``: SIGNOFF FAIL on its three 'tool:' rows,
+  which were tried again with sign-off 1.6d and stop with the same message
+  ("frozen.start is the final layout itself"); ``make frozen-top-eco1``
+  still stands in.
+- ``rfc_pair_1100`` and ``rfc_top_1100``: SIGNOFF FAIL with the release bars.
+  Every layout, timing and logic check passes, and so do the frozen check
+  against release 1.0's final DEFs and the goals, ``period_ns`` among them.
+  Setup is +47.8 ps in the partition and +29.0 ps in the top, hold +6.2 and
+  +6.5 ps. The bench fails its ``core_reset`` and ``control`` runs at 909 ps
+  on the bench itself, so the gate-level runs of those two fail, coverage and
+  mutants cannot run, and the top's levels check follows the partition. All
+  of these stand in ``signoff/pending``.
+- The project's own checks on the grade's netlists and layouts: reset X, scan
+  shift through all 28 chains (345 flops at most), SLVT share (10.5% and
+  5.9%), clock trees, flat timing in both modes at SS and FF (setup +37.5 ps,
+  hold +6.0 ps), the abstract's pins against release 1.0's, the equivalence
+  proof of the placed partition against the patched RTL, and the bench's
+  ``core_reset`` run in the project's simulator at 909 ps: all passing.
+
+The bench is locked, so it stays as it is. In ``core_reset`` it passes the
+model a reset time that sign-off's simulator cuts to whole ns, and the model
+then expects a valid sample one edge after the reset has cleared it. In
+``control`` the frame behind a ``DELAY`` write of 128 arrives after the
+refill hold, which is 142 ``clk`` cycles and ends about 13 ns sooner at 909
+ps, and the bench's own guards stop the case. In both runs the design's
+outputs are those of the interface document.
+
+``make handoff RELEASE=1.2`` builds the grade's views into
+``build/g1100/handoff`` (integration notes, section "Release 1.2"), and the
+grade's pin orders, port budgets, clock, scan and bus tables stand under
+``doc/tables/1.2``.
+
+.. image:: images/rfc_top_1100.png
+   :width: 500
+
+The grade's top, with its four partitions, as run grade-1100 routed it.
+
+The items open in releases 1.0 and 1.1 stay open in release 1.2. The
+grade's coverage and mutants were not measured, because the bench's
+``core_reset`` run fails at 909 ps; its RTL is release 1.1's, whose figures
+come from run release-1.1.
