@@ -19,7 +19,9 @@ module rfc_tb;
 
   // clocks and resets
   real period_ns;
-  longint half_ps;
+  longint period_ps;
+  longint high_ps;
+  longint low_ps;
   logic clk;
   logic ring_clk;
   logic rst_n;
@@ -149,9 +151,51 @@ module rfc_tb;
   int limit_cycles;
   int show_limit;
 
-  function automatic longint now_ps();
-    return longint'($realtime * 1000.0 + 0.5);
+  // Exact instants. Verilator returns $realtime in whole ns inside a function,
+  // so the bench never reads the time: it counts each instant that it hands the
+  // model from the model's own time of the clock edge that it waited for, plus
+  // the delays that it waits itself in whole ps.
+  function automatic longint core_fall_ps(int c);
+    return model.core_time(c) + high_ps;
   endfunction
+
+  function automatic longint ring_fall_ps(int k);
+    return model.ring_time(k) + RING_HALF_PS;
+  endfunction
+
+  // wait a delay given in ps, as one delay
+  task automatic wait_ps(longint delay_ps);
+    #(real'(delay_ps) / 1000.0);
+  endtask
+
+  // wait for the next falling clk edge, then delay_ps; return that instant
+  task automatic after_core_fall(longint delay_ps, output longint at_ps);
+    @(negedge clk);
+    at_ps = core_fall_ps(cycle) + delay_ps;
+    if (delay_ps > 0)
+      wait_ps(delay_ps);
+  endtask
+
+  // wait for falling clk edges up to the first at or after from_ps, then
+  // delay_ps; return that instant
+  task automatic core_fall_from(longint from_ps, longint delay_ps, output longint at_ps);
+    if (model.core_time(cycle + 1) > from_ps)
+      model.guard($sformatf("the bench waits for %0d ps, which clk edge %0d may have passed", from_ps, cycle + 1));
+    do
+      @(negedge clk);
+    while (core_fall_ps(cycle) < from_ps);
+    at_ps = core_fall_ps(cycle) + delay_ps;
+    if (delay_ps > 0)
+      wait_ps(delay_ps);
+  endtask
+
+  // wait for the next falling ring_clk edge, then delay_ps; return that instant
+  task automatic after_ring_fall(longint delay_ps, output longint at_ps);
+    @(negedge ring_clk);
+    at_ps = ring_fall_ps(ring_cycle) + delay_ps;
+    if (delay_ps > 0)
+      wait_ps(delay_ps);
+  endtask
 
   function automatic void fail(string text);
     model.fail(text);
@@ -178,7 +222,9 @@ module rfc_tb;
   task automatic run_clocks();
     fork
       forever begin
-        #(half_ps / 1000.0);
+        #(low_ps / 1000.0);
+        clk = ~clk;
+        #(high_ps / 1000.0);
         clk = ~clk;
       end
       begin
@@ -530,21 +576,24 @@ module rfc_tb;
   endtask
 
   // drive the resets
-  task automatic assert_core_reset();
+  task automatic assert_core_reset(longint at_ps);
     rst_n = 0;
-    model.core_reset_assert(now_ps());
+    model.core_reset_assert(at_ps);
   endtask
 
+  // release rst_n at the falling clk edge before C1
   task automatic release_core_reset(int c1);
+    if (cycle >= c1 - 1)
+      model.guard($sformatf("rst_n is released for C1 = %0d at clk edge %0d", c1, cycle));
     while (cycle < c1 - 1)
       @(negedge clk);
     rst_n = 1;
-    model.core_reset_release(c1, now_ps());
+    model.core_reset_release(c1, core_fall_ps(c1 - 1));
   endtask
 
-  task automatic assert_ring_reset();
+  task automatic assert_ring_reset(longint at_ps);
     ring_rst_n = 0;
-    model.ring_reset_assert(now_ps());
+    model.ring_reset_assert(at_ps);
   endtask
 
   task automatic release_ring_reset(int q1);
@@ -556,10 +605,10 @@ module rfc_tb;
 
   // pulse the core reset
   task automatic core_reset_pulse(int hold);
+    longint at_ps;
     int c1;
-    @(negedge clk);
-    #0.3;
-    assert_core_reset();
+    after_core_fall(300, at_ps);
+    assert_core_reset(at_ps);
     c1 = cycle + hold;
     release_core_reset(c1);
   endtask
@@ -572,6 +621,40 @@ module rfc_tb;
   // either side, so that K1 does not depend on a race.
   function automatic int c1_for_ring_edge(int k1);
     return model.core_edge_after(model.ring_time(k1) - 4000);
+  endfunction
+
+  // Place a write of DELAY 128 to u_pair0 that starts at ring edge K3 after a
+  // core reset, and a register frame right behind it, so that the second
+  // frame's completion window, 4 ring_clk cycles from its byte 6, ends inside
+  // the refill hold: its last edge at most C3 + 128 + REFILL - 2. The window
+  // ends 13 ring_clk cycles after K1 and the hold 142 clk cycles after C3, so
+  // at a 909 ps clk only a release of rst_n less than 51 ps before K1 serves.
+  // Take the usual release, about 4 ns before K1, where it serves; else each
+  // later falling clk edge before K1; else a later frame. Return K0 of the
+  // DELAY frame and C1, or 0 with the usual placement if none serves.
+  function automatic bit place_behind_delay(int from_k0, output int k0_found, output int c1_found);
+    k0_found = from_k0;
+    c1_found = c1_for_ring_edge(byte6_edge(from_k0, 1) - 1);
+    for (int k0 = from_k0; k0 < from_k0 + 64; k0++) begin
+      int k1 = byte6_edge(k0, 1) - 1;
+      int last = model.core_edge_before(model.ring_time(byte6_edge(k0 + 8, 1) + REGISTER_CYCLES));
+      for (int c1 = c1_for_ring_edge(k1); core_fall_ps(c1 - 1) < model.ring_time(k1); c1++)
+        if (last - (c1 + 2) <= 128 + REFILL - 2) begin
+          k0_found = k0;
+          c1_found = c1;
+          return 1;
+        end
+    end
+    return 0;
+  endfunction
+
+  // the guard of a frame placed by place_behind_delay
+  function automatic void check_behind_delay(rfc_frame second, string text);
+    if (second.started == null)
+      model.guard($sformatf("%s behind the DELAY write did not start", text));
+    else if (second.started.last_edge - model.last_c3() > 128 + REFILL - 2)
+      model.guard($sformatf("%s behind the DELAY write may land after the refill hold of DELAY 128 (C3 + %0d to C3 + %0d)",
+                            text, second.started.early_edge - model.last_c3(), second.started.last_edge - model.last_c3()));
   endfunction
 
   function automatic void check_k1(int k1);
@@ -804,6 +887,7 @@ module rfc_tb;
     // check the first accepted edges
     phase("phase first edges after core reset");
     begin
+      longint at_ps;
       int k0;
       int c1;
       int c3;
@@ -825,9 +909,8 @@ module rfc_tb;
       end
       void'(post(0, 1, 'h22, 'h1234, k0));
       status_frame = post(0, 0, 0, 0);
-      @(negedge clk);
-      #0.6;
-      assert_core_reset();
+      after_core_fall(600, at_ps);
+      assert_core_reset(at_ps);
       release_core_reset(c1);
       check_k1(k0 + 5);
       $display("tb: core reset C1 = %0d, C3 = %0d, K1 = %0d; the write to the top node starts at ring edge %0d", c1, c3,
@@ -871,6 +954,7 @@ module rfc_tb;
       error_on[p] = 0;
     blank_references(1, longest_delay() + 30);
     for (int attempt = 0; attempt < 5; attempt++) begin
+      longint at_ps;
       int nodes[5] = '{0, 2, 2, 4, 4};
       int unsigned addrs[5] = '{'h22, 1, 1, 'h103, 'h103};
       int unsigned values[5] = '{'h4321, 77, 78, 32'h0012_3456, 32'h0065_4321};
@@ -887,9 +971,8 @@ module rfc_tb;
       if (is_coef(node, addrs[attempt]))
         post_idle(8);
       status_frame = post(node, 0, 0, 0);
-      @(negedge clk);
-      #0.45;
-      assert_core_reset();
+      after_core_fall(450, at_ps);
+      assert_core_reset(at_ps);
       release_core_reset(c1_for_ring_edge(k1));
       check_k1(k1);
       wait_frame(status_frame);
@@ -912,6 +995,7 @@ module rfc_tb;
     end
     blank_references(1, longest_delay() + 30);
     for (int attempt = 0; attempt < 10; attempt++) begin
+      longint at_ps;
       int k0 = ring_cycle + 4;
       int node = (attempt % 3 == 0) ? 0 : (attempt % 3 == 1) ? 3 : 4;
       int unsigned addr = (node == 0) ? 'h2a : (attempt % 2) ? 'h104 : 1;
@@ -921,10 +1005,8 @@ module rfc_tb;
       longint byte6_ps;
       void'(post(node, read ? 2 : 1, addr, 'h55 + attempt, k0));
       byte6_ps = model.ring_time(byte6_edge(k0, node)) + longint'(offset_ns * 1000.0);
-      while (now_ps() < byte6_ps)
-        @(negedge clk);
-      #0.2;
-      assert_core_reset();
+      core_fall_from(byte6_ps, 200, at_ps);
+      assert_core_reset(at_ps);
       release_core_reset(cycle + 16);
       wait_ring(6);
       status_frame = post(node, 0, 0, 0);
@@ -940,6 +1022,7 @@ module rfc_tb;
     // sees a request of a withdrawn access, which it must not serve.
     phase("phase short core reset as an access starts");
     for (int attempt = 0; attempt < 2; attempt++) begin
+      longint at_ps;
       int node = attempt ? 4 : 0;
       int unsigned addr = attempt ? 1 : 'h2a;
       int k0 = ring_cycle + 4;
@@ -948,11 +1031,9 @@ module rfc_tb;
       rfc_frame status_frame;
       void'(post(node, 1, addr, 'h66 + attempt, k0));
       start_ps = model.ring_time(byte6_edge(k0, node) + 1);
-      while (now_ps() < start_ps)
-        @(negedge clk);
-      #0.05;
-      assert_core_reset();
-      offset_ps = now_ps() - start_ps;
+      core_fall_from(start_ps, 50, at_ps);
+      assert_core_reset(at_ps);
+      offset_ps = at_ps - start_ps;
       release_core_reset(cycle + 4);
       wait_ring(6);
       status_frame = post(node, 0, 0, 0);
@@ -992,6 +1073,7 @@ module rfc_tb;
     coef_value = 'h000123;
 
     for (int attempt = 0; attempt < 8; attempt++) begin
+      longint at_ps;
       bit on_coef = attempt % 2;
       int node = on_coef ? 3 : 0;
       int unsigned addr = on_coef ? 'h107 : 'h2e;
@@ -1008,8 +1090,9 @@ module rfc_tb;
       k6 = byte6_edge(k0, node);
       while (ring_cycle < k6 + attempt % 5)
         @(negedge ring_clk);
-      #(0.4 + 0.55 * attempt);
-      assert_ring_reset();
+      at_ps = ring_fall_ps(ring_cycle) + 400 + 550 * attempt;
+      wait_ps(400 + 550 * attempt);
+      assert_ring_reset(at_ps);
       tx_data.delete();
       tx_frame.delete();
       tx_record.delete();
@@ -1053,14 +1136,16 @@ module rfc_tb;
     // reset during a read
     phase("phase ring reset during a read");
     begin
+      longint at_ps;
       int k0 = ring_cycle + 4;
       int q1;
       rfc_frame reply;
       void'(post(1, 2, 0, 0, k0));
       while (ring_cycle < byte6_edge(k0, 1) + 1)
         @(negedge ring_clk);
-      #0.7;
-      assert_ring_reset();
+      at_ps = ring_fall_ps(ring_cycle) + 700;
+      wait_ps(700);
+      assert_ring_reset(at_ps);
       tx_data.delete();
       tx_frame.delete();
       tx_record.delete();
@@ -1720,14 +1805,14 @@ module rfc_tb;
     // write a step at the first served ring edge
     phase("phase step write at ring edge K3");
     begin
+      longint at_ps;
       int k0 = ring_cycle + 6;
       rfc_frame last;
       void'(post(0, 1, 'h20, 15, k0));
       void'(post(0, 1, 'h21, 15));
       last = post(0, 1, 'h23, 1);
-      @(negedge clk);
-      #0.35;
-      assert_core_reset();
+      after_core_fall(350, at_ps);
+      assert_core_reset(at_ps);
       release_core_reset(c1_for_ring_edge(k0 + 5));
       check_k1(k0 + 5);
       wait_frame(last);
@@ -1739,17 +1824,22 @@ module rfc_tb;
     // hold FILLED low
     phase("phase refill hold");
     begin
-      int k0 = ring_cycle + 6;
+      longint at_ps;
+      int k0;
+      int c1;
+      rfc_frame status_frame;
       rfc_frame reply;
+      if (!place_behind_delay(ring_cycle + 6, k0, c1))
+        model.guard("no placement puts the STATUS read behind DELAY 128 inside the refill hold");
       void'(post(1, 1, 1, 128, k0));
-      void'(post(1, 2, 2, 0));
+      status_frame = post(1, 2, 2, 0);
       reply = post(1, 0, 0, 0);
-      @(negedge clk);
-      #0.55;
-      assert_core_reset();
-      release_core_reset(c1_for_ring_edge(k0 + 6));
+      after_core_fall(550, at_ps);
+      assert_core_reset(at_ps);
+      release_core_reset(c1);
       check_k1(k0 + 6);
       wait_frame(reply);
+      check_behind_delay(status_frame, "the STATUS read");
       if (reply.data() !== 1)
         fail($sformatf("STATUS of u_pair0 reads %0d during the refill hold, expected READY alone", reply.data()));
       expect_read(1, 2, 3, "STATUS after the refill hold");
@@ -1783,9 +1873,9 @@ module rfc_tb;
   task automatic short_core_reset_at(longint at_ps, output int c1);
     longint from_ps;
     @(negedge clk);
-    while (model.core_time(cycle) + 3 * half_ps <= at_ps)
+    while (core_fall_ps(cycle + 1) <= at_ps)
       @(negedge clk);
-    from_ps = model.core_time(cycle) + half_ps;
+    from_ps = core_fall_ps(cycle);
     if (from_ps > at_ps)
       model.guard($sformatf("core reset meant for %0d ps comes at %0d ps", at_ps, from_ps));
     repeat ((at_ps - from_ps) / 100)
@@ -1947,6 +2037,7 @@ module rfc_tb;
   // block samples the read at the third clk edge after the synchronized
   // request, which places FILLED exactly against C3 + DELAY + TAPS + 8.
   task automatic refill_status_read();
+    longint at_ps;
     int k1 = ring_cycle + 10;
     int k0_delay = k1 - 6;
     int c1 = 0;
@@ -1974,9 +2065,8 @@ module rfc_tb;
     void'(post(1, 1, 1, 128, k0_delay));
     void'(post(1, 2, 2, 0, k0_read));
     reply = post(1, 0, 0, 0);
-    @(negedge clk);
-    #0.4;
-    assert_core_reset();
+    after_core_fall(400, at_ps);
+    assert_core_reset(at_ps);
     release_core_reset(c1);
     check_k1(k1);
     wait_frame(reply);
@@ -2384,12 +2474,15 @@ module rfc_tb;
       period_ns = 1.0;
     if (!$value$plusargs("show=%d", show_limit))
       show_limit = 40;
-    half_ps = longint'(period_ns * 500.0);
-    model = new(half_ps, 2 * half_ps, RING_PHASE_PS + RING_HALF_PS, 2 * RING_HALF_PS);
+    // the configured period in whole ps, split into a high and a low phase
+    period_ps = longint'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
+    model = new(low_ps, period_ps, RING_PHASE_PS + RING_HALF_PS, 2 * RING_HALF_PS);
     model.show_limit = show_limit;
     model.core_reset_assert(0);
     model.ring_reset_assert(0);
-    $display("tb: run %s, clk period %0d ps, ring_clk period %0d ps", test_name, 2 * half_ps, 2 * RING_HALF_PS);
+    $display("tb: run %s, clk period %0d ps, ring_clk period %0d ps", test_name, period_ps, 2 * RING_HALF_PS);
 
     case (test_name)
       "workload": limit_cycles = 14000;
@@ -2415,7 +2508,7 @@ module rfc_tb;
     run_clocks();
     fork
       begin
-        #(real'(limit_cycles) * real'(2 * half_ps) / 1000.0);
+        #(real'(limit_cycles) * real'(period_ps) / 1000.0);
         $display("tb: watchdog: run %s still going after %0d cycles", test_name, limit_cycles);
         $display("BENCH FAIL");
         $finish;
