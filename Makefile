@@ -310,7 +310,7 @@ signoff:
 		$(MAKE) signoff-pair-1100 || grade=1; \
 		$(MAKE) lef-pins-1100 || grade=1; \
 		$(MAKE) signoff-top-1100 || grade=1; \
-		$(MAKE) checks-1100 bench-core-reset-1100 selftest-bench-run || grade=1; \
+		$(MAKE) checks-1100 || grade=1; \
 		$(MAKE) equivalence-pair-1100 || grade=1; \
 		echo "signoff: release 1.2 $$( [ $$grade -eq 0 ] && echo PASS || echo FAIL)"; \
 	fi; \

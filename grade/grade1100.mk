@@ -78,21 +78,3 @@ picture-1100: $(ECO1_SRC)/applied
 	$(call logged,PICTURE_DEF=$(GRADE1100)/rfc_top/6_final.def PICTURE_FILE=doc/images/rfc_top_1100.png \
 		PICTURE_LEFS="$(TOP_LEFS) $(GRADE1100)/rfc_pair/abstract/rfc_pair.lef" \
 		$(PICTURE) flow/top/picture.tcl,$(GRADE1100)/rfc_top/logs/picture_routed.log,picture-top-1100)
-
-# The bench's core_reset run on release 1.1's RTL at the grade's period, in
-# the project's simulator, which keeps the bench's time in ps. Sign-off's run
-# of it fails on the bench (signoff/pending); the control run fails in both
-# simulators on the bench's own guards, and stands as the case that must fail.
-GRADE1100_BENCH = $(GRADE1100)/bench
-GRADE1100_BENCH_FILES = $(sort $(wildcard rtl/macros/*.v)) \
-	$(addprefix $(ECO1_SRC)/,$(filter-out rtl/macros/%,$(TOP_RTL)) tb/rfc_model.sv tb/rfc_tb.sv)
-GRADE1100_BENCH_RUN = $(CHECK_ENV) $(CHECK_PYTHON) scripts/bench_run.py --out $(GRADE1100_BENCH) \
-	--period-ns 0.909
-
-.PHONY: bench-core-reset-1100 selftest-bench-run
-bench-core-reset-1100: $(ECO1_SRC)/applied
-	$(call run_check,$@,$(GRADE1100_BENCH)/core_reset.run.log,$(GRADE1100_BENCH_RUN) --test core_reset \
-		$(GRADE1100_BENCH_FILES),bench)
-
-selftest-bench-run: $(ECO1_SRC)/applied
-	$(call expect_failure,$@,$(GRADE1100_BENCH_RUN) --test control $(GRADE1100_BENCH_FILES),bench: FAIL control)

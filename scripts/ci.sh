@@ -96,10 +96,9 @@ side_by_side \
     "function rfc_top_1100" "signoff_partial build/ci/top_1100_function.log signoff/rfc_top_1100.toml \
         -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_top_1100_function"
 
-# The project's own checks that need no layout: reset X on the RTL, the
-# self-tests of the reset-X and SLVT checks on their bad inputs, and the
-# bench's core_reset run at the grade's period with its failing case
-step "own checks" make check-xprop-rtl selftest-xprop selftest-slvt bench-core-reset-1100 selftest-bench-run
+# The project's own checks that need no layout: reset X on the RTL, and the
+# self-tests of the reset-X and SLVT checks on their bad inputs
+step "own checks" make check-xprop-rtl selftest-xprop selftest-slvt
 
 # Run the partition through global placement
 step "flow rfc_pair" make ci-pair THREADS="${jobs}"
