@@ -151,10 +151,10 @@ module rfc_tb;
   int limit_cycles;
   int show_limit;
 
-  // Exact instants. Verilator returns $realtime in whole ns inside a function,
-  // so the bench never reads the time: it counts each instant that it hands the
-  // model from the model's own time of the clock edge that it waited for, plus
-  // the delays that it waits itself in whole ps.
+  // Exact instants. Verilator evaluates $realtime * 1000.0 on the time in whole
+  // ns, so the bench never reads the time: it counts each instant that it hands
+  // the model from the model's own time of the clock edge that it waited for,
+  // plus the delays that it waits itself in whole ps.
   function automatic longint core_fall_ps(int c);
     return model.core_time(c) + high_ps;
   endfunction
@@ -628,14 +628,17 @@ module rfc_tb;
   // frame's completion window, 4 ring_clk cycles from its byte 6, ends inside
   // the refill hold: its last edge at most C3 + 128 + REFILL - 2. The window
   // ends 13 ring_clk cycles after K1 and the hold 142 clk cycles after C3, so
-  // at a 909 ps clk only a release of rst_n less than 51 ps before K1 serves.
-  // Take the usual release, about 4 ns before K1, where it serves; else each
-  // later falling clk edge before K1; else a later frame. Return K0 of the
-  // DELAY frame and C1, or 0 with the usual placement if none serves.
+  // at a 909 ps clk only a release of rst_n at most 52 ps before K1 serves.
+  // That is exact in zero-delay simulation only, not with cell delays. Take
+  // the usual release, about 4 ns before K1, where it serves; else each later
+  // falling clk edge before K1; else a later frame. Each frame moves K1 by
+  // 10,030 ps modulo the period against the clk edges, as little as 2 ps at
+  // 912 ps, so up to 215 frames are needed. Return K0 of the DELAY frame and
+  // C1, or 0 with the usual placement if none serves.
   function automatic bit place_behind_delay(int from_k0, output int k0_found, output int c1_found);
     k0_found = from_k0;
     c1_found = c1_for_ring_edge(byte6_edge(from_k0, 1) - 1);
-    for (int k0 = from_k0; k0 < from_k0 + 64; k0++) begin
+    for (int k0 = from_k0; k0 < from_k0 + 256; k0++) begin
       int k1 = byte6_edge(k0, 1) - 1;
       int last = model.core_edge_before(model.ring_time(byte6_edge(k0 + 8, 1) + REGISTER_CYCLES));
       for (int c1 = c1_for_ring_edge(k1); core_fall_ps(c1 - 1) < model.ring_time(k1); c1++)
@@ -1868,8 +1871,8 @@ module rfc_tb;
   endfunction
 
   // Pull rst_n low at an exact instant for three clk edges. Count the delay
-  // from a falling clk edge in steps given in ps, because Verilator reads
-  // $realtime in whole ns inside a function here.
+  // from a falling clk edge in steps given in ps, because the bench never reads
+  // the time.
   task automatic short_core_reset_at(longint at_ps, output int c1);
     longint from_ps;
     @(negedge clk);
@@ -2057,6 +2060,20 @@ module rfc_tb;
           read_edge = read_at;
         end
       end
+
+    // Near 950 ps the releases above leave a gap of edges, so try every falling
+    // clk edge from 9.5 ns to 1 ns before K1.
+    for (int k0 = k0_delay + 8; k0 < k0_delay + 24 && k0_read == 0; k0++) begin
+      int read_at = model.request_edge(model.ring_time(byte6_edge(k0, 1) + 1)) + 3;
+      for (int candidate = model.core_edge_after(model.ring_time(k1) - 9500);
+           core_fall_ps(candidate - 1) <= model.ring_time(k1) - 1000 && k0_read == 0; candidate++)
+        if (core_fall_ps(candidate - 1) >= model.ring_time(k1) - 9500 && read_at - (candidate + 2) >= 139 &&
+            read_at - (candidate + 2) <= 141) begin
+          c1 = candidate;
+          k0_read = k0;
+          read_edge = read_at;
+        end
+    end
     if (k0_read == 0) begin
       model.guard("no read frame places STATUS 139 to 141 edges after C3");
       return;
@@ -2266,7 +2283,8 @@ module rfc_tb;
     if (running && loop_on && model.data_checked(cycle)) begin
       for (int p = 0; p < PAIRS; p++) begin
         // count an unknown sample as full scale
-        int residual = 4096;
+        int residual;
+        residual = 4096;
         if (!$isunknown(eq_sample[p]))
           residual = int'($signed(eq_sample[p])) - 4 * data_history[(cycle - 10) & MASK][p];
         if (residual < 0)
@@ -2506,10 +2524,12 @@ module rfc_tb;
 
     running = 1;
     run_clocks();
+    // Give each run the time that its limit gives at a 1.0 ns clk. The runs wait
+    // mostly for ring traffic, whose time does not follow the clk period.
     fork
       begin
-        #(real'(limit_cycles) * real'(period_ps) / 1000.0);
-        $display("tb: watchdog: run %s still going after %0d cycles", test_name, limit_cycles);
+        #(real'(limit_cycles));
+        $display("tb: watchdog: run %s still going after %0d ns", test_name, limit_cycles);
         $display("BENCH FAIL");
         $finish;
       end
