@@ -19,9 +19,9 @@ rfc_pair,synth_cells,10326
 rfc_pair,timed_endpoints,7705
 rfc_pair,wire_length_um,53753
 rfc_pair_1100,bench_error_latency_cycles,3
-rfc_pair_1100,bench_loop_residual_ms,55.6
-rfc_pair_1100,bench_loop_residual_peak,24
-rfc_pair_1100,bench_loop_settle_samples,2048
+rfc_pair_1100,bench_loop_residual_ms,55.8
+rfc_pair_1100,bench_loop_residual_peak,20
+rfc_pair_1100,bench_loop_settle_samples,2816
 rfc_pair_1100,bench_pair_samples_per_cycle,1
 rfc_pair_1100,bench_sample_latency_cycles,11
 rfc_pair_1100,cell_area_um2,1788.79
@@ -32,7 +32,7 @@ rfc_pair_1100,exceptions,10
 rfc_pair_1100,hold_slack_ns,0.006164
 rfc_pair_1100,max_delays_ns,0.909
 rfc_pair_1100,period_ns,0.909
-rfc_pair_1100,power_mw,19.2716
+rfc_pair_1100,power_mw,19.3072
 rfc_pair_1100,setup_slack_ns,0.047817
 rfc_pair_1100,synth_cells,10770
 rfc_pair_1100,timed_endpoints,7709
@@ -76,9 +76,9 @@ rfc_top,synth_cells,5752
 rfc_top,timed_endpoints,5889
 rfc_top,wire_length_um,70408.8
 rfc_top_1100,bench_error_latency_cycles,3
-rfc_top_1100,bench_loop_residual_ms,55.6
-rfc_top_1100,bench_loop_residual_peak,24
-rfc_top_1100,bench_loop_settle_samples,2048
+rfc_top_1100,bench_loop_residual_ms,55.8
+rfc_top_1100,bench_loop_residual_peak,20
+rfc_top_1100,bench_loop_settle_samples,2816
 rfc_top_1100,bench_pair_samples_per_cycle,1
 rfc_top_1100,bench_sample_latency_cycles,11
 rfc_top_1100,cell_area_um2,1035.88

@@ -32,19 +32,29 @@ def append_modes(name, figures, runs_file, run):
 
 
 def main():
-    if len(sys.argv) not in (4, 6):
-        print("usage: record_signoff.py NAME REPORT_JSON CSV [RUNS_CSV RUN]", file=sys.stderr)
+    # With --keep, figures that a partial run lacks keep their recorded values
+    keep = "--keep" in sys.argv
+    arguments = [argument for argument in sys.argv if argument != "--keep"]
+    if len(arguments) not in (4, 6):
+        print("usage: record_signoff.py [--keep] NAME REPORT_JSON CSV [RUNS_CSV RUN]", file=sys.stderr)
         return 2
-    name, report_file, table_file = sys.argv[1:4]
+    name, report_file, table_file = arguments[1:4]
     report = json.load(open(report_file))
-    figures = report.get("figures", {})
+    figures = dict(report.get("figures", {}))
+    rows = [row for row in csv.reader(open(table_file))][1:]
     missing = [figure for figure in FIGURES if figure not in figures]
+    if missing and keep:
+        recorded = {row[1]: float(row[2]) for row in rows if row[0] == name}
+        for figure in missing:
+            if figure in recorded:
+                figures[figure] = recorded[figure]
+                print(f"record: {figure} kept at {recorded[figure]:g}, which {report_file} does not give")
+        missing = [figure for figure in FIGURES if figure not in figures]
     if missing:
         print(f"record: {report_file} lacks {', '.join(missing)}", file=sys.stderr)
         return 1
 
     # Keep the other level's rows and replace this one's
-    rows = [row for row in csv.reader(open(table_file))][1:]
     rows = [row for row in rows if row[0] != name]
     for figure in FIGURES:
         value = figures[figure]
@@ -55,8 +65,8 @@ def main():
         writer.writerow(["name", "figure", "value"])
         writer.writerows(rows)
     print(f"record: {name} from {report_file}, verdict {report.get('verdict')}, {len(FIGURES)} figures")
-    if len(sys.argv) == 6:
-        return append_modes(name, figures, sys.argv[4], sys.argv[5])
+    if len(arguments) == 6:
+        return append_modes(name, figures, arguments[4], arguments[5])
     return 0
 
 
