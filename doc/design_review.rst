@@ -391,3 +391,120 @@ interface document, which was corrected. None changed the RTL of the patch.
        effect itself cannot be seen at the ports, since every step is 0 after
        a core reset and the next frame to the node comes 8 ``ring_clk``
        cycles later.
+
+Review of the bench for the 1,100 MHz grade (release 1.2.1)
+-----------------------------------------------------------
+
+The bench failed ``core_reset`` and ``control`` at 909 ps in release 1.2. Its
+fix was then reviewed independently of its writing, against the
+requirements, the interface document and the old and new bench. Both cases
+were worked through edge by edge at 909 and 1,000 ps, in copies of the bench
+that print every instant and edge, and the new bench was run on the RTL at
+every period from 0.909 to 1.000 ns in 3 ps steps. The review confirmed both
+fixes and found two more searches that failed inside that range, which were
+then fixed (DR-34, DR-35). No row changed the RTL or the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-32
+     - serious
+     - ``core_reset``, "short core reset as an access starts", at 910 ps:
+       the reset comes 1,275 ps after the access starts, but the model is
+       handed 19,668,001 ps for 19,668,790 ps and takes ``clk`` edge 21614
+       instead of 21615. It expects ``eqP_sample_valid`` high at 21624, whose
+       sample the reset has cleared. Verilator evaluates ``$realtime *
+       1000.0`` on the time in whole ns. At 1,000 ps the model took a wrong
+       edge silently in five places, and at 976 ps the run fails as at 910.
+     - The bench never reads the time. Every instant that it hands the model
+       is the model's time of the edge that it waited for plus a delay that
+       it waits itself in ps. The clock's high and low phases are whole ps
+       (454 and 455 ps at 909 ps, where the old bench ran at 910).
+     - ``core_reset`` at 909 ps in sign-off (run release-1.2.1). At 1,000 ps
+       every reset lands on the same instant as before and every log is
+       unchanged but for the two printed offsets.
+   * - DR-33
+     - serious
+     - ``control``, ``DELAY`` 128 written at K3 and a STATUS read or
+       ``CONTROL`` write in the next frame, at 910 ps: the second access may
+       land from C3 + 102 to C3 + 145, past the hold's end at C3 + 141, so
+       the bench's guards stop the case. The ``sweep`` run's "refill hold"
+       phase has the same placement and no guard, and passed only because
+       the RTL samples early in the window.
+     - The reset and the frames are placed from the model's timing. The
+       second window ends 13 ``ring_clk`` cycles after K1 and the hold 142
+       ``clk`` cycles after C3, so at 909 ps only a release of ``rst_n`` at
+       most 52 ps before K1 serves. The usual release, about 4 ns before K1,
+       is kept where it serves (every period from 940 ps up). ``sweep``
+       gains the guard.
+     - ``control`` and ``sweep +then=delay`` at 909 ps in sign-off. The
+       releases come 22, 2 and 24 ps before K1, and the windows end at C3 +
+       140.
+   * - DR-34
+     - serious
+     - The first placement search of DR-33 looked 64 frames ahead. Each
+       frame moves K1 by 10,030 ps modulo the period against the ``clk``
+       edges, only 2 ps at 912 ps, so ``control`` failed at 0.912 ns on the
+       guard "no placement puts the STATUS read behind DELAY 128 inside the
+       refill hold".
+     - The search looks 256 frames ahead; 215 are the most that any period
+       from 909 to 1,000 ps needs.
+     - ``control`` at 0.912 ns, and the sweep of periods below.
+   * - DR-35
+     - minor
+     - ``slots``, "STATUS in the refill hold" (in the old bench too): the
+       read frame moves by about 10.6 edges at 950 ps while the releases
+       tried cover about 6, so from 938 to 959 ps no placement puts the
+       register block's sample at C3 + 139 to C3 + 141, and the guard fails
+       the run.
+     - Where the usual releases find none, every falling ``clk`` edge from
+       9.5 ns to 1 ns before K1 is tried. Placements at 909 and 1,000 ps are
+       unchanged.
+     - ``slots`` at 0.95 ns, and the sweep of periods below.
+   * - DR-36
+     - minor
+     - The watchdog counted ``clk`` cycles sized at 1.0 ns, while the runs
+       wait mostly for ring traffic. At 909 ps ``core_reset`` used 96.4 % of
+       its limit, and DR-34's longer search would take ``control`` to about
+       99 % at 912 ps.
+     - Each run's limit is the time that its cycles give at 1.0 ns. At 1.0
+       ns nothing changes.
+     - In the sweep of periods the highest use is 88.8 % (``core_reset`` at
+       0.993 ns).
+   * - DR-37
+     - minor
+     - The closed-loop residual's start value of full scale, meant for an
+       unknown sample, was set once, not every cycle, because a variable
+       declared in an ``always`` block is static. An unknown sample after the
+       first would count with the previous residual. Found by reading, not
+       seen in a run.
+     - The residual is set to full scale every cycle.
+     - ``converge`` and ``converge_inverted``, unchanged at both periods.
+
+Further notes of the review, with no change made:
+
+- The releases of DR-33 a few ps before K1 are exact in sign-off's zero-delay
+  simulation of the RTL and the netlists only. A simulation with cell delays
+  would meet the ring synchronizer's recovery there.
+- At 909 ps a rising ``clk`` edge and a rising ``ring_clk`` edge fall on the
+  same instant every 9.1 us. Verilator samples the old value on both sides,
+  as the model's "strictly after" rule assumes.
+- The other delays and limits that scale with the period were checked with
+  their margins at 909 ps: every real delay is exact to the ps, the reset
+  offsets after a falling edge stay at least 5 ps from the next rising edge,
+  and the candidate lists, capture waits and schedules keep room.
+- Weaknesses met on the way and not tied to the period: no run produces a
+  REFUSED status (DR-26), the ``CONTROL`` write in the refill hold runs with
+  every step at 0, so the zero increments of the hold are not exercised there,
+  and the short core resets of ``core_reset`` and ``reset_phase`` are held for
+  2.5 to 3.0 ns, under three ``clk`` cycles, though three rising edges sample
+  them low.
+
+The new bench was run on the RTL at every period from 0.909 to 1.000 ns in
+3 ps steps, all runs of releases 1.0 and 1.1 (744 runs): every run passed.

@@ -224,3 +224,18 @@ The items open in releases 1.0 and 1.1 stay open in release 1.2. The
 grade's coverage and mutants were not measured, because the bench's
 ``core_reset`` run fails at 909 ps; its RTL is release 1.1's, whose figures
 come from run release-1.1.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is commit ec8fd47. It keeps release 1.2's layouts and mends
+the bench, which failed ``core_reset`` and ``control`` at 909 ps: it hands
+the model exact instants, runs the clock at the configured period in whole
+ps, and places the refill-hold frames and the reset from the model's timing
+(run record of bench-period; design review, DR-32 to DR-37). From a clean
+checkout, ``make signoff SIGNOFF_ARGS=--release`` (run release-1.2.1) gave
+SIGNOFF PASS for ``rfc_pair``, ``rfc_top``, ``rfc_pair_eco1``,
+``rfc_pair_1100`` and ``rfc_top_1100``, and SIGNOFF FAIL for ``rfc_top_eco1``
+on its three 'tool:' rows alone. Every final DEF rebuilt bit for bit. At 909
+ps the bench, both netlists from all four starts, coverage (100 % of lines,
+99.4 % of branches) and mutants (29 of 30, 18 of 20) pass in the partition.
