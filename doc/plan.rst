@@ -912,14 +912,10 @@ refusal, ring-reset and ``DELAY`` cases of the review (DR-25 to DR-31).
 bench runs ``ring_reset`` and ``capture`` in one run, and ``sweep`` and
 ``delay`` in another, each second test after both resets.
 
-Release 1.2 runs the same twelve runs with ``clk`` at 909 ps. Two of them
-assume the 1.0 GHz clock and fail on the bench, not on the design (run record
-of grade-1100). In ``core_reset`` the sign-off simulator hands the model a
-reset time cut to whole ns, so the model takes the reset one edge early. In
-``control`` the frame behind a ``DELAY`` write of 128 lands after the refill
-hold, which is 142 ``clk`` cycles and so about 13 ns shorter. The project's
-simulator keeps the time in ps and passes ``core_reset`` at 909 ps (``make
-bench-core-reset-1100``).
+Release 1.2 runs the same twelve runs with ``clk`` at 909 ps. Since release
+1.2.1 the bench hands the model exact instants and places its frames from the
+model's timing, so every run passes at every period from 0.909 to 1.0 ns (run
+record of bench-period).
 
 Besides the testbench, project scripts run a scan shift simulation through each
 chain, a four-state simulation in which no control output is unknown after
