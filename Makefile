@@ -143,12 +143,39 @@ $(PAIR)/%.targets: $(PAIR)/%.checked scripts/pair_check_floorplan.tcl flow/pair/
 
 place-pair: $(PAIR)/placed.targets
 
+# spare cells (SPARES=1, release 1.3 on): laid into the free sites of the
+# detailed placement, tied, clocked and scanned, and fixed. The clock tree
+# then starts from this stage.
+ifdef SPARES
+PAIR_CTS_START = spares
+PAIR_STITCH_LOG = $(PAIR)/logs/spares.log
+else
+PAIR_CTS_START = placed
+PAIR_STITCH_LOG = $(PAIR)/logs/global_place.log
+endif
+
+$(PAIR)/spares.sha: FORCE | $(PAIR)/placed.targets
+	$(call stamp,$(PAIR)/placed.odb $(PAIR_COMMON) flow/pair/spares.tcl flow/pair/spare_plan.tcl \
+		flow/common/spares.tcl flow/common/report.tcl $(PAIR)/logs/global_place.log)
+
+$(PAIR)/spares.odb: $(PAIR)/spares.sha
+	$(call logged,$(PAIR_ENV) SPARE_STITCH_LOG=$(PAIR)/logs/global_place.log $(LAYOUT) flow/pair/spares.tcl,$(PAIR)/logs/spares.log,spares)
+	@grep -h "^spares: [0-9]* clusters\|^spares: largest\|^spares: setup\|^scan stitch:" $(PAIR)/logs/spares.log
+
+# The floorplan and scan targets with the spare rules.
+$(PAIR)/spares.targets: $(PAIR)/spares.checked scripts/pair_check_floorplan.tcl scripts/spare_check.tcl \
+		flow/pair/config.tcl flow/pair/spare_plan.tcl
+	@rm -f $@
+	$(call logged,$(PAIR_ENV) CHECK_DEF=$(PAIR)/spares.def CHECK_SPARES=1 $(LAYOUT) scripts/pair_check_floorplan.tcl,$(PAIR)/logs/targets.spares.log,targets spares)
+	@grep -h "^targets:" $(PAIR)/logs/targets.spares.log
+	@touch $@
+
 # clock tree, repaired at both corners with the SDC read again after the tree
-$(PAIR)/cts.sha: FORCE | $(PAIR)/placed.targets
-	$(call stamp,$(PAIR)/placed.odb $(PAIR_COMMON) flow/pair/cts.tcl flow/common/report.tcl)
+$(PAIR)/cts.sha: FORCE | $(PAIR)/$(PAIR_CTS_START).targets
+	$(call stamp,$(PAIR)/$(PAIR_CTS_START).odb $(PAIR_COMMON) flow/pair/cts.tcl flow/common/report.tcl)
 
 $(PAIR)/cts.odb: $(PAIR)/cts.sha
-	$(call logged,$(PAIR_ENV) $(LAYOUT) flow/pair/cts.tcl,$(PAIR)/logs/cts.log,clock tree)
+	$(call logged,$(PAIR_ENV) CTS_START=$(PAIR_CTS_START) $(LAYOUT) flow/pair/cts.tcl,$(PAIR)/logs/cts.log,clock tree)
 	@grep -h "^cts:\|CTS-0901" $(PAIR)/logs/cts.log
 
 # Insertion delay and skew of both trees, at each corner.
@@ -514,3 +541,4 @@ include eco/eco1.mk
 
 # release 1.2, the speed grade of 1,100 MHz
 include grade/grade1100.mk
+include grade/spare1100.mk

@@ -30,10 +30,18 @@ proc microns {value} {
 set macros {}
 set cells {}
 set placed_area 0.0
+set spare_area 0.0
 set slvt 0
 set logic 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Spare cells are no part of the utilization that the specification
+    # sizes (the plan document, section "Spare cells").
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        lappend cells $inst
+        continue
+    }
     set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
@@ -55,6 +63,10 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {$placed_area / $core_area}]
 puts [format "targets: utilization %.2f%% of a %.3f x %.3f um core, target %.0f%%" \
     [expr {100 * $utilization}] [microns [$core dx]] [microns [$core dy]] [expr {100 * $target_utilization}]]
+if {$spare_area > 0} {
+    puts [format "targets: utilization %.2f%% with the spare cells' %.1f um2" \
+        [expr {100 * ($placed_area + $spare_area) / $core_area}] $spare_area]
+}
 if {abs($utilization - $target_utilization) > 0.01} {
     fail [format "utilization %.2f%% is more than a point from %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
@@ -357,6 +369,12 @@ if {!$stitched} {
     if {[dict size $seen] != $scan_flops} {
         fail "[expr {$scan_flops - [dict size $seen]}] of $scan_flops scan flops are in no chain"
     }
+}
+
+# the spare rules, on a stage with spares
+if {[info exists ::env(CHECK_SPARES)]} {
+    source flow/pair/spare_plan.tcl
+    source scripts/spare_check.tcl
 }
 
 if {$failures} {

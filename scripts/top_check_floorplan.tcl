@@ -249,6 +249,16 @@ foreach bterm [$block getBTerms] {
 }
 passed "adc port cells in the band"
 
+# the spare rules, on a stage with spares
+if {[info exists ::env(CHECK_SPARES)]} {
+    set failed_before $failures
+    source flow/top/spare_plan.tcl
+    source scripts/spare_check.tcl
+    if {$failures == $failed_before} {
+        passed "spare rules"
+    }
+}
+
 if {$failures} {
     puts "targets: $failures failed"
     exit 1

@@ -5,7 +5,13 @@ source flow/common/libraries.tcl
 source flow/common/save.tcl
 source flow/common/report.tcl
 
-read_db $::env(RESULTS_DIR)/placed.odb
+# The tree starts from the detailed placement, or from the spare stage after
+# it where the level has spares.
+set start placed
+if {[info exists ::env(CTS_START)]} {
+    set start $::env(CTS_START)
+}
+read_db $::env(RESULTS_DIR)/$start.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -73,6 +79,14 @@ dict for {macro pins} $regfile_clock_pins {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# Spare flops join no repair once they are on the tree: from here no stage
+# resizes, buffers or removes any spare cell.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # tree report
 report_clock_skew -setup -digits 1

@@ -6,7 +6,13 @@ source flow/common/save.tcl
 source flow/common/report.tcl
 source flow/top/rows.tcl
 
-read_db $::env(RESULTS_DIR)/placed.odb
+# The tree starts from the detailed placement, or from the spare stage after
+# it where the level has spares.
+set start placed
+if {[info exists ::env(CTS_START)]} {
+    set start $::env(CTS_START)
+}
+read_db $::env(RESULTS_DIR)/$start.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -422,6 +428,14 @@ foreach clock {clk ring_clk} {
     }
 }
 detailed_placement
+
+# Spare flops join no repair once they are on the tree: from here no stage
+# resizes, buffers or removes any spare cell.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # constraints after the tree
 # The port budgets now count from the registers' mean arrival.

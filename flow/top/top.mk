@@ -62,13 +62,39 @@ place-top: $(TOP)/placed.targets
 
 check-top: $(TOP)/placed.targets
 
+# spare cells (SPARES=1, release 1.3 on): laid into the free sites of the
+# placement, tied, clocked and scanned, and fixed, ahead of the trees.
+ifdef SPARES
+TOP_CTS_START = spares
+TOP_STITCH_LOG = $(TOP)/logs/spares.log
+else
+TOP_CTS_START = placed
+TOP_STITCH_LOG = $(TOP)/logs/place.log
+endif
+
+$(TOP)/spares.sha: FORCE | $(TOP)/placed.targets
+	$(call stamp,$(TOP)/placed.odb $(TOP_COMMON) flow/top/spares.tcl flow/top/spare_plan.tcl \
+		flow/common/spares.tcl flow/common/report.tcl $(TOP)/logs/place.log)
+
+$(TOP)/spares.odb: $(TOP)/spares.sha
+	$(call logged,$(TOP_ENV) SPARE_STITCH_LOG=$(TOP)/logs/place.log $(LAYOUT) flow/top/spares.tcl,$(TOP)/logs/spares.log,spares-top)
+	@grep -h "^spares: [0-9]* clusters\|^spares: largest\|^spares: setup\|^scan stitch:" $(TOP)/logs/spares.log
+
+# The spare rules, held on the stage with spares.
+$(TOP)/spares.targets: $(TOP)/spares.odb scripts/top_check_floorplan.tcl scripts/spare_check.tcl flow/top/config.tcl \
+		flow/top/spare_plan.tcl signoff/rfc_top.limits.toml
+	@rm -f $@
+	$(call logged,CHECK_DEF=$(TOP)/spares.def PAIR_LEF=$(TOP_PAIR_LEF) CHECK_SPARES=1 $(LAYOUT) scripts/top_check_floorplan.tcl,$(TOP)/logs/targets.spares.log,check-top spares)
+	@grep -h "^targets:" $(TOP)/logs/targets.spares.log
+	@touch $@
+
 # clock trunks and trees
-$(TOP)/cts.sha: FORCE | $(TOP)/placed.targets
-	$(call stamp,$(TOP)/placed.odb $(TOP_COMMON) flow/top/cts.tcl flow/common/report.tcl \
+$(TOP)/cts.sha: FORCE | $(TOP)/$(TOP_CTS_START).targets
+	$(call stamp,$(TOP)/$(TOP_CTS_START).odb $(TOP_COMMON) flow/top/cts.tcl flow/common/report.tcl \
 		$(wildcard $(TOP_PAIR_LIB_SLOW) $(TOP_PAIR_LIB_FAST)))
 
 $(TOP)/cts.odb: $(TOP)/cts.sha
-	$(call logged,$(TOP_ENV) $(LAYOUT) flow/top/cts.tcl,$(TOP)/logs/cts.log,cts-top)
+	$(call logged,$(TOP_ENV) CTS_START=$(TOP_CTS_START) $(LAYOUT) flow/top/cts.tcl,$(TOP)/logs/cts.log,cts-top)
 	@grep -h "^cts:" $(TOP)/logs/cts.log
 
 # Insertion delay and skew of both clocks at each corner, with the

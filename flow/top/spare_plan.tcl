@@ -1,0 +1,46 @@
+# rfc_top spare plan (the plan document, section "Spare cells")
+
+# One cluster: every kind, with the 2:1 selects of AO33 that a change of ECO
+# 1's kind takes most of. The top has fewer clusters than the partition, so
+# each holds one select more.
+set spare_flop_master SDFHx1_ASAP7_75t_R
+set spare_kinds {
+    SDFHx1_ASAP7_75t_R  2
+    AO33x2_ASAP7_75t_R  9
+    AND3x1_ASAP7_75t_R  2
+    INVx2_ASAP7_75t_R   2
+    NAND2x1_ASAP7_75t_R 1
+    NOR2x1_ASAP7_75t_R  1
+    XOR2x2_ASAP7_75t_R  1
+    XNOR2x2_ASAP7_75t_R 1
+    AO21x1_ASAP7_75t_R  1
+    BUFx6f_ASAP7_75t_R  1
+}
+# Inputs of the AND kinds are tied high, so that an ECO leaves an unused one
+# where it is; all other inputs, and the flops' D, are tied low.
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_high_ties 2
+set spare_high_pins {
+    AO33x2_* {A1 A2 A3 B1 B2 B3}
+    AND3x1_* {A B C}
+    NAND2x1_* {A B}
+    AO21x1_* {A1 A2}
+}
+
+# placement
+# A grid of 3 by 2 clusters over the strip's rows, 2 over the band's rows
+# under the partitions, and one more cluster at each of the register block,
+# the DC removal of the four lanes and the capture control, at the mean place
+# of their registers.
+set spare_grids {
+    s 3 2 {0.0 76.68 254.88 125.01}
+    b 2 1 {0.0 0.27 254.88 5.13}
+}
+set spare_flop_clock clk
+set spare_likely {
+    regs    {u_regs.*}     {clk ring_clk}
+    dc      {u_lane*}      {clk clk}
+    capture {u_capture.*}  {clk clk}
+}
+set spare_reach_um 55.0
