@@ -794,6 +794,238 @@ value that comes nearest 25,000 cells per partition, and the register
      - 10
      - 12
 
+Spare cells
+-----------
+
+From release 1.3 on, both levels carry clusters of spare cells in their base
+layers, so that a later fix can be made by changing metal and vias alone. A
+spare cell is placed, powered and tied off like any other cell, and an ECO
+uses it by moving its input pins from the tie nets to logic nets and
+connecting its output. The spares are no part of the cell counts and the
+utilization that are compared with the specification's estimate. The README
+gives both figures, with and without them.
+
+Kinds
+~~~~~
+
+Every cluster holds each kind below. The flops are the scan flop of the rest
+of the design, so that a register made from a spare is clocked and scanned
+without new wiring. The AND kinds have their inputs tied high and the others
+low, so that an input that a fix leaves unused can stay on its tie net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - Cell
+     - Partition
+     - Top
+     - Use
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 2
+     - register, with D tied low; on the clock tree and in a chain
+   * - ``AO33x2_ASAP7_75t_R``
+     - 8
+     - 9
+     - 2:1 select, gated select, AND-OR; inputs tied high
+   * - ``AND3x1_ASAP7_75t_R``
+     - 2
+     - 2
+     - enables and wider ANDs; inputs tied high
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 2
+     - inversion, the select's complement
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 1
+     - 1
+     - inputs tied high
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 1
+     - 1
+     - OR with an inverter
+   * - ``XOR2x2_ASAP7_75t_R``, ``XNOR2x2_ASAP7_75t_R``
+     - 1 each
+     - 1 each
+     - compare, polarity
+   * - ``AO21x1_ASAP7_75t_R``
+     - 1
+     - 1
+     - AND-OR; the AND inputs tied high
+   * - ``BUFx6f_ASAP7_75t_R``
+     - 1
+     - 1
+     - a net that must reach past its cluster
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - 2
+     - 2
+     - ties the AND inputs, half the cells each
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 1
+     - ties every other input and the flops' D
+
+All spares are RVT, which leaks least. A cluster thus holds 23 cells in the
+partition and 24 in the top.
+
+Sizing
+~~~~~~
+
+ECO 1 (run record eco1) added 66 cells to the partition. The table maps them
+onto the kinds. Most of them are the 2:1 selects of the 46 increment bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - ECO 1 cells
+     - Count
+     - Spares
+   * - ``AO33x2``
+     - 41
+     - 41 ``AO33x2``
+   * - ``AO32x1``
+     - 5
+     - 5 ``AO33x2``, one input left high
+   * - ``AO331x1``
+     - 1
+     - 1 ``AO33x2``, 1 ``NOR2x1``, 1 ``INVx2``
+   * - ``INVx1``
+     - 6
+     - 6 ``INVx2``
+   * - ``AND2x2``, ``AND3x1``
+     - 3, 3
+     - 6 ``AND3x1``
+   * - ``AND4x1``, ``AND5x1``
+     - 1, 1
+     - 4 ``AND3x1``
+   * - ``OR2x2``
+     - 1
+     - 1 ``NOR2x1``, 1 ``INVx2``
+   * - ``XOR2x2``, ``XNOR2x2``, ``AO21x1``
+     - 1 each
+     - the same kinds
+   * - ``SDFHx1``
+     - 1
+     - 1 ``SDFHx1``
+
+One change of ECO 1's size thus takes 71 spares: 47 ``AO33x2``, 10
+``AND3x1``, 8 ``INVx2``, 2 ``NOR2x1``, one each of ``XOR2x2``, ``XNOR2x2``,
+``AO21x1`` and ``SDFHx1``. A typical control fix takes far fewer. A register
+with its enable is a flop, an ``AO33x2`` as the hold select and two
+inverters (the select's complement and the flop's QN). A compare of a field is
+an ``XNOR2x2`` a bit and ``AND3x1`` gates, a 2:1 select an ``AO33x2`` and an
+inverter, and an inversion an ``INVx2``. A register that must be reset takes
+one input of its ``AO33x2`` or an ``AND3x1`` for the synchronous reset, since
+the scan flop has no asynchronous clear.
+
+Each level is sized for two changes of ECO 1's size, which take 94
+``AO33x2``, 20 ``AND3x1``, 16 ``INVx2``, 4 ``NOR2x1`` and two of each other
+kind. The cluster counts below meet that for every kind. The top has fewer
+cells than a partition, so the same need is a larger share of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Clusters
+     - Spares and ties
+     - ``AO33x2``
+     - Share of the level's cells
+   * - ``rfc_pair``, each instance
+     - 12
+     - 276
+     - 96
+     - 2.4%
+   * - ``rfc_top``
+     - 11
+     - 264
+     - 99
+     - 3.6%
+
+The shares are of the logic cells of release 1.2 (11,636 and 7,400). Run
+record spares gives the counts of release 1.3's layouts.
+
+Placement
+~~~~~~~~~
+
+Clusters stand on a grid over each level's rows, with one more at each block
+where changes are likeliest. A grid cluster stands at the middle of its tile,
+and a block's cluster at the mean place of the block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - Grid
+     - Blocks
+   * - ``rfc_pair``
+     - 3 x 3 over the core, tiles of 19.0 x 22.7 um
+     - register block and configuration port, LMS update (increment, current
+       and write data registers), step control (step, pointer, fill count and
+       sweep registers)
+   * - ``rfc_top``
+     - 3 x 2 over the strip, tiles of 85.0 x 24.2 um, and 2 x 1 over the band
+     - register block, DC removal of the four lanes, capture control
+
+A point of a tile lies at most half the tile's diagonal from its middle, 14.8
+um in the partition and 44.2 um in the top's strip. The rule is therefore that
+no standard cell lies farther than 15 um (partition) or 55 um (top) from the
+middle of the nearest cluster. The top's figure allows for the band, whose
+``adc`` port buffers lie up to 47 um from a band cluster, and for the port
+buffers at the strip's corners. The floorplan check measures the distance on
+the spare stage and fails over the rule. On release 1.3's placement it gives
+14.6 um in the partition and 50.9 um in the top.
+
+The spares are placed after the logic's detailed placement and before the
+clock tree. The spare stage reads each row's free sites from the database,
+with every placed cell, the macros' halos and the hard blockages taken out.
+Each cell, the widest first, goes to the free site nearest its cluster's
+middle, and is fixed there. Gates and tie cells are dont_touch from that
+stage on, and the flops from the clock tree on, because the tree builder must
+connect their clock pins. No later stage moves, resizes, buffers or removes a
+spare.
+
+Connections
+~~~~~~~~~~~
+
+- Every input of a spare gate is tied through a tie cell of its cluster, and
+  every output is open.
+- A spare flop's D is tied low. Its clock pin is on ``clk`` (in the register
+  block's cluster, the second flop is on ``ring_clk``), and its scan enable on
+  the scan enable net of the nearest flop of the logic on that clock.
+- A spare flop joins that flop's chain just ahead of it. Its QN drives the
+  next scan input, as every flop of a chain does. The chains then hold at most
+  353 flops in the partition and 345 in the top, inside the limit of 500, and
+  the scan shift check runs through them.
+
+An ECO that uses a spare flop thus gets a clocked, scanned register from metal
+alone. It moves D from the tie net to the new logic, and it takes the flop's
+output from QN, which keeps driving the chain.
+
+Names
+~~~~~
+
+Every spare is named ``spare_CLUSTER_KIND_INDEX`` (``spare_g01_ao33x2_3``,
+``spare_regs_sdfhx1_1``), and its tie cells ``spare_CLUSTER_tiehi_INDEX`` and
+``spare_CLUSTER_tielo_0``. The grid clusters are named ``g`` (partition), ``s``
+(top strip) or ``b`` (top band) with their column and row, and the block
+clusters ``regs``, ``update``, ``step``, ``dc`` and ``capture``. Sign-off's
+lists name them all by ``spare_*``.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A fix that uses spares changes metal and vias from M1 up, since the cells'
+pins are on M1. The cells, their places and the fill stay, and so do the
+pins and the outline. Sign-off's frozen check on such a change keeps
+``base_layers``, ``placement``, ``pins``, ``pin_order`` and ``outline``
+against release 1.3's final layout. The ``logic`` item does not hold, because
+the netlist changes, so it is left out.
+
 Budgets
 -------
 
