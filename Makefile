@@ -305,7 +305,7 @@ FORCE:
 # project checks that the sign-off command does not make
 include scripts/checks.mk
 
-# Every release from its sources to GDS (RELEASES, all three unless given),
+# Every release from its sources to GDS (RELEASES, all four unless given),
 # the sign-off command at each level, and the project's own checks on the
 # final netlists. A failure stops nothing after it, and the target fails at
 # the end. SIGNOFF_ARGS=--release holds every level to the release bars.
@@ -313,7 +313,7 @@ SIGNOFF_CHECKS = check-xprop check-scan-pair check-scan-top check-slvt check-clo
 FINAL_NETLISTS = CHECK_PAIR_NETLIST=$(BUILD)/rfc_pair/6_final.v CHECK_TOP_NETLIST=$(BUILD)/rfc_top/6_final.v
 
 .PHONY: signoff
-RELEASES ?= 1.0 1.1 1.2
+RELEASES ?= 1.0 1.1 1.2 1.3
 signoff:
 	@status=0; \
 	if [[ " $(RELEASES) " == *" 1.0 "* ]]; then \
@@ -341,7 +341,15 @@ signoff:
 		$(MAKE) equivalence-pair-1100 || grade=1; \
 		echo "signoff: release 1.2 $$( [ $$grade -eq 0 ] && echo PASS || echo FAIL)"; \
 	fi; \
-	exit $$((status | eco | grade))
+	spare=0; \
+	if [[ " $(RELEASES) " == *" 1.3 "* ]]; then \
+		$(MAKE) signoff-pair-spare || spare=1; \
+		$(MAKE) lef-pins-spare || spare=1; \
+		$(MAKE) signoff-top-spare || spare=1; \
+		$(MAKE) checks-spare || spare=1; \
+		echo "signoff: release 1.3 $$( [ $$spare -eq 0 ] && echo PASS || echo FAIL)"; \
+	fi; \
+	exit $$((status | eco | grade | spare))
 
 # Hand-off views: the GDS of both levels, the partition's abstract, the final
 # netlists, parasitics at each corner, one resolved SDC per level and mode,

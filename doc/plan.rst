@@ -827,11 +827,11 @@ low, so that an input that a fix leaves unused can stay on its tie net.
      - register, with D tied low; on the clock tree and in a chain
    * - ``AO33x2_ASAP7_75t_R``
      - 8
-     - 9
+     - 11
      - 2:1 select, gated select, AND-OR; inputs tied high
    * - ``AND3x1_ASAP7_75t_R``
      - 2
-     - 2
+     - 3
      - enables and wider ANDs; inputs tied high
    * - ``INVx2_ASAP7_75t_R``
      - 2
@@ -856,18 +856,18 @@ low, so that an input that a fix leaves unused can stay on its tie net.
    * - ``BUFx6f_ASAP7_75t_R``
      - 1
      - 1
-     - a net that must reach past its cluster
+     - a net that must reach past its cluster, or a slow edge
    * - ``TIEHIx1_ASAP7_75t_R``
-     - 2
-     - 2
-     - ties the AND inputs, half the cells each
+     - 1
+     - 1
+     - ties the AND inputs
    * - ``TIELOx1_ASAP7_75t_R``
      - 1
      - 1
      - ties every other input and the flops' D
 
-All spares are RVT, which leaks least. A cluster thus holds 23 cells in the
-partition and 24 in the top.
+All spares are RVT, which leaks least, and no threshold can be changed in
+metal. A cluster holds 22 cells in the partition and 26 in the top.
 
 Sizing
 ~~~~~~
@@ -911,23 +911,24 @@ onto the kinds. Most of them are the 2:1 selects of the 46 increment bits.
      - 1 ``SDFHx1``
 
 One change of ECO 1's size thus takes 71 spares: 47 ``AO33x2``, 10
-``AND3x1``, 8 ``INVx2``, 2 ``NOR2x1``, one each of ``XOR2x2``, ``XNOR2x2``,
-``AO21x1`` and ``SDFHx1``. A typical control fix takes far fewer. A register
-with its enable is a flop, an ``AO33x2`` as the hold select and two
+``AND3x1``, 8 ``INVx2``, 2 ``NOR2x1``, and one each of ``XOR2x2``,
+``XNOR2x2``, ``AO21x1`` and ``SDFHx1``. A typical control fix takes far fewer.
+A register with its enable is a flop, an ``AO33x2`` as the hold select and two
 inverters (the select's complement and the flop's QN). A compare of a field is
 an ``XNOR2x2`` a bit and ``AND3x1`` gates, a 2:1 select an ``AO33x2`` and an
-inverter, and an inversion an ``INVx2``. A register that must be reset takes
-one input of its ``AO33x2`` or an ``AND3x1`` for the synchronous reset, since
-the scan flop has no asynchronous clear.
+inverter, and an inversion an ``INVx2``. The scan flop has no asynchronous
+clear, so a register that must be reset takes the reset on A3 and B3 of its
+``AO33x2``, or on one input where the enable already includes the reset.
 
 Each level is sized for two changes of ECO 1's size, which take 94
 ``AO33x2``, 20 ``AND3x1``, 16 ``INVx2``, 4 ``NOR2x1`` and two of each other
-kind. The cluster counts below meet that for every kind. The top has fewer
-cells than a partition, so the same need is a larger share of it.
+kind. In the top, the strip's clusters alone meet that, since the band's
+serve only the band. The top has fewer cells than a partition, so the same
+need is a larger share of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 28 14 18 20 20
 
    * - Level
      - Clusters
@@ -935,18 +936,20 @@ cells than a partition, so the same need is a larger share of it.
      - ``AO33x2``
      - Share of the level's cells
    * - ``rfc_pair``, each instance
-     - 12
-     - 276
-     - 96
-     - 2.4%
+     - 14
+     - 308
+     - 112
+     - 2.6%
    * - ``rfc_top``
      - 11
-     - 264
-     - 99
-     - 3.6%
+     - 286
+     - 99 in the strip
+     - 3.9%
 
-The shares are of the logic cells of release 1.2 (11,636 and 7,400). Run
-record spares gives the counts of release 1.3's layouts.
+The shares are of the logic cells of release 1.2 (11,636 and 7,400). A change
+is local, so the clusters around the block that changes matter most. The
+LMS update, where ECO 1 was made, has three clusters of its own. The run
+record of spares gives the selects that lie near its registers.
 
 Placement
 ~~~~~~~~~
@@ -964,67 +967,97 @@ and a block's cluster at the mean place of the block's registers.
      - Blocks
    * - ``rfc_pair``
      - 3 x 3 over the core, tiles of 19.0 x 22.7 um
-     - register block and configuration port, LMS update (increment, current
-       and write data registers), step control (step, pointer, fill count and
-       sweep registers)
+     - register block with the configuration port, step control (step,
+       pointer, fill count, sweep and word registers), and the LMS update's
+       increment, current and write data registers, a cluster each
    * - ``rfc_top``
-     - 3 x 2 over the strip, tiles of 85.0 x 24.2 um, and 2 x 1 over the band
-     - register block, DC removal of the four lanes, capture control
+     - 3 x 1 along the strip, tiles of 85.0 x 48.3 um, and 2 x 1 along the
+       band
+     - register block, capture control (run, done, address, index and read
+       state registers), and the DC removal of each lane, a cluster each
 
 A point of a tile lies at most half the tile's diagonal from its middle, 14.8
-um in the partition and 44.2 um in the top's strip. The rule is therefore that
+um in the partition and 48.9 um in the top's strip. The rule is therefore that
 no standard cell lies farther than 15 um (partition) or 55 um (top) from the
-middle of the nearest cluster. The top's figure allows for the band, whose
-``adc`` port buffers lie up to 47 um from a band cluster, and for the port
-buffers at the strip's corners. The floorplan check measures the distance on
-the spare stage and fails over the rule. On release 1.3's placement it gives
-14.6 um in the partition and 50.9 um in the top.
+middle of the nearest cluster. The top's figure also covers the band, whose
+``adc`` port buffers and hold buffers lie up to 51 um from a band cluster.
+The floorplan check measures the distance on the spare stage and again on
+the final layout, and fails over the rule. Run record spares gives the
+figures.
 
 The spares are placed after the logic's detailed placement and before the
 clock tree. The spare stage reads each row's free sites from the database,
 with every placed cell, the macros' halos and the hard blockages taken out.
-Each cell, the widest first, goes to the free site nearest its cluster's
-middle, and is fixed there. Gates and tie cells are dont_touch from that
-stage on, and the flops from the clock tree on, because the tree builder must
-connect their clock pins. No later stage moves, resizes, buffers or removes a
-spare.
+A cluster is anchored on the free site nearest its middle that holds its
+widest cell, so that a middle on a macro (the capture RAMs take the middle of
+the top's strip) gives no split cluster. Each cell, the widest first, then
+goes to the free site nearest the anchor and is fixed there. The check fails
+a cell that lies more than 4 um (partition) or 5 um (top) from its cluster's
+middle, and a middle on a macro. Gates and tie cells are dont_touch from the
+spare stage on, and the flops from the clock tree on, because the tree
+builder must connect their clock pins. No later stage moves, resizes, buffers
+or removes a spare.
 
 Connections
 ~~~~~~~~~~~
 
 - Every input of a spare gate is tied through a tie cell of its cluster, and
   every output is open.
-- A spare flop's D is tied low. Its clock pin is on ``clk`` (in the register
-  block's cluster, the second flop is on ``ring_clk``), and its scan enable on
-  the scan enable net of the nearest flop of the logic on that clock.
+- A spare flop's D is tied low. Its clock pin is on ``clk``, and its scan
+  enable on the scan enable net of the nearest flop of the logic on that
+  clock. The register block's cluster has its second flop on ``ring_clk``,
+  so each level has one spare register for the ring side.
 - A spare flop joins that flop's chain just ahead of it. Its QN drives the
-  next scan input, as every flop of a chain does. The chains then hold at most
-  353 flops in the partition and 345 in the top, inside the limit of 500, and
-  the scan shift check runs through them.
+  next scan input, as every flop of a chain does. The chains stay inside the
+  limit of 500, and the scan shift check runs through them.
 
 An ECO that uses a spare flop thus gets a clocked, scanned register from metal
 alone. It moves D from the tie net to the new logic, and it takes the flop's
-output from QN, which keeps driving the chain.
+output from QN, which keeps driving the chain. A band cluster's flops lie far
+from every register of the logic, so their clock leaves and chain stubs are
+long. They are kept, so that every cluster holds every kind.
 
 Names
 ~~~~~
 
 Every spare is named ``spare_CLUSTER_KIND_INDEX`` (``spare_g01_ao33x2_3``,
-``spare_regs_sdfhx1_1``), and its tie cells ``spare_CLUSTER_tiehi_INDEX`` and
+``spare_regs_sdfhx1_1``), and its tie cells ``spare_CLUSTER_tiehi_0`` and
 ``spare_CLUSTER_tielo_0``. The grid clusters are named ``g`` (partition), ``s``
 (top strip) or ``b`` (top band) with their column and row, and the block
-clusters ``regs``, ``update``, ``step``, ``dc`` and ``capture``. Sign-off's
-lists name them all by ``spare_*``.
+clusters ``regs``, ``step``, ``increment``, ``current``, ``write``,
+``capture`` and ``lane0`` to ``lane3``. Sign-off needs no exception for the
+spares, so none names them. A list that must name them can do so by
+``spare_*``.
 
 A metal-only change
 ~~~~~~~~~~~~~~~~~~~
 
 A fix that uses spares changes metal and vias from M1 up, since the cells'
-pins are on M1. The cells, their places and the fill stay, and so do the
-pins and the outline. Sign-off's frozen check on such a change keeps
-``base_layers``, ``placement``, ``pins``, ``pin_order`` and ``outline``
-against release 1.3's final layout. The ``logic`` item does not hold, because
-the netlist changes, so it is left out.
+pins are on M1. It must keep the following.
+
+- No cell is added, removed, moved or resized, and the fill stays. The ECO
+  stage therefore removes no fill and runs no repair that adds or sizes
+  cells. A hold or slew miss is mended by a spare used as a buffer (an
+  ``AO33x2`` or ``AND3x1`` with its other inputs high, or the ``BUFx6f``), or
+  by a longer route.
+- A used spare keeps its name, and its ``dont_touch`` is cleared, together
+  with that of its tie nets, before its pins are moved.
+- Loads move off a replaced cone, whose old gates stay in place with their
+  inputs connected and their outputs open.
+
+Sign-off's frozen check of such a change keeps ``ports``, ``placement``,
+``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline``
+against release 1.3's final layout, with ``layers`` unset, since the pins on
+M1 must change. Its goals hold ``cells_added``, ``cells_removed``,
+``cells_resized`` and ``cells_moved`` at 0 and bound ``nets_rerouted`` by the
+change. The ``logic`` item does not hold, because the netlist changes.
+
+A change in the partition needs the partition's abstract and its three
+timing views written again from the changed layout. The top's sign-off then
+names the new views, GDS and report, and flat timing is run again. Where the
+top's own layout does not change, its frozen check stops with "frozen.start
+is the final layout itself", as in release 1.1, and the byte comparison of
+the two DEFs stands in.
 
 Budgets
 -------

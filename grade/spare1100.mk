@@ -28,7 +28,8 @@ signoff-top-spare: $(ECO1_SRC)/applied $(TOP)/6_final.odb
 
 # The project's own checks on the final netlists and layouts, as for the
 # grade; the scan check takes the chains as the spare stage reports them.
-checks-spare: $(ECO1_SRC)/applied
+# The spare rules' self-test runs first.
+checks-spare: $(ECO1_SRC)/applied selftest-spares
 	$(SPARE1100_MAKE) -k $(GRADE1100_CHECKS) CHECK_PAIR_NETLIST=$(SPARE1100)/rfc_pair/6_final.v \
 		CHECK_TOP_NETLIST=$(SPARE1100)/rfc_top/6_final.v \
 		CHECK_PAIR_STITCH_LOG=$(SPARE1100)/rfc_pair/logs/spares.log \
@@ -38,3 +39,83 @@ checks-spare: $(ECO1_SRC)/applied
 lef-pins-spare: $(PAIR_VIEWS)/rfc_pair.lef
 	$(SPARE1100_MAKE) abstract-pair
 	python3 scripts/lef_pins.py $(PAIR_VIEWS)/rfc_pair.lef $(SPARE1100)/rfc_pair/abstract/rfc_pair.lef
+
+# The spare table of each level, from its final layout. The partition's
+# utilization is that of its core, the top's that of its rows.
+SPARE1100_RUN ?= spares
+SPARE1100_TABLES = doc/tables/1.3
+SPARE_TABLE = python3 scripts/spare_table.py --command "make spare-table"
+
+spare-table: $(SPARE1100)/rfc_pair/6_final.def $(SPARE1100)/rfc_top/6_final.def \
+		$(SPARE1100)/rfc_pair/abstract/rfc_pair.lef scripts/spare_table.py
+	@mkdir -p $(SPARE1100_TABLES)
+	$(SPARE_TABLE) $(addprefix --lef ,$(PAIR_LEFS)) --core "$(GRADE1100_CORE)" --plan flow/pair/spare_plan.tcl \
+		--out $(SPARE1100_TABLES)/spares_pair.rst $(SPARE1100)/rfc_pair/6_final.def $(SPARE1100_RUN)
+	$(SPARE_TABLE) $(addprefix --lef ,$(TOP_LEFS) $(SPARE1100)/rfc_pair/abstract/rfc_pair.lef) \
+		--plan flow/top/spare_plan.tcl --out $(SPARE1100_TABLES)/spares_top.rst $(SPARE1100)/rfc_top/6_final.def \
+		$(SPARE1100_RUN)
+
+# pictures of both final layouts with the spare clusters marked
+picture-spare: THREADS = 4
+
+picture-spare: $(SPARE1100)/rfc_pair/6_final.def $(SPARE1100)/rfc_top/6_final.def \
+		$(SPARE1100)/rfc_pair/abstract/rfc_pair.lef flow/common/spare_picture.tcl flow/common/picture.tcl
+	@mkdir -p doc/images
+	$(call logged,PICTURE_DEF=$(SPARE1100)/rfc_pair/6_final.def PICTURE_FILE=doc/images/rfc_pair_spare.png \
+		PICTURE_LEFS="$(PAIR_LEFS)" PICTURE_RESOLUTION=0.08 \
+		$(PICTURE) flow/common/spare_picture.tcl,$(SPARE1100)/rfc_pair/logs/picture_spare.log,picture-pair-spare)
+	$(call logged,PICTURE_DEF=$(SPARE1100)/rfc_top/6_final.def PICTURE_FILE=doc/images/rfc_top_spare.png \
+		PICTURE_LEFS="$(TOP_LEFS) $(SPARE1100)/rfc_pair/abstract/rfc_pair.lef" PICTURE_RESOLUTION=0.2 \
+		$(PICTURE) flow/common/spare_picture.tcl,$(SPARE1100)/rfc_top/logs/picture_spare.log,picture-top-spare)
+
+# Self-test of the spare rules: the partition's floorplan check passes its
+# spare stage, and fails on copies of it broken one way each, for the rule
+# that the break offends (tests/cases/spare_bad_def.py).
+SPARE1100_GOOD_DEF = $(SPARE1100)/rfc_pair/spares.def
+SPARE1100_SELFTEST = $(SPARE1100)/checks/selftest
+SPARE_BAD_DEF = python3 tests/cases/spare_bad_def.py $(SPARE1100_GOOD_DEF)
+SPARE_RULES = CHECK_SPARES=1 $(LAYOUT) scripts/pair_check_floorplan.tcl
+SELFTEST_SPARES = selftest-spares-placed selftest-spares-untied selftest-spares-renamed selftest-spares-moved \
+	selftest-spares-reach
+
+.PHONY: selftest-spares selftest-spares-good $(SELFTEST_SPARES)
+selftest-spares selftest-spares-good $(SELFTEST_SPARES): SELFTEST = $(SPARE1100_SELFTEST)
+selftest-spares selftest-spares-good $(SELFTEST_SPARES): THREADS = 4
+
+selftest-spares: selftest-spares-good $(SELFTEST_SPARES)
+	@echo "selftest-spares: PASS, the spare rules pass the spare stage and fail on each bad copy"
+
+selftest-spares-good: $(SPARE1100_GOOD_DEF)
+	$(call logged,CHECK_DEF=$(SPARE1100_GOOD_DEF) $(SPARE_RULES),$(SPARE1100_SELFTEST)/$@.log,$@)
+	@echo "$@: passed, $$(grep -m 1 '^targets: largest distance' $(SPARE1100_SELFTEST)/$@.log)"
+
+# a spare gate PLACED, not FIXED
+selftest-spares-placed: $(SPARE1100_GOOD_DEF)
+	@mkdir -p $(SPARE1100_SELFTEST)
+	@$(SPARE_BAD_DEF) $(SPARE1100_SELFTEST)/placed.def placed spare_g11_ao33x2_0
+	$(call expect_failure,$@,CHECK_DEF=$(SPARE1100_SELFTEST)/placed.def $(SPARE_RULES),spare cell spare_g11_ao33x2_0 is PLACED)
+
+# a spare input off its tie net, on a net of the logic
+selftest-spares-untied: $(SPARE1100_GOOD_DEF)
+	@mkdir -p $(SPARE1100_SELFTEST)
+	@$(SPARE_BAD_DEF) $(SPARE1100_SELFTEST)/untied.def untied spare_g11_ao33x2_0/A1
+	$(call expect_failure,$@,CHECK_DEF=$(SPARE1100_SELFTEST)/untied.def $(SPARE_RULES),spare input spare_g11_ao33x2_0/A1 is not tied by a tie cell of cluster g11)
+
+# a spare gate renamed out of its cluster
+selftest-spares-renamed: $(SPARE1100_GOOD_DEF)
+	@mkdir -p $(SPARE1100_SELFTEST)
+	@$(SPARE_BAD_DEF) $(SPARE1100_SELFTEST)/renamed.def renamed spare_g11_xor2x2_0
+	$(call expect_failure,$@,CHECK_DEF=$(SPARE1100_SELFTEST)/renamed.def $(SPARE_RULES),spare cell spare_zz_xor2x2_0 is of no cluster or kind of the plan)
+
+# a spare gate 20 um west of its cluster
+selftest-spares-moved: $(SPARE1100_GOOD_DEF)
+	@mkdir -p $(SPARE1100_SELFTEST)
+	@$(SPARE_BAD_DEF) $(SPARE1100_SELFTEST)/moved.def moved spare_g11_invx2_0 -20 0
+	$(call expect_failure,$@,CHECK_DEF=$(SPARE1100_SELFTEST)/moved.def $(SPARE_RULES),spare cell spare_g11_invx2_0 lies [0-9.]* um from its cluster)
+
+# the south-west cluster moved 20 um north-east, which leaves the corner
+# farther than the plan's reach from every cluster
+selftest-spares-reach: $(SPARE1100_GOOD_DEF)
+	@mkdir -p $(SPARE1100_SELFTEST)
+	@$(SPARE_BAD_DEF) $(SPARE1100_SELFTEST)/reach.def moved g00 20 20
+	$(call expect_failure,$@,CHECK_DEF=$(SPARE1100_SELFTEST)/reach.def $(SPARE_RULES),a cell lies [0-9.]* um from the nearest cluster)

@@ -1,18 +1,4 @@
-# The spare rules of the plan document (section "Spare cells"), held on a
-# level's layout. Sourced by the level's floorplan check with the DEF read,
-# after the level's spare plan; fails through the check's own 'fail'.
-#
-# - names: every cell named spare_* is a kind of the plan or a tie cell, in a
-#   cluster of the plan, and every cluster holds each kind as many times as
-#   the plan gives, with its tie cells
-# - fixed: every spare cell is FIXED
-# - tied: every input of a spare gate, and each spare flop's D, is on a net
-#   that a tie cell of its own cluster drives, and nothing else is on that
-#   net; no output of a spare gate drives anything
-# - clocked and scanned: each spare flop's clock, scan enable and scan input
-#   are connected, and its output drives a scan input or a scan_out path
-# - reach: no standard cell of the logic lies farther from the nearest
-#   cluster's middle than the plan's spare_reach_um
+# Spare rules
 
 puts "targets: spare cells"
 set spare_dbu [$block getDbUnitsPerMicron]
@@ -154,6 +140,28 @@ dict for {cluster insts} $spare_insts {
     }
     lappend spare_places [list $cluster [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
+# Keep each cluster together and its middle off the macros.
+set spare_widest 0.0
+foreach place $spare_places {
+    lassign $place cluster px py
+    foreach inst [dict get $spare_insts $cluster] {
+        set box [$inst getBBox]
+        set spread [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $px, ([$box yMin] + [$box yMax]) / 2.0 - $py) / $spare_dbu}]
+        set spare_widest [expr {max($spare_widest, $spread)}]
+        if {$spread > $spare_spread_um} {
+            fail [format "spare cell %s lies %.1f um from its cluster's middle, over %.1f um" [$inst getName] $spread $spare_spread_um]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$px > [$box xMin] && $px < [$box xMax] && $py > [$box yMin] && $py < [$box yMax]} {
+            fail "the middle of cluster $cluster lies on [$inst getName]"
+        }
+    }
+}
+puts [format "targets: every spare cell within %.1f um of its cluster's middle, at most %.1f um" $spare_widest $spare_spread_um]
+
 set spare_reach 0.0
 set spare_farthest ""
 foreach inst [$block getInsts] {

@@ -1,28 +1,8 @@
 # Spare cells
-#
-# Lays the spare clusters of a level into the free sites of its detailed
-# placement, ties their inputs and puts their flops on the clock and into the
-# scan chains. The level's plan (flow/LEVEL/spare_plan.tcl) gives:
-#   spare_kinds        master and count of each kind in one cluster
-#   spare_tie_high     and spare_tie_low: the tie cells' masters
-#   spare_high_ties    how many high tie cells a cluster has
-#   spare_high_pins    master pattern and the inputs that it ties high
-#   spare_flop_master  the scan flop among the kinds
-#   spare_grids        name, columns, rows and region (um) of each grid of
-#                      clusters
-#   spare_likely       name, register name patterns and flop clocks of each
-#                      cluster at a block where changes are likeliest
-#   spare_flop_clock   the clock of the grid clusters' flops
-#   spare_reach_um     the largest distance from a standard cell to the
-#                      nearest cluster that the plan allows
-# and the level's stage script gives scan_clocks (the chains' clocks).
-#
-# Every cell of a cluster is named spare_CLUSTER_KIND_INDEX, its tie cells
-# spare_CLUSTER_tiehi_INDEX and spare_CLUSTER_tielo_0, and their nets
-# spare_CLUSTER_high_INDEX, spare_CLUSTER_low and spare_CLUSTER_KIND_INDEX_qn.
-# Every cell is fixed (FIRM, FIXED in DEF); all but the flops are dont_touch here, and the flops
-# once their clock tree is built.
 
+# Every spare is named spare_CLUSTER_KIND_INDEX and every tie cell
+# spare_CLUSTER_tiehi_INDEX or spare_CLUSTER_tielo_0, so that sign-off's lists
+# can name them all by spare_*.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -242,16 +222,24 @@ foreach centre $spare_centres {
     set order [lsort -decreasing -real -index 1 [lmap {master count} $spare_kinds {
         list $master [[$db findMaster $master] getWidth] $count
     }]]
+    # Anchor the cluster on the free site nearest the centre that holds its
+    # widest cell, so that a centre on a macro or keep-out gives no split
+    # cluster.
+    set widest [[$db findMaster [lindex $order 0 0]] getWidth]
+    set anchor [spare_site $x $y $widest]
+    if {$anchor eq {}} {
+        error "spares: no free site for cluster $cluster"
+    }
+    lassign $anchor row_name cell_x
+    set row [dict get $spare_rows $row_name]
+    set x [expr {$cell_x + $widest / 2}]
+    set y [expr {([dict get $row y0] + [dict get $row y1]) / 2}]
+
     set high {}
     for {set i 0} {$i < $spare_high_ties} {incr i} {
-        set tie [spare_place ${prefix}_tiehi_$i $spare_tie_high $x $y]
-        set net [odb::dbNet_create $block ${prefix}_high_$i]
-        [$tie findITerm H] connect $net
-        lappend high $net
+        lappend high [odb::dbNet_create $block ${prefix}_high_$i]
     }
-    set tie [spare_place ${prefix}_tielo_0 $spare_tie_low $x $y]
     set low [odb::dbNet_create $block ${prefix}_low]
-    [$tie findITerm L] connect $low
     set cells_here [expr {$spare_high_ties + 1}]
     set next_high 0
     foreach kind $order {
@@ -316,6 +304,13 @@ foreach centre $spare_centres {
             }
         }
     }
+    # tie cells last, beside the gates that they feed
+    foreach net $high {
+        set tie [spare_place ${prefix}_tiehi_[lsearch $high $net] $spare_tie_high $x $y]
+        [$tie findITerm H] connect $net
+    }
+    set tie [spare_place ${prefix}_tielo_0 $spare_tie_low $x $y]
+    [$tie findITerm L] connect $low
     incr spare_cells $cells_here
     puts [format "spares: cluster %s at %.2f %.2f um, %d cells" $cluster [spare_um $x] [spare_um $y] $cells_here]
 }
