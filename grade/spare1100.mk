@@ -6,7 +6,7 @@
 # build folder of its own, with SPARES set, so that each level's clock tree
 # starts from its spare stage.
 
-.PHONY: flow-spare signoff-pair-spare signoff-top-spare checks-spare lef-pins-spare spares-spare \
+.PHONY: flow-spare signoff-pair-spare signoff-top-spare checks-spare lef-pins-spare spares-final \
 	picture-spare spare-table
 
 SPARE1100 = build/s1100
@@ -26,10 +26,20 @@ signoff-top-spare: $(ECO1_SRC)/applied $(TOP)/6_final.odb
 	$(SPARE1100_MAKE) abstract-pair gds-top
 	$(SPARE1100_MAKE) signoff-top
 
+# The spare rules again on both final layouts, where repair has added
+# cells since the spare stage.
+spares-final: $(SPARE1100)/rfc_pair/6_final.def $(SPARE1100)/rfc_top/6_final.def scripts/spare_rules.tcl \
+		scripts/spare_check.tcl
+	$(call logged,CHECK_LEVEL=pair CHECK_DEF=$(SPARE1100)/rfc_pair/6_final.def $(LAYOUT) scripts/spare_rules.tcl,$(SPARE1100)/checks/spares_pair.log,spares-final pair)
+	@grep -h "^targets:" $(SPARE1100)/checks/spares_pair.log
+	$(call logged,CHECK_LEVEL=top CHECK_DEF=$(SPARE1100)/rfc_top/6_final.def \
+		PAIR_LEF=$(SPARE1100)/rfc_pair/abstract/rfc_pair.lef $(LAYOUT) scripts/spare_rules.tcl,$(SPARE1100)/checks/spares_top.log,spares-final top)
+	@grep -h "^targets:" $(SPARE1100)/checks/spares_top.log
+
 # The project's own checks on the final netlists and layouts, as for the
 # grade; the scan check takes the chains as the spare stage reports them.
-# The spare rules' self-test runs first.
-checks-spare: $(ECO1_SRC)/applied selftest-spares
+# The spare rules' self-test and the rules on the final layouts run first.
+checks-spare: $(ECO1_SRC)/applied selftest-spares spares-final
 	$(SPARE1100_MAKE) -k $(GRADE1100_CHECKS) CHECK_PAIR_NETLIST=$(SPARE1100)/rfc_pair/6_final.v \
 		CHECK_TOP_NETLIST=$(SPARE1100)/rfc_top/6_final.v \
 		CHECK_PAIR_STITCH_LOG=$(SPARE1100)/rfc_pair/logs/spares.log \
