@@ -508,3 +508,161 @@ Further notes of the review, with no change made:
 
 The new bench was run on the RTL at every period from 0.909 to 1.000 ns in
 3 ps steps, all runs of releases 1.0 and 1.1 (744 runs): every run passed.
+
+Review of the spare plan (release 1.3)
+--------------------------------------
+
+The spare plan was reviewed independently of its writing, against the
+requirements, the plan document's section "Spare cells", the interface
+document and the record of ECO 1, on the first layouts of release 1.3. Two
+metal-only changes were worked through cell by cell on the final DEFs: in the
+partition a second ``CONTROL`` bit that zeroes the four references, and in the
+top a ``CAPTURE`` write that stops a running capture. Both found their spares
+and could keep the frozen items that the plan names, but the review found
+clusters split and piled under the capture RAMs, the top's strip short of
+the selects that its sizing counted, and no stage that makes a metal-only
+change. The spare stage and the plan were then changed, and release 1.3 was
+laid out again. No row changed the RTL or the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-38
+     - serious
+     - No stage makes a metal-only change. Both ECO stages of release 1.1
+       take the fill out, and the partition's repairs timing with new cells,
+       so either would fail ``base_layers`` on release 1.3. The spares and
+       their tie nets are dont_touch, and the database refuses to move a pin
+       of a dont_touch cell or net.
+     - The plan's section "A metal-only change" gives what such a stage must
+       do: clear dont_touch on the spares and tie nets that it uses, move
+       pins, route incrementally, remove no fill and run no repair. A scripted
+       trial does that with two spare inverters in one net of the partition
+       (``make spare-trial``). The ECO stage itself comes with the next
+       functional change.
+     - the trial, run record of spares
+   * - DR-39
+     - serious
+     - The middles of ``s10``, ``s11``, ``capture`` and ``dc`` in the top lay
+       on the capture RAMs, and ``s10``, ``capture`` and ``dc`` ended in the
+       rows under them, within 20 um of ``regs``. ``dc`` stood at the mean of
+       all four lanes, 38 to 50 um from each, and ``capture`` at the mean of
+       the RAM's read registers, 33 um from ``u_capture.running``.
+     - A cluster is anchored on the free site nearest its middle that holds
+       its widest cell. The top has one cluster for each lane's DC removal,
+       and the capture cluster stands at the capture control's registers.
+     - the spare rules: no cluster's middle on a macro, on the spare stage
+       and on both final layouts
+   * - DR-40
+     - serious
+     - Grid cluster ``s11`` was split by the RAMs, 14 cells at x 106 um and
+       10 at x 149 um, with its middle on a RAM 17.8 um from its nearest
+       cell. Its tie nets crossed the RAMs, and the west half lacked kinds.
+       The spare rules counted names and kinds, not places, and passed.
+     - Anchoring keeps a cluster on one side. The rules fail a cell more than
+       4 um (partition) or 5 um (top) from its cluster's middle. Each cluster
+       has one tie cell of each kind.
+     - ``selftest-spares-moved``; the rules on the final layouts (every cell
+       within 2.2 and 2.3 um)
+   * - DR-41
+     - serious
+     - The partition was sized for two changes of ECO 1's size over the whole
+       level, but such a change is local. Only 24 ``AO33x2`` lay within 15 um
+       of an LMS update register, and the 47th was 24.2 um away. At the slow
+       corner 48 um of wire adds about 28 to 53 ps to an RVT spare's delay.
+     - The update block has three clusters, one each at its increment,
+       current and write data registers. On release 1.3's final layout, 64
+       ``AO33x2`` lie within 15 um of an update register. The 47th (one
+       change) is 6.5 um away and the 94th (two changes) 27.3 um.
+     - run record of spares
+   * - DR-42
+     - serious
+     - The top's sizing counted the two band clusters. The strip alone held
+       81 ``AO33x2`` and 18 ``AND3x1``, short of the 94 and 20 that two
+       changes take.
+     - The strip's nine clusters hold 11 ``AO33x2`` and 3 ``AND3x1`` each,
+       99 and 27 in all.
+     - the spare rules' counts per kind; the top's spare table
+   * - DR-43
+     - minor
+     - The band clusters' flops lie about 74 um from every register of the
+       logic. Each has a clock leaf of its own and a chain stub that runs to
+       the strip and back through repair buffers.
+     - Kept, so that every cluster holds every kind and the distance rule
+       stays one rule. The plan states the cost.
+     - none (accepted)
+   * - DR-44
+     - minor
+     - A cluster holds nothing meant to mend hold, and a new hold buffer would
+       fail ``base_layers``. The first layouts of release 1.3 closed with 5.4
+       and 3.8 ps of hold at the fast corner in the flow.
+     - The plan states that a hold or slew miss is mended by a spare used as
+       a buffer (an ``AO33x2`` or ``AND3x1`` with its other inputs high, or
+       the ``BUFx6f``), or by a longer route. No kind was added. The top's
+       timing ECO stage now repairs hold below the tree's margin of 5 ps,
+       where it repaired only misses before, since sign-off's flat timing
+       read the top's scan input path at +0.5 ps. Release 1.3 signs off
+       with +5.9 ps (partition) and +7.3 ps (top).
+     - sign-off of ``rfc_pair_spare`` and ``rfc_top_spare``
+   * - DR-45
+     - minor
+     - The plan's keep list left out ``ports`` and ``clock_tree``, which both
+       hold for a change that uses spare flops already on their leaves. It
+       gave the change no goals, did not say that a used spare keeps its
+       name, and did not say that ``layers`` must stay unset, since every
+       spare pin is on M1.
+     - The plan keeps ``ports``, ``placement``, ``base_layers``,
+       ``clock_tree``, ``pins``, ``pin_order`` and ``outline``, holds the
+       four cell figures at 0, keeps the names and leaves ``layers`` unset.
+     - the trial's sign-off configuration, which keeps the same items
+   * - DR-46
+     - minor
+     - The plan did not say that a partition change needs new timing views, a
+       top sign-off that names them, flat timing again, and a stand-in where
+       the top's own layout is unchanged.
+     - The plan's section "A metal-only change" gives these steps.
+     - none yet
+   * - DR-47
+     - minor
+     - The distance rule was measured on the spare stage only. On the final
+       top it is 51.2 um, to a hold buffer added later in the band, and the
+       plan's 47 um for the band was 50.9 um.
+     - The rules run again on both final DEFs (``make spares-final``), with
+       14.8 um and 51.5 um. The plan gives 51 um for the band. Every cluster
+       holds every kind within its spread, so a kind's nearest cell lies
+       within the rule plus 4 or 5 um.
+     - ``spares-final``, part of ``checks-spare``
+   * - DR-48
+     - minor
+     - Each level has one spare flop on ``ring_clk``. A ring-side fix with two
+       new registers must move a ``clk`` spare, which mixes clocks in its
+       chain and changes ``clock_tree``.
+     - The plan states the limit of one spare register for the ring side.
+     - none (limit stated)
+   * - DR-49
+     - note
+     - The plan put a register's reset on one input of its ``AO33x2``, which
+       holds only where the enable already includes the reset.
+     - The reset takes A3 and B3, or one input where the enable includes it.
+     - none
+   * - DR-50
+     - minor
+     - The plan cited a run record, README figures with and without spares
+       and a sign-off list naming ``spare_*``, none of which existed.
+     - The run record of spares and the README give the figures. Sign-off
+       needs no exception for the spares, which the plan now says.
+     - sign-off of ``rfc_pair_spare`` and ``rfc_top_spare`` with no spare
+       entry
+   * - DR-51
+     - note
+     - The plan did not say what happens to the gates of a cone that a change
+       replaces, since none can be removed.
+     - Loads move off the old cone, whose gates keep their inputs connected
+       and their outputs open.
+     - none

@@ -7,7 +7,7 @@
 # starts from its spare stage.
 
 .PHONY: flow-spare signoff-pair-spare signoff-top-spare checks-spare lef-pins-spare spares-final \
-	picture-spare spare-table
+	picture-spare spare-table ci-spare handoff-1.3
 
 SPARE1100 = build/s1100
 SPARE1100_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE1100) SRC=$(ECO1_SRC)/ SPARES=1 \
@@ -49,6 +49,17 @@ checks-spare: $(ECO1_SRC)/applied selftest-spares spares-final
 lef-pins-spare: $(PAIR_VIEWS)/rfc_pair.lef
 	$(SPARE1100_MAKE) abstract-pair
 	python3 scripts/lef_pins.py $(PAIR_VIEWS)/rfc_pair.lef $(SPARE1100)/rfc_pair/abstract/rfc_pair.lef
+
+# CI's share: the partition through its spare stage with the spare rules,
+# and the rules' self-test on it
+ci-spare: $(ECO1_SRC)/applied
+	$(SPARE1100_MAKE) $(SPARE1100)/rfc_pair/spares.targets
+	$(MAKE) --no-print-directory selftest-spares
+
+# Hand-off views of release 1.3, as for release 1.2, with its tables under
+# doc/tables/1.3.
+handoff-1.3: $(ECO1_SRC)/applied lef-pins-spare
+	$(SPARE1100_MAKE) handoff-views HANDOFF_PAIR_RUN=release-1.3 HANDOFF_TOP_RUN=release-1.3
 
 # The spare table of each level, from its final layout. The partition's
 # utilization is that of its core, the top's that of its rows.
@@ -129,3 +140,21 @@ selftest-spares-reach: $(SPARE1100_GOOD_DEF)
 	@mkdir -p $(SPARE1100_SELFTEST)
 	@$(SPARE_BAD_DEF) $(SPARE1100_SELFTEST)/reach.def moved g00 20 20
 	$(call expect_failure,$@,CHECK_DEF=$(SPARE1100_SELFTEST)/reach.def $(SPARE_RULES),a cell lies [0-9.]* um from the nearest cluster)
+
+# Spare trial: two spare inverters of one cluster in series in a data net
+# beside it, routed in metal alone, then the partial sign-off of the result
+# against release 1.3's final layout. The placement check runs as well,
+# because the limits' die area goal needs its figure.
+SPARE1100_TRIAL = $(SPARE1100)/trial
+
+.PHONY: spare-trial
+spare-trial: THREADS = 4
+
+spare-trial: $(SPARE1100)/rfc_pair/6_final.odb $(SPARE1100)/rfc_pair/6_final.spef flow/pair/spare_trial.tcl \
+		tests/cases/spare_trial.toml
+	$(call logged,SPARE_TRIAL_START=$(SPARE1100)/rfc_pair SPARE_TRIAL_RESULTS=$(SPARE1100_TRIAL) \
+		SDC_FILE=constraints/rfc_pair.sdc CORE_PERIOD_PS=$(GRADE1100_PERIOD_PS) \
+		$(LAYOUT) flow/pair/spare_trial.tcl,$(SPARE1100_TRIAL)/spare_trial.log,spare-trial)
+	@grep -h "^spare trial:" $(SPARE1100_TRIAL)/spare_trial.log
+	signoff run tests/cases/spare_trial.toml -D trial=$(SPARE1100_TRIAL) \
+		--only frozen,goals,routing,slack,equiv,placement --out $(SPARE1100_TRIAL)/signoff -j $(THREADS)

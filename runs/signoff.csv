@@ -56,6 +56,25 @@ rfc_pair_eco1,setup_slack_ns,0.051595
 rfc_pair_eco1,synth_cells,10294
 rfc_pair_eco1,timed_endpoints,7709
 rfc_pair_eco1,wire_length_um,54257.4
+rfc_pair_spare,bench_error_latency_cycles,3
+rfc_pair_spare,bench_loop_residual_ms,55.8
+rfc_pair_spare,bench_loop_residual_peak,20
+rfc_pair_spare,bench_loop_settle_samples,2816
+rfc_pair_spare,bench_pair_samples_per_cycle,1
+rfc_pair_spare,bench_sample_latency_cycles,11
+rfc_pair_spare,cell_area_um2,1835.49
+rfc_pair_spare,core_area_um2,3887.26
+rfc_pair_spare,die_area_um2,4023.61
+rfc_pair_spare,excepted_endpoints,328
+rfc_pair_spare,exceptions,10
+rfc_pair_spare,hold_slack_ns,0.005901
+rfc_pair_spare,max_delays_ns,0.909
+rfc_pair_spare,period_ns,0.909
+rfc_pair_spare,power_mw,19.3754
+rfc_pair_spare,setup_slack_ns,0.04364
+rfc_pair_spare,synth_cells,10770
+rfc_pair_spare,timed_endpoints,7765
+rfc_pair_spare,wire_length_um,54494.8
 rfc_top,bench_error_latency_cycles,3
 rfc_top,bench_loop_residual_ms,57.9
 rfc_top,bench_loop_residual_peak,21
@@ -113,3 +132,22 @@ rfc_top_eco1,setup_slack_ns,0.038436
 rfc_top_eco1,synth_cells,5752
 rfc_top_eco1,timed_endpoints,5889
 rfc_top_eco1,wire_length_um,70408.8
+rfc_top_spare,bench_error_latency_cycles,3
+rfc_top_spare,bench_loop_residual_ms,55.8
+rfc_top_spare,bench_loop_residual_peak,20
+rfc_top_spare,bench_loop_settle_samples,2816
+rfc_top_spare,bench_pair_samples_per_cycle,1
+rfc_top_spare,bench_sample_latency_cycles,11
+rfc_top_spare,cell_area_um2,1086.88
+rfc_top_spare,core_area_um2,31793.7
+rfc_top_spare,die_area_um2,31931.4
+rfc_top_spare,excepted_endpoints,384
+rfc_top_spare,exceptions,13
+rfc_top_spare,hold_slack_ns,0.007276
+rfc_top_spare,max_delays_ns,1.909
+rfc_top_spare,period_ns,0.909
+rfc_top_spare,power_mw,87.3967
+rfc_top_spare,setup_slack_ns,0.030628
+rfc_top_spare,synth_cells,5597
+rfc_top_spare,timed_endpoints,5933
+rfc_top_spare,wire_length_um,71481.5

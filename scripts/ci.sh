@@ -96,12 +96,23 @@ side_by_side \
     "function rfc_top_1100" "signoff_partial build/ci/top_1100_function.log signoff/rfc_top_1100.toml \
         -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_top_1100_function"
 
+# Release 1.3: the lock of both configurations with spares, which share
+# release 1.2's design and bench
+step "lock rfc_pair_spare" signoff_partial build/ci/pair_spare_lock.log signoff/rfc_pair_spare.toml \
+    --only lock --out build/ci/signoff_pair_spare_lock
+step "lock rfc_top_spare" signoff_partial build/ci/top_spare_lock.log signoff/rfc_top_spare.toml \
+    --only lock --out build/ci/signoff_top_spare_lock
+
 # The project's own checks that need no layout: reset X on the RTL, and the
 # self-tests of the reset-X and SLVT checks on their bad inputs
 step "own checks" make check-xprop-rtl selftest-xprop selftest-slvt
 
 # Run the partition through global placement
 step "flow rfc_pair" make ci-pair THREADS="${jobs}"
+
+# Run release 1.3's partition through its spare stage and the spare rules,
+# with the rules' self-test
+step "spares rfc_pair" make ci-spare THREADS="${jobs}"
 
 # Prove the last netlist equal to the RTL
 step "equivalence rfc_pair" make equivalence-pair THREADS="${jobs}"

@@ -30,7 +30,10 @@ extract
 lassign [worst] setup hold
 puts [format "eco: routed setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" $setup $hold]
 report_stage eco_before
-if {$setup >= 0 && $hold >= 0} {
+
+# Hold under the tree's margin is repaired too, since flat timing across the
+# partitions reads it a few ps lower than this session does.
+if {$setup >= 0 && $hold >= $hold_margin} {
     puts "eco: nothing to repair"
     save_stage eco
     exit
@@ -44,7 +47,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells may move, so that the rest of the routing stands.
 set held {}
