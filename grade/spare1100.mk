@@ -7,7 +7,7 @@
 # starts from its spare stage.
 
 .PHONY: flow-spare signoff-pair-spare signoff-top-spare checks-spare lef-pins-spare spares-final \
-	picture-spare spare-table ci-spare handoff-1.3
+	picture-spare spare-table ci-spare handoff-1.3 handoff-check-spare
 
 SPARE1100 = build/s1100
 SPARE1100_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE1100) SRC=$(ECO1_SRC)/ SPARES=1 \
@@ -60,6 +60,13 @@ ci-spare: $(ECO1_SRC)/applied
 # doc/tables/1.3.
 handoff-1.3: $(ECO1_SRC)/applied lef-pins-spare
 	$(SPARE1100_MAKE) handoff-views HANDOFF_PAIR_RUN=release-1.3 HANDOFF_TOP_RUN=release-1.3
+
+# the top on the partition's views against flat timing, port budgets, clock
+# and scan tables of release 1.3 under doc/tables/1.3
+handoff-check-spare: $(ECO1_SRC)/applied
+	$(SPARE1100_MAKE) handoff-check HANDOFF_PAIR_RUN=release-1.3 HANDOFF_TOP_RUN=release-1.3 \
+		CHECK_PAIR_STITCH_LOG=$(SPARE1100)/rfc_pair/logs/spares.log \
+		CHECK_TOP_STITCH_LOG=$(SPARE1100)/rfc_top/logs/spares.log
 
 # The spare table of each level, from its final layout. The partition's
 # utilization is that of its core, the top's that of its rows.

@@ -96,12 +96,14 @@ side_by_side \
     "function rfc_top_1100" "signoff_partial build/ci/top_1100_function.log signoff/rfc_top_1100.toml \
         -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_top_1100_function"
 
-# Release 1.3: the lock of both configurations with spares, which share
-# release 1.2's design and bench
-step "lock rfc_pair_spare" signoff_partial build/ci/pair_spare_lock.log signoff/rfc_pair_spare.toml \
-    --only lock --out build/ci/signoff_pair_spare_lock
-step "lock rfc_top_spare" signoff_partial build/ci/top_spare_lock.log signoff/rfc_top_spare.toml \
-    --only lock --out build/ci/signoff_top_spare_lock
+# Release 1.3: the lock and design of both configurations with spares,
+# which share release 1.2's bench. The lock alone judges nothing where the
+# checkout has no lock beside it, and such a run fails.
+side_by_side \
+    "design rfc_pair_spare" "signoff_partial build/ci/pair_spare_design.log signoff/rfc_pair_spare.toml \
+        -j ${side_jobs} --only lock,design --out build/ci/signoff_pair_spare_design" \
+    "design rfc_top_spare" "signoff_partial build/ci/top_spare_design.log signoff/rfc_top_spare.toml \
+        -j ${side_jobs} --only lock,design --out build/ci/signoff_top_spare_design"
 
 # The project's own checks that need no layout: reset X on the RTL, and the
 # self-tests of the reset-X and SLVT checks on their bad inputs
