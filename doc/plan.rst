@@ -981,9 +981,9 @@ um in the partition and 48.9 um in the top's strip. The rule is therefore that
 no standard cell lies farther than 15 um (partition) or 55 um (top) from the
 middle of the nearest cluster. The top's figure also covers the band, whose
 ``adc`` port buffers and hold buffers lie up to 51 um from a band cluster.
-The floorplan check measures the distance on the spare stage and again on
-the final layout, and fails over the rule. Run record spares gives the
-figures.
+The spare rules measure the distance on the spare stage, as part of the
+floorplan check, and again on the final layout, and fail over the rule. Run
+record spares gives the figures.
 
 The spares are placed after the logic's detailed placement and before the
 clock tree. The spare stage reads each row's free sites from the database,

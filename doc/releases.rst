@@ -2,8 +2,9 @@ Titicaca-RFC releases
 =====================
 
 Each release below names its commit and the clean rebuild that its figures
-come from. The README gives the targets and results of every release side by
-side.
+come from. The README gives the targets and results of releases 1.0 and 1.3
+side by side, and the section "Figures of releases 1.1 and 1.2" below those of
+the releases between them.
 
 Release 1.0
 -----------
@@ -239,3 +240,186 @@ SIGNOFF PASS for ``rfc_pair``, ``rfc_top``, ``rfc_pair_eco1``,
 on its three 'tool:' rows alone. Every final DEF rebuilt bit for bit. At 909
 ps the bench, both netlists from all four starts, coverage (100 % of lines,
 99.4 % of branches) and mutants (29 of 30, 18 of 20) pass in the partition.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's design laid out again at both levels with
+clusters of spare cells in its base layers, so that a later fix can be made
+in metal alone (plan document, section "Spare cells"; run record of spares).
+Its function, registers, latencies, outline, pins, period and bench are
+release 1.2.1's. ``make flow-spare`` runs the grade's flow in ``build/s1100``
+with a spare stage between the logic's detailed placement and the clock tree.
+The partition holds 308 spare and tie cells in 14 clusters, the top 286 in
+11. The configurations ``rfc_pair_spare`` and ``rfc_top_spare`` take the
+grade's limits and constraints at 909 ps and compare the ports, pins, pin
+order and outline with release 1.0's final DEFs, as the grade's do. Sign-off
+needs no exception for the spares.
+
+Release 1.3 is commit afd3799. Run release-1.3 rebuilt it in a clean clone
+with an empty HOME, with sign-off 1.6d: ``make signoff SIGNOFF_ARGS=--release``
+(all four releases) and, beside it in the same clone, ``make flow-spare`` and
+``make flow-1100``, which built the layouts of releases 1.3 and 1.2 while the
+first built releases 1.0 and 1.1. Both together took 1 h 36 min. The final
+DEFs came out bit for bit (SHA-256 prefixes): release 1.0 ``824a4768`` and
+``f7166ea5``, release 1.1's partition ``996d1ab7`` with release 1.0's top,
+release 1.2 ``3d040e1f`` and ``ad352f8b``, and release 1.3 ``d6e9b717`` and
+``5028b014``, as in the working build. The run gave:
+
+- ``rfc_pair``, ``rfc_top``, ``rfc_pair_eco1``, ``rfc_pair_1100`` and
+  ``rfc_top_1100``: SIGNOFF PASS, as in run release-1.2.1.
+- ``rfc_top_eco1``: SIGNOFF FAIL on its three 'tool:' rows alone, tried again
+  in this run with the same message ("frozen.start is the final layout
+  itself"). ``make frozen-top-eco1`` still stands in and passes.
+- ``rfc_pair_spare`` and ``rfc_top_spare``: SIGNOFF PASS with the release
+  bars. Setup is +43.6 ps in the partition and +30.6 ps in the top, hold +5.9
+  and +7.3 ps, and the frozen check finds ports, pins, pin order and outline
+  equal to release 1.0's.
+- The project's own checks on every set, each passing, with the spare rules'
+  self-test and the rules on both final layouts for release 1.3. The run
+  record of spares lists each result as the run's log gives it.
+
+The lock check was not applicable in the clone, which has no lock beside it.
+In the working checkout it passed for both new configurations.
+
+``make handoff RELEASE=1.3`` builds the views of release 1.3 into
+``build/s1100/handoff``, with its pin orders, port budgets and view tables
+under ``doc/tables/1.3``.
+
+.. image:: images/rfc_pair_spare.png
+   :width: 250
+
+The partition of release 1.3 with its spare clusters marked, the grid's in
+yellow and the blocks' in cyan.
+
+Closed and open in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Closed: both levels with spares sign off with the release bars at 909 ps,
+  with 308 and 286 spare and tie cells. The spare rules hold on the spare
+  stage and on both final layouts, and fail on five broken copies. Every
+  earlier release keeps its verdict and its final DEFs. The review's findings
+  on clusters, sizing, reach and the keep list are fixed in the plan and the
+  spare stage (DR-39 to DR-42, DR-45, DR-47, DR-49 to DR-51), and the trial
+  puts two spares into a net by metal alone, which sign-off's frozen check
+  accepts with the base layers kept.
+- Open: no stage yet makes a change of function in metal alone (DR-38), and
+  the steps that a partition change needs (new views and the top's sign-off
+  on them) are untried (DR-46). A hold or slew miss of such a change can be
+  mended only with spares used as buffers (DR-44). Each level has one spare
+  register on ``ring_clk`` (DR-48), and the band clusters' flops lie far from
+  every register (DR-43).
+- The items open in releases 1.0 to 1.2 stay open.
+
+Figures of releases 1.1 and 1.2
+-------------------------------
+
+Each column comes from the clean rebuild in its first row and the whole
+sign-off of each level on it, the partition's figure first where the levels
+differ. The figures that the bench gives for release 1.2 come from run
+release-1.2.1, whose bench was mended. "As in 1.0" refers to the README's
+column of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 24 24 12
+
+   * - Target
+     - Limit
+     - Release 1.1, partition and top
+     - Release 1.2, partition and top
+     - Met
+   * - run
+     -
+     - release-1.1
+     - release-1.2
+     -
+   * - setup at SS, 0.63 V, 100 C
+     - 1.0 GHz (1.1 GHz in release 1.2), 0 ps or better
+     - +51.6 ps, +38.4 ps
+     - +47.8 ps, +29.0 ps at 909 ps
+     - yes
+   * - hold at FF
+     - 0 ps or better
+     - +6.6 ps, +5.5 ps
+     - +6.2 ps, +6.5 ps
+     - yes
+   * - flat timing across both levels, func and shift at SS and FF
+     - 0 ps or better
+     - setup +38.4, hold +6.6 ps; across the boundary +122.3, +15.7 ps
+     - setup +37.5, hold +6.0 ps; across the boundary +78.0, +8.4 ps
+     - yes
+   * - sample latency
+     - at most 18 cycles
+     - 11 on the RTL and the ECO netlists
+     - 11 on the RTL and both netlists
+     - yes
+   * - error latency
+     - at most 7 cycles
+     - 3 on the RTL and the ECO netlists
+     - 3 on the RTL and both netlists
+     - yes
+   * - throughput
+     - 1 sample per pair a cycle
+     - 1.000 on the RTL and the ECO netlists
+     - 1.000 on the RTL and both netlists
+     - yes
+   * - closed-loop convergence (``converge`` run)
+     - residual mean square at most 150 within 5,120 samples
+     - as in 1.0; ``converge_inverted`` passes on the RTL and the ECO
+       netlists
+     - 55.8 after 2,816 samples on the RTL (run release-1.2.1); both runs
+       pass on both netlists
+     - yes
+   * - static IR drop per rail at 0.7 V
+     - 0.6% partition, 1.4% top
+     - 0.44%; 0.77% VDD, 0.57% VSS
+     - 0.40% (2.8 mV); 0.85% VDD (6.0 mV), 0.63% VSS (4.4 mV)
+     - yes
+   * - die area (outline at RTL freeze)
+     - 4,024 and 31,932 um2
+     - as in 1.0
+     - the outlines of release 1.0 (frozen check)
+     - yes
+   * - placed cells and SRAM macros
+     - about 115,000 cells and 10 macros (estimate)
+     - 11,359 cells each, 52,895 in the block
+     - 11,636 cells each, 7,400 in the top, 53,944 in the block
+     - see below
+   * - partition utilization
+     - 54%
+     - 54.8%
+     - 55.2%
+     - yes
+   * - channels between partitions
+     - at most 12 um
+     - as in 1.0
+     - 4.428 um
+     - yes
+   * - SLVT share per level
+     - at most 35%
+     - 6.0%, 1.6%
+     - 10.5%, 5.9%
+     - yes
+   * - scan chain length
+     - at most 500 flops
+     - 346
+     - 345
+     - yes
+   * - power at the workload
+     -
+     - 17.49 mW, 79.29 mW
+     - 19.31 mW (run release-1.2.1), 86.95 mW (run release-1.3, on the same
+       layouts and bench)
+     -
+   * - uncertainty and OCV
+     - 30 ps setup, 10 ps hold, 5%
+     - as in 1.0
+     - as in 1.0
+     - yes
+   * - sign-off
+     - SIGNOFF PASS
+     - PASS (``rfc_pair_eco1``), FAIL on three 'tool:' rows
+       (``rfc_top_eco1``)
+     - SIGNOFF PASS, SIGNOFF PASS (release-1.2.1)
+     - 1.1 no, 1.2 yes

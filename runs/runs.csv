@@ -47,3 +47,7 @@ grade-1100,rfc_pair_1100,signoff func,47.8,,6.2,55.17,11636,1788.8,,0
 grade-1100,rfc_pair_1100,signoff shift,594.5,,6.2,55.17,11636,1788.8,,0
 grade-1100,rfc_top_1100,signoff func,29.0,,6.5,58.44,7400,1035.9,,0
 grade-1100,rfc_top_1100,signoff shift,304.2,,6.5,58.44,7400,1035.9,,0
+release-1.3,rfc_pair_spare,signoff func,43.6,,5.9,56.37,12008,1835.5,,0
+release-1.3,rfc_pair_spare,signoff shift,605.1,,5.9,56.37,12008,1835.5,,0
+release-1.3,rfc_top_spare,signoff func,30.6,,7.3,58.60,7727,1086.9,,0
+release-1.3,rfc_top_spare,signoff shift,298.2,,7.3,58.60,7727,1086.9,,0
