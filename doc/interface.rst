@@ -111,6 +111,16 @@ reset to 0. For each valid common-mode sample:
 is unsigned, so a gain of 16 is unity. ``M`` holds its value for an invalid
 sample, and the reference is then invalid too.
 
+``DC_SHIFT.DC_HOLD`` (bit 4, release 1.4 and later) stops the tracking of every
+lane's mean. A valid common-mode sample that the partition captures at edge 1
+is registered by the top at edge 3 and updates ``M`` at edge 4, with the
+``DC_HOLD`` value held after edge 3. While that value is 1 the update is
+skipped and ``M`` keeps its value, and the sample still gives ``dc`` and ``ref``
+with the held ``M``, at the same latency and with the same validity. When
+``DC_HOLD`` is cleared, ``M`` tracks again from the next such update, starting
+from the held value. ``DC_HOLD`` does not change ``DC_SHIFT`` (bits 3:0), which
+a write sets in the same access.
+
 Within the partition, an invalid reference is replaced by zero. The reference
 stream ``x_r(t)`` used below is therefore ``ref`` for a valid sample and 0
 otherwise, one value every cycle.
@@ -226,6 +236,24 @@ register access completes (Status byte). A write during the refill hold takes ef
 increments stay zero until the hold ends. Like every core register,
 ``CONTROL`` returns to 0 at a core reset and keeps its value through a ring
 reset.
+
+``CONTROL.ADAPT_HOLD`` (bit 1, release 1.4 and later) holds every coefficient of
+the partition. An error that the top captures at edge n gets a zero increment
+if ``ADAPT_HOLD`` held 1 after edge n, as for step 0, so the word at the pointer
+is written back unchanged and the pointer still moves. The filter, the
+corrected samples, the error path, the step schedule and ring accesses to
+``COEF_i`` go on: a ring write while the hold is on replaces its coefficient
+with the written value, which then stays, and a ring read returns the held
+value. A write of ``CONTROL`` sets ``ERROR_INVERT`` and ``ADAPT_HOLD`` together at
+edge X (above): errors that the top captures before X are updated under both
+old bits, and errors that it captures at X or later under both new ones. When
+a write clears ``ADAPT_HOLD``, adaptation resumes from the held coefficients
+with the first valid error that the top captures at X or later, at the word
+where the pointer then stands; that error's update is the first, counted from
+the write, that can change a coefficient. It does so unless the refill hold,
+step 0 or a zero error gives it a zero increment anyway. ``ADAPT_HOLD`` returns
+to 0 at a core reset, together with ``ERROR_INVERT``, and keeps its value
+through a ring reset.
 
 Convergence
 ~~~~~~~~~~~
@@ -385,7 +413,7 @@ Top node (hop count 0)
 Address               Name           Access Reset    Description
 ===================== ============== ====== ======== ===========================================
 0x0000                ID             R      52464354 identifies the top's node
-0x0001                DC_SHIFT       RW     6        bits 3:0, the mean's time constant as a shift
+0x0001                DC_SHIFT       RW     6        bits 3:0, the mean's time constant as a shift; bit 4 DC_HOLD, the means held (Reference conditioning), reset 0; release 1.4 and later
 0x0002                CAPTURE        RW     0        write bit 0 as 1 to start; read bit 0 RUNNING, bit 1 DONE
 0x0010 + r            GAIN_r         RW     16       bits 7:0, gain of reference r, 16 is unity
 0x0020 + 4P           STEP_INIT_P    RW     0        bits 3:0, first step of pair P's schedule
@@ -405,7 +433,7 @@ Address               Name           Access Reset    Description
 0x0001                DELAY          RW     0        bits 7:0, the round trip R; a value above 128 in bits 7:0 stores 128
 0x0002                STATUS         R      0        bit 0 READY (sweep ended), bit 1 FILLED (refill hold over)
 0x0003                PARAMS         R      TAPS     bits 3:0, taps per reference
-0x0004                CONTROL        RW     0        bit 0 ERROR_INVERT, the error's polarity (Adaptation); release 1.1 and later
+0x0004                CONTROL        RW     0        bit 0 ERROR_INVERT, the error's polarity (Adaptation), release 1.1 and later; bit 1 ADAPT_HOLD, the coefficients held (Adaptation), release 1.4 and later
 0x0100 + i            COEF_i         RW     0        coefficient i, i = 0 to 4 x TAPS - 1; reads sign-extend bit 22, writes take bits 22:0
 ===================== ============== ====== ======== ===========================================
 
@@ -539,6 +567,18 @@ Step falls to 0 during adaptation                   no coefficient changes from 
 Core reset during a ``CONTROL`` write               status as under "Status byte"; ``CONTROL`` reads 0 after the reset
 Ring reset during a ``CONTROL`` write               takes effect within its completion window or not at all; a later read returns 1 or 0 to match
 Coefficient write, then ``CONTROL`` write at once   the second is refused only if the first is in progress at its byte 7 (Taking a frame)
+``ADAPT_HOLD`` set or cleared under valid errors    errors captured before edge X are updated under the old setting, from X on under the new one
+``ADAPT_HOLD`` set during the refill hold           takes effect; increments stay zero through both holds, and after the refill hold while ``ADAPT_HOLD`` is 1
+``ADAPT_HOLD`` set during a sweep                   as any ``CONTROL`` write that meets the sweep: LOST, no effect
+``ADAPT_HOLD`` cleared at step 0                    no coefficient changes until the step leaves 0
+``ADAPT_HOLD`` and ``ERROR_INVERT`` in one write    both take effect at edge X; no error is updated with one old and one new bit
+``COEF_i`` write while ``ADAPT_HOLD`` is 1          the coefficient takes the written value and keeps it until the hold is cleared
+Core reset while ``ADAPT_HOLD`` is 1                ``ADAPT_HOLD`` reads 0 after the reset; the coefficients are swept to 0 and adapt after the refill hold
+Ring reset while ``ADAPT_HOLD`` is 1                ``ADAPT_HOLD`` keeps its value, and the coefficients stay held
+``DC_HOLD`` set or cleared under valid samples      samples registered by the top before edge X update ``M`` under the old setting, from X on under the new one
+``DC_HOLD`` and ``DC_SHIFT`` in one write           both registers take the write at edge X; the lanes copy ``DC_SHIFT`` one edge later, so when the write clears ``DC_HOLD`` the update at edge X + 1 uses the old shift
+Core reset while ``DC_HOLD`` is 1                   ``DC_HOLD`` reads 0 and ``M`` is 0 after the reset; the means track from the first valid sample
+Ring reset while ``DC_HOLD`` is 1                   ``DC_HOLD`` keeps its value, and the means stay held
 =================================================== =============================================================
 
 Latency and throughput
