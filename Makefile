@@ -305,7 +305,7 @@ FORCE:
 # project checks that the sign-off command does not make
 include scripts/checks.mk
 
-# Every release from its sources to GDS (RELEASES, all four unless given),
+# Every release from its sources to GDS (RELEASES, all five unless given),
 # the sign-off command at each level, and the project's own checks on the
 # final netlists. A failure stops nothing after it, and the target fails at
 # the end. SIGNOFF_ARGS=--release holds every level to the release bars.
@@ -313,7 +313,7 @@ SIGNOFF_CHECKS = check-xprop check-scan-pair check-scan-top check-slvt check-clo
 FINAL_NETLISTS = CHECK_PAIR_NETLIST=$(BUILD)/rfc_pair/6_final.v CHECK_TOP_NETLIST=$(BUILD)/rfc_top/6_final.v
 
 .PHONY: signoff
-RELEASES ?= 1.0 1.1 1.2 1.3
+RELEASES ?= 1.0 1.1 1.2 1.3 1.4
 signoff:
 	@status=0; \
 	if [[ " $(RELEASES) " == *" 1.0 "* ]]; then \
@@ -349,7 +349,16 @@ signoff:
 		$(MAKE) checks-spare || spare=1; \
 		echo "signoff: release 1.3 $$( [ $$spare -eq 0 ] && echo PASS || echo FAIL)"; \
 	fi; \
-	exit $$((status | eco | grade | spare))
+	metal=0; \
+	if [[ " $(RELEASES) " == *" 1.4 "* ]]; then \
+		$(MAKE) signoff-pair-eco2 || metal=1; \
+		$(MAKE) lef-pins-eco2 || metal=1; \
+		$(MAKE) signoff-top-eco2 || metal=1; \
+		$(MAKE) checks-eco2 || metal=1; \
+		$(MAKE) equivalence-pair-eco2 || metal=1; \
+		echo "signoff: release 1.4 $$( [ $$metal -eq 0 ] && echo PASS || echo FAIL)"; \
+	fi; \
+	exit $$((status | eco | grade | spare | metal))
 
 # Hand-off views: the GDS of both levels, the partition's abstract, the final
 # netlists, parasitics at each corner, one resolved SDC per level and mode,
@@ -550,3 +559,6 @@ include eco/eco1.mk
 # release 1.2, the speed grade of 1,100 MHz
 include grade/grade1100.mk
 include grade/spare1100.mk
+
+# ECO 2 of release 1.4, on release 1.3's databases
+include eco/eco2.mk

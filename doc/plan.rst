@@ -1059,6 +1059,94 @@ top's own layout does not change, its frozen check stops with "frozen.start
 is the final layout itself", as in release 1.1, and the byte comparison of
 the two DEFs stands in.
 
+ECO 2
+-----
+
+Release 1.4 adds ``CONTROL.ADAPT_HOLD`` to the partition and
+``DC_SHIFT.DC_HOLD`` to the top (interface document, sections "Adaptation"
+and "Reference conditioning"). It is made on release 1.3's routed databases
+from spares and metal alone, so the base layers, the clock tree and every cell
+of release 1.3 stay as they are.
+
+Function
+~~~~~~~~
+
+In the partition, ``ADAPT_HOLD`` is one more term of the condition that
+zeroes the increment, beside step 0, the refill hold and a zero error. The
+update then writes each word back unchanged and the pointer still moves, so
+ring accesses and the copies behave as under step 0. It is stored like
+``ERROR_INVERT``, from bit 1 of the same write, with the same synchronous
+reset, and read back as bit 1 of ``CONTROL``.
+
+In the top, the hold acts on the valid that steers each lane's mean update.
+The lane computes ``track = sample_valid & ~DC_HOLD`` and uses it where it
+used ``sample_valid`` for the step of the mean (the shifted target, the
+shifted mean and the borrow), while ``dc`` and its valid keep
+``sample_valid``. The reference therefore keeps its latency and validity and
+carries the held mean. ``DC_HOLD`` is bit 4 of ``DC_SHIFT``, reset to 0, and
+is read back with the shift.
+
+Change lists
+~~~~~~~~~~~~
+
+Each level has a change list, ``eco/eco2_pair.tcl`` and ``eco/eco2_top.tcl``,
+which the stage ``flow/common/metal_eco.tcl`` applies to a copy of release
+1.3's final database. The lists were derived from the patched RTL as follows.
+For each register that the patch adds or changes, the next-state and read-back
+logic of the RTL was written as a sum of terms. Each term that release 1.3's
+netlist already holds as a net was found by tracing the fan-in of the
+neighbouring register of the same block (``error_invert`` in the partition,
+``dc_shift[0]`` in the top) and of the increment's enable and the lanes'
+``sample_valid``. The rest is built from spares. Sign-off's equivalence
+check and the project's own proof then compare the changed netlist with the
+patched RTL, synthesized again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Level
+     - Spares used
+     - Nets
+   * - ``rfc_pair``
+     - register block cluster: the register (``SDFHx1``), its hold select
+       (``AO33x2``), its value (``INVx2``), the increment gate (``AND3x1``)
+       and the read-back (``AO21x1``)
+     - 4 new, and 10 whose pins change: 7 nets of the logic, the cluster's
+       two tie nets and the spare flop's QN
+   * - ``rfc_top``
+     - register block cluster: the register, its hold select, its value, a
+       ``BUFx6f`` to the lanes and the read-back (``NAND2x1``, ``AND3x1``);
+       each lane's cluster: an ``INVx2`` and a ``NAND2x1``
+     - 13 new, and 25 whose pins change: 14 nets of the logic, the five
+       clusters' tie nets and the spare flop's QN
+
+The new register is the spare flop of the register block's cluster. Its clock
+pin stays on its leaf, its scan input and enable stay as the spare stage made
+them, and its QN keeps driving the next scan input. The reset reaches it
+through its select (A2 and B1 of the ``AO33x2`` take the complement of the
+block's reset), as for the other registers of the block. Every input of a
+used spare that the list does not name stays on its tie net.
+
+The top's register drives four lanes 35 to 95 um away, and its clock arrives
+about 40 ps after that of the lanes' mean registers. The lanes therefore take
+its QN through the ``BUFx6f``, with no inverter on the way, and each lane
+forms ``~track`` with a ``NAND2x1`` from ``sample_valid`` (a spare inverter on
+the lane's ``sample_valid`` QN) and the buffered QN. The same inverter drives
+the valid of ``dc``.
+
+Frozen figures
+~~~~~~~~~~~~~~
+
+Sign-off's frozen check keeps ``ports``, ``placement``, ``base_layers``,
+``clock_tree``, ``pins``, ``pin_order`` and ``outline`` against release
+1.3's final DEF of each level. The goals hold ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0. The change
+lists move the pins of 14 nets in the partition and 38 in the top, each of
+which loses its wires and is routed again. The router may also patch the
+wires of neighbouring nets where a new route passes, so ``nets_rerouted`` is
+bounded by half as many again: 21 in the partition and 57 in the top.
+
 Budgets
 -------
 

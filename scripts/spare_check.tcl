@@ -61,9 +61,22 @@ foreach cluster $spare_clusters {
 }
 puts "targets: [llength $spare_clusters] clusters, $spare_total spare and tie cells"
 
+# Spares that an ECO has used are read from its record, and drive logic.
+set spare_used [dict create]
+if {[info exists ::env(SPARE_USED)]} {
+    set channel [open $::env(SPARE_USED)]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] > 0} {
+            dict set spare_used [lindex $line 0] 0
+        }
+    }
+    close $channel
+}
+
 # fixed, tied, clocked and scanned
 set spare_flops 0
 set spare_tied_inputs 0
+set spare_used_kinds [dict create]
 foreach cluster [dict keys $spare_insts] {
     foreach inst [dict get $spare_insts $cluster] {
         set name [$inst getName]
@@ -72,6 +85,11 @@ foreach cluster [dict keys $spare_insts] {
             fail "spare cell $name is [$inst getPlacementStatus], not FIXED"
         }
         set tie [string match spare_${cluster}_tie* $name]
+        set used [dict exists $spare_used $name]
+        if {$used} {
+            dict set spare_used $name 1
+            dict incr spare_used_kinds $master
+        }
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -93,11 +111,21 @@ foreach cluster [dict keys $spare_insts] {
                         }
                     }
                 } elseif {$master eq $spare_flop_master} {
+                    if {$loads < 1 + $used} {
+                        fail "spare flop $name drives no scan input, or no logic where it is used"
+                    }
+                } elseif {$used} {
                     if {$loads == 0} {
-                        fail "spare flop $name drives no scan input"
+                        fail "used spare cell $name drives nothing from $pin"
                     }
                 } elseif {$loads > 0} {
                     fail "spare cell $name drives $loads loads from $pin"
+                }
+                continue
+            }
+            if {$used} {
+                if {$net eq "NULL"} {
+                    fail "used spare input $name/$pin is open"
                 }
                 continue
             }
@@ -127,6 +155,13 @@ foreach cluster [dict keys $spare_insts] {
     }
 }
 puts "targets: $spare_tied_inputs spare inputs tied, $spare_flops spare flops clocked and scanned"
+dict for {name found} $spare_used {
+    if {!$found} {
+        fail "used spare $name is not a spare cell of the layout"
+    }
+}
+set spare_used_text [lmap {master count} $spare_used_kinds {format "%d %s" $count $master}]
+puts "targets: [dict size $spare_used] spares used by an ECO[expr {[dict size $spare_used] ? ": [join $spare_used_text {, }]" : ""}]"
 
 # reach
 set spare_places {}
