@@ -1124,8 +1124,10 @@ patched RTL, synthesized again.
 The new register is the spare flop of the register block's cluster. Its clock
 pin stays on its leaf, its scan input and enable stay as the spare stage made
 them, and its QN keeps driving the next scan input. The reset reaches it
-through its select (A2 and B1 of the ``AO33x2`` take the complement of the
-block's reset), as for the other registers of the block. Every input of a
+through its select, as for the other registers of the block. In the top, A1
+and B1 of the ``AO33x2`` take the complement of the block's reset. In the
+partition, A2 takes it, and B2 takes the complement of the write enable that
+``ERROR_INVERT`` uses, which already includes the reset. Every input of a
 used spare that the list does not name stays on its tie net.
 
 The top's register drives four lanes 35 to 95 um away, and its clock arrives

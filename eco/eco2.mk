@@ -171,3 +171,64 @@ equivalence-pair-eco2: $(ECO2_PAIR)/6_final.odb $(ECO2_SYNTH)/rfc_pair/rfc_pair.
 	$(call logged,THREADS=$(THREADS) $(EQUIVALENCE) rfc_pair $(ECO2_PAIR)/6_final.odb $(ECO2_SYNTH)/rfc_pair \
 		"$(ECO2_PAIR_RTL)" "$(PAIR_MACROS)",$(ECO2_PAIR)/logs/equivalence.log,equivalence-pair-eco2)
 	@tail -n 3 $(ECO2_PAIR)/logs/equivalence.log
+
+# Hand-off views of release 1.4: both ECO layouts' GDS, netlists, parasitics
+# and constraints, the ECO partition's abstract and Liberty views, and the
+# tables of views and pin orders under doc/tables/1.4.
+.PHONY: handoff-1.4
+handoff-1.4: THREADS = 4
+ECO2_HANDOFF = $(ECO2)/handoff
+ECO2_TABLES = doc/tables/1.4
+ECO2_RUN ?= eco2
+ECO2_HANDOFF_SPEF = $(foreach level,rfc_pair rfc_top,$(foreach corner,$(HANDOFF_CORNERS),$(ECO2_HANDOFF)/$(level).$(corner).spef))
+
+$(ECO2_HANDOFF)/rfc_pair.slow.spef: $(ECO2_PAIR)/6_final.odb scripts/handoff_spef.tcl
+	$(call logged,SPEF_DESIGN=rfc_pair SPEF_DB=$(ECO2_PAIR)/6_final.odb SPEF_OUT=$(ECO2_HANDOFF) $(LAYOUT) \
+		scripts/handoff_spef.tcl,$(ECO2_HANDOFF)/logs/spef.rfc_pair.log,spef rfc_pair eco2)
+
+$(ECO2_HANDOFF)/rfc_top.slow.spef: $(ECO2_TOP)/6_final.odb scripts/handoff_spef.tcl
+	$(call logged,SPEF_DESIGN=rfc_top SPEF_DB=$(ECO2_TOP)/6_final.odb SPEF_OUT=$(ECO2_HANDOFF) $(LAYOUT) \
+		scripts/handoff_spef.tcl,$(ECO2_HANDOFF)/logs/spef.rfc_top.log,spef rfc_top eco2)
+
+handoff-1.4: gds-pair-eco2 abstract-pair-eco2 gds-top-eco2 lef-pins-eco2 $(ECO2_HANDOFF)/rfc_pair.slow.spef \
+		$(ECO2_HANDOFF)/rfc_top.slow.spef
+	@mkdir -p $(ECO2_HANDOFF) $(ECO2_TABLES)
+	python3 scripts/view_arcs.py --logs $(foreach corner,$(PAIR_CORNERS),$(ECO2_PAIR)/logs/abstract.$(corner).log) \
+		--sdc $(SPARE1100)/rfc_pair/abstract/rfc_pair_views.sdc --run $(ECO2_RUN) --libs $(ECO2_PAIR_LIBS) \
+		--out $(ECO2_TABLES)/rfc_pair_views.rst
+	python3 scripts/pin_order.py $(ECO2_PAIR)/6_final.def $(ECO2_TABLES)/rfc_pair_pins.rst --design rfc_pair --run $(ECO2_RUN)
+	python3 scripts/pin_order.py $(ECO2_TOP)/6_final.def $(ECO2_TABLES)/rfc_top_pins.rst --design rfc_top \
+		--run $(ECO2_RUN) --blocks rfc_pair
+	cp $(ECO2_PAIR)/6_final.gds $(ECO2_HANDOFF)/rfc_pair.gds
+	cp $(ECO2_PAIR)/6_final.v $(ECO2_HANDOFF)/rfc_pair.v
+	cp $(ECO2_VIEWS)/rfc_pair.lef $(ECO2_PAIR_LIBS) $(ECO2_HANDOFF)/
+	cp $(ECO2_TOP)/6_final.gds $(ECO2_HANDOFF)/rfc_top.gds
+	cp $(ECO2_TOP)/6_final.v $(ECO2_HANDOFF)/rfc_top.v
+	@for mode in func shift; do \
+		HANDOFF_LEVEL=pair RESULTS_DIR=$(ECO2_PAIR) SDC_FILE=constraints/rfc_pair.sdc HANDOFF_MODE=$$mode \
+			CORE_PERIOD_PS=$(GRADE1100_PERIOD_PS) HANDOFF_OUT=$(ECO2_HANDOFF)/rfc_pair.$$mode.sdc $(LAYOUT) \
+			flow/common/handoff_sdc.tcl > $(ECO2_HANDOFF)/rfc_pair.$$mode.log 2>&1 \
+			|| { tail -n 20 $(ECO2_HANDOFF)/rfc_pair.$$mode.log; exit 1; }; \
+		HANDOFF_LEVEL=top RESULTS_DIR=$(ECO2_TOP) SDC_FILE=constraints/rfc_top.sdc CORE_PERIOD_PS=$(GRADE1100_PERIOD_PS) \
+			PAIR_LIB_SLOW=$(ECO2_VIEWS)/rfc_pair_slow.lib PAIR_LIB_FAST=$(ECO2_VIEWS)/rfc_pair_fast.lib \
+			HANDOFF_MODE=$$mode HANDOFF_OUT=$(ECO2_HANDOFF)/rfc_top.$$mode.sdc $(LAYOUT) flow/common/handoff_sdc.tcl \
+			> $(ECO2_HANDOFF)/rfc_top.$$mode.log 2>&1 || { tail -n 20 $(ECO2_HANDOFF)/rfc_top.$$mode.log; exit 1; }; \
+		grep -h "^handoff:" $(ECO2_HANDOFF)/rfc_pair.$$mode.log $(ECO2_HANDOFF)/rfc_top.$$mode.log; \
+	done
+	@ls $(ECO2_HANDOFF)
+
+# pictures of both ECO layouts, the used spares and the rerouted nets marked
+.PHONY: picture-eco2
+picture-eco2: THREADS = 4
+
+picture-eco2: $(ECO2_PAIR)/6_final.odb $(ECO2_TOP)/6_final.odb $(ECO2_VIEWS)/rfc_pair.lef \
+		flow/common/spare_picture.tcl flow/common/picture.tcl
+	@mkdir -p doc/images
+	$(call logged,PICTURE_DEF=$(ECO2_PAIR)/6_final.def PICTURE_FILE=doc/images/rfc_pair_eco2.png \
+		PICTURE_LEFS="$(PAIR_LEFS)" PICTURE_RESOLUTION=0.08 PICTURE_USED=$(ECO2_PAIR)/eco_spares.txt \
+		PICTURE_NETS=$(ECO2_PAIR)/eco_nets.txt PICTURE_COMMAND="make picture-eco2" \
+		$(PICTURE) flow/common/spare_picture.tcl,$(ECO2_PAIR)/logs/picture.log,picture-pair-eco2)
+	$(call logged,PICTURE_DEF=$(ECO2_TOP)/6_final.def PICTURE_FILE=doc/images/rfc_top_eco2.png \
+		PICTURE_LEFS="$(TOP_LEFS) $(ECO2_VIEWS)/rfc_pair.lef" PICTURE_RESOLUTION=0.2 \
+		PICTURE_USED=$(ECO2_TOP)/eco_spares.txt PICTURE_NETS=$(ECO2_TOP)/eco_nets.txt PICTURE_COMMAND="make picture-eco2" \
+		$(PICTURE) flow/common/spare_picture.tcl,$(ECO2_TOP)/logs/picture.log,picture-top-eco2)

@@ -29,12 +29,36 @@ proc spare_picture_class {cluster} {
     return [expr {[regexp {^[a-z]\d\d$} $cluster] ? "grid" : "block"}]
 }
 
+# Spares that an ECO used, read from its record, are drawn in a group of
+# their own, with the nets that the ECO routed.
+set used {}
+if {[info exists ::env(PICTURE_USED)]} {
+    set channel [open $::env(PICTURE_USED)]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] > 0} {
+            lappend used [lindex $line 0]
+        }
+    }
+    close $channel
+    set channel [open $::env(PICTURE_NETS)]
+    foreach name [split [read $channel] \n] {
+        if {$name ne "" && [$block findNet $name] ne "NULL"} {
+            gui::highlight_net $name 4
+        }
+    }
+    close $channel
+}
+
 # spare cells, by cluster
 set clusters {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^spare_([a-z0-9]+)_[a-z0-9]+_\d+$} $name -> cluster]} continue
-    gui::highlight_inst $name [dict get $spare_picture_groups [spare_picture_class $cluster]]
+    if {$name in $used} {
+        gui::highlight_inst $name 3
+    } else {
+        gui::highlight_inst $name [dict get $spare_picture_groups [spare_picture_class $cluster]]
+    }
     dict lappend clusters $cluster $inst
 }
 if {[dict size $clusters] == 0} {
@@ -98,6 +122,7 @@ dict for {cluster middle} $middles {
 }
 
 source flow/common/picture.tcl
+set picture_command [expr {[info exists ::env(PICTURE_COMMAND)] ? $::env(PICTURE_COMMAND) : "make picture-spare"}]
 save_picture $::env(PICTURE_FILE) $resolution \
-    "flow/common/spare_picture.tcl (make picture-spare) from $::env(PICTURE_DEF)"
+    "flow/common/spare_picture.tcl ($picture_command) from $::env(PICTURE_DEF)"
 exit
