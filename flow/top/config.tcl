@@ -65,6 +65,12 @@ set delay_buffer BUFx2_ASAP7_75t_R
 set delay_trim {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set setup_margin 10
 set hold_margin 5
+# Setup repair on global routes sizes the whole top even where every path
+# meets the margin, and buys that slack with SLVT cells (run record eco2).
+# Releases 1.0 to 1.3 were built so and keep "all", so that they rebuild bit
+# for bit. A new layout sets SETUP_REPAIR=failing, which repairs only while
+# the worst slack is under the margin.
+set setup_repair [expr {[info exists ::env(SETUP_REPAIR)] ? $::env(SETUP_REPAIR) : "all"}]
 
 # routing
 set signal_layers M2-M7

@@ -46,7 +46,15 @@ puts "route: $limits slew, load and fanout limits fail on global routes"
 if {$limits > 0} {
     repair_design
 }
-repair_timing -setup -setup_margin $setup_margin
+if {$setup_repair eq "all"} {
+    repair_timing -setup -setup_margin $setup_margin
+} else {
+    set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "route: setup WNS %.1f ps on global routes, margin %.1f ps" $setup_wns $setup_margin]
+    if {$setup_wns < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
