@@ -163,7 +163,7 @@ ECO2_CHECK_VARS = CHECKS=$(ECO2)/checks CHECK_PAIR_NETLIST=$(ECO2_PAIR)/6_final.
 	CHECK_TOP_DEF=$(ECO2_TOP)/6_final.def CHECK_PAIR_LEF=$(ECO2_VIEWS)/rfc_pair.lef \
 	CHECK_PAIR_LIB=$(ECO2_VIEWS)/rfc_pair_slow.lib
 
-checks-eco2: $(ECO2_SRC)/applied spares-eco2 selftest-spares-eco2
+checks-eco2: $(ECO2_SRC)/applied spares-eco2 selftest-spares-eco2 selftest-metal-eco
 	$(ECO2_MAKE) -k $(GRADE1100_CHECKS) $(ECO2_CHECK_VARS)
 
 # equivalence of the ECO partition's netlist with the patched RTL
@@ -232,3 +232,15 @@ picture-eco2: $(ECO2_PAIR)/6_final.odb $(ECO2_TOP)/6_final.odb $(ECO2_VIEWS)/rfc
 		PICTURE_LEFS="$(TOP_LEFS) $(ECO2_VIEWS)/rfc_pair.lef" PICTURE_RESOLUTION=0.2 \
 		PICTURE_USED=$(ECO2_TOP)/eco_spares.txt PICTURE_NETS=$(ECO2_TOP)/eco_nets.txt PICTURE_COMMAND="make picture-eco2" \
 		$(PICTURE) flow/common/spare_picture.tcl,$(ECO2_TOP)/logs/picture.log,picture-top-eco2)
+
+# The ECO stage on a change list that names a wrong net: it must stop before
+# it changes anything.
+.PHONY: selftest-metal-eco
+selftest-metal-eco: $(SPARE1100)/rfc_pair/6_final.odb
+	@mkdir -p $(SELFTEST)/metal_eco
+	sed 's/^connect _13562_ B _02183_ /connect _13562_ B _02184_ /' eco/eco2_pair.tcl > $(SELFTEST)/eco2_pair_wrong_net.tcl
+	$(call expect_failure,$@,env ECO_LEVEL=pair ECO_START=$(SPARE1100)/rfc_pair/6_final.odb \
+		ECO_LIST=$(SELFTEST)/eco2_pair_wrong_net.tcl RESULTS_DIR=$(SELFTEST)/metal_eco \
+		REPORTS_DIR=$(SELFTEST)/metal_eco/reports SDC_FILE=constraints/rfc_pair.sdc \
+		CORE_PERIOD_PS=$(GRADE1100_PERIOD_PS) $(LAYOUT) flow/common/metal_eco.tcl,list error: _13562_/B is on _02183_ and not on _02184_)
+	@if [ -e $(SELFTEST)/metal_eco/6_final.odb ]; then echo "selftest-metal-eco: FAIL, a database was written"; exit 1; fi

@@ -119,7 +119,7 @@ foreach move $::eco_moves {
     set net [$iterm getNet]
     set now [expr {$net eq "NULL" ? "-" : [$net getName]}]
     if {$now ne $from} {
-        list_error "$name/$pin is on $now, not on $from"
+        list_error "$name/$pin is on $now and not on $from"
     }
     if {[tie_net $net] && ![dict exists $::eco_spares $name]} {
         list_error "$name/$pin is on tie net $now but $name is not a listed spare"
