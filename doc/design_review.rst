@@ -666,3 +666,104 @@ laid out again. No row changed the RTL or the interface document.
      - Loads move off the old cone, whose gates keep their inputs connected
        and their outputs open.
      - none
+
+Review of ECO 2 (release 1.4)
+-----------------------------
+
+ECO 2 was reviewed independently of its writing, against the requirements,
+the plan document's sections "Spare cells" and "ECO 2", the interface
+document and both change lists, on the ECO layouts of run eco2. The cases of
+each bit were worked through cycle by cycle on the patched RTL and on the
+changed netlists: each bit set and cleared during the refill hold, during the
+reset sweep and at step 0, ``ADAPT_HOLD`` with an ``ERROR_INVERT`` change in
+one write, ``DC_HOLD`` with a ``DC_SHIFT`` change in one write, each domain's
+reset alone, and a ring access to a coefficient under the hold in the rider
+and in the fetched slot. Every logic net that the lists name was traced in
+release 1.3's netlists, and a comparison of the netlists found the 18 and 51
+pin moves of the lists and nothing else. Neither the function nor the timing
+showed a fault. The inserted ``AND3x1`` of the partition leaves 104.1 ps of
+setup and 63.6 ps of hold at its pin. The top's new path through the
+register, the buffer and a lane's ``NAND2x1`` to ``u_lane3.mean[19]`` is now
+the top's worst, at +16.9 ps at sign-off (+8.7 ps in the ECO stage's own
+timing), and every lane's valid keeps at least 24.5 ps of hold. The rows
+below are gaps of the verification and of the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-52
+     - minor
+     - The bench runs of the two bits were missing from the run lists of
+       both ECO 2 configurations, which hold twelve entries. Sign-off's
+       bench, gate-level simulation, coverage and mutants never ran the hold
+       cases, and its first draw of mutants held none of the hold terms of
+       ``zero`` or ``track``.
+     - The runs follow existing ones with ``+then`` (``slots`` then
+       ``dc_hold``, ``converge_inverted`` then ``adapt_hold``, ``gaps`` then
+       ``hold_resets``), so the lists stay at twelve.
+     - sign-off's bench, gatesim, coverage and mutants of
+       ``rfc_pair_eco2`` and ``rfc_top_eco2``
+   * - DR-53
+     - minor
+     - The interface defined edge X for a ``CONTROL`` write only, and gave
+       the edge of a new ``DC_SHIFT`` only for a write that clears
+       ``DC_HOLD``. With ``DC_HOLD`` at 0 and ``DC_SHIFT`` written from 6 to
+       2, the update at X + 1 uses 6, and an RTL that used 2 would have met
+       the text as well.
+     - "Reference conditioning" defines X for a ``DC_SHIFT`` write and states
+       that the update at edge n uses ``DC_HOLD`` held after n - 1 and
+       ``DC_SHIFT`` held after n - 2.
+     - ``dc_hold``
+   * - DR-54
+     - note
+     - The row for a core reset while ``ADAPT_HOLD`` is 1 said that the
+       coefficients adapt after the refill hold. A core reset sets every step
+       to 0, so nothing adapts until a step schedule starts.
+     - The row says that the coefficients adapt once the refill hold is over
+       and a step schedule gives a step above 0.
+     - ``hold_resets``
+   * - DR-55
+     - note
+     - Before release 1.4, bit 4 of ``DC_SHIFT`` and bit 1 of ``CONTROL``
+       were ignored on a write. Software that wrote them as 1 now holds the
+       means or the coefficients with no status to show it. The bench's own
+       ``ring`` run writes 0x0a5a to ``DC_SHIFT``.
+     - The interface tells software to write both bits as 0 unless it means
+       to hold, and the integration notes of release 1.4 repeat it. The
+       bench's model knows both bits.
+     - ``ring``
+   * - DR-56
+     - note
+     - The first sign-off runs of both levels failed ``ring`` and
+       ``control`` on a bench copy that still expected release 1.3's
+       registers, because the patched bench was applied again while sign-off
+       compiled it. Those reports say nothing of ECO 2's bench.
+     - Sign-off of both levels was run again on the finished bench and
+       recorded in ``runs/signoff.csv``.
+     - sign-off of ``rfc_pair_eco2`` and ``rfc_top_eco2``
+   * - DR-57
+     - note
+     - The plan said that the project's own equivalence proof covers both
+       changed netlists, but it exists for the partition only. Run on the
+       top with the partitions and capture RAMs as boxes, the proof ended
+       inconclusive (no relation found between the registers without a named
+       reset), so the top's 51 pin moves rest on sign-off's ``equiv`` alone.
+       Sign-off's ``rtl`` check of the top leaves 18 points of the lanes'
+       ``reference`` to 20,000 random cycles, as in release 1.3.
+     - The plan's sentence is limited to the partition. The top's own proof
+       stays open.
+     - sign-off's ``equiv`` of ``rfc_top_eco2``; ``make
+       equivalence-pair-eco2``
+   * - DR-58
+     - note
+     - The plan and the top's change list put the lanes 35 to 95 um from the
+       register block. The ECO stage gives the buffer's farthest load at
+       59.9 um.
+     - Both say up to 60 um.
+     - none (document)

@@ -121,6 +121,15 @@ with the held ``M``, at the same latency and with the same validity. When
 from the held value. ``DC_HOLD`` does not change ``DC_SHIFT`` (bits 3:0), which
 a write sets in the same access.
 
+A write of ``DC_SHIFT`` takes effect at one ``clk`` edge X within the write's
+completion window, as a write of ``CONTROL`` does (Adaptation), after which
+both fields hold the new value. The update of ``M`` at edge n uses the
+``DC_HOLD`` value held after edge n - 1 and the ``DC_SHIFT`` value held after
+edge n - 2, because each lane copies ``DC_SHIFT`` into a register of its own.
+The updates at X + 1 and later therefore take the new ``DC_HOLD``, and those
+at X + 2 and later the new shift. Before release 1.4 bit 4 was ignored on a
+write, so software must write it as 0 unless it means to hold the means.
+
 Within the partition, an invalid reference is replaced by zero. The reference
 stream ``x_r(t)`` used below is therefore ``ref`` for a valid sample and 0
 otherwise, one value every cycle.
@@ -253,7 +262,9 @@ where the pointer then stands; that error's update is the first, counted from
 the write, that can change a coefficient. It does so unless the refill hold,
 step 0 or a zero error gives it a zero increment anyway. ``ADAPT_HOLD`` returns
 to 0 at a core reset, together with ``ERROR_INVERT``, and keeps its value
-through a ring reset.
+through a ring reset. Before release 1.4 bit 1 of ``CONTROL`` was ignored on a
+write, so software must write it as 0 unless it means to hold the
+coefficients.
 
 Convergence
 ~~~~~~~~~~~
@@ -573,7 +584,7 @@ Coefficient write, then ``CONTROL`` write at once   the second is refused only i
 ``ADAPT_HOLD`` cleared at step 0                    no coefficient changes until the step leaves 0
 ``ADAPT_HOLD`` and ``ERROR_INVERT`` in one write    both take effect at edge X; no error is updated with one old and one new bit
 ``COEF_i`` write while ``ADAPT_HOLD`` is 1          the coefficient takes the written value and keeps it until the hold is cleared
-Core reset while ``ADAPT_HOLD`` is 1                ``ADAPT_HOLD`` reads 0 after the reset; the coefficients are swept to 0 and adapt after the refill hold
+Core reset while ``ADAPT_HOLD`` is 1                ``ADAPT_HOLD`` reads 0 after the reset; the coefficients are swept to 0, and adapt once the refill hold is over and a step schedule gives a step above 0
 Ring reset while ``ADAPT_HOLD`` is 1                ``ADAPT_HOLD`` keeps its value, and the coefficients stay held
 ``DC_HOLD`` set or cleared under valid samples      samples registered by the top before edge X update ``M`` under the old setting, from X on under the new one
 ``DC_HOLD`` and ``DC_SHIFT`` in one write           both registers take the write at edge X; the lanes copy ``DC_SHIFT`` one edge later, so when the write clears ``DC_HOLD`` the update at edge X + 1 uses the old shift

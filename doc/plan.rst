@@ -1098,8 +1098,8 @@ netlist already holds as a net was found by tracing the fan-in of the
 neighbouring register of the same block (``error_invert`` in the partition,
 ``dc_shift[0]`` in the top) and of the increment's enable and the lanes'
 ``sample_valid``. The rest is built from spares. Sign-off's equivalence
-check and the project's own proof then compare the changed netlist with the
-patched RTL, synthesized again.
+check then compares each changed netlist with the patched RTL, synthesized
+again, and the project's own proof does the same for the partition.
 
 .. list-table::
    :header-rows: 1
@@ -1130,12 +1130,15 @@ partition, A2 takes it, and B2 takes the complement of the write enable that
 ``ERROR_INVERT`` uses, which already includes the reset. Every input of a
 used spare that the list does not name stays on its tie net.
 
-The top's register drives four lanes 35 to 95 um away, and its clock arrives
-about 40 ps after that of the lanes' mean registers. The lanes therefore take
-its QN through the ``BUFx6f``, with no inverter on the way, and each lane
-forms ``~track`` with a ``NAND2x1`` from ``sample_valid`` (a spare inverter on
-the lane's ``sample_valid`` QN) and the buffered QN. The same inverter drives
-the valid of ``dc``.
+The top's register drives four lanes up to 60 um away. Its path to a lane's
+mean adds the spare flop's slow clock-to-output, the long net and the gate to
+the mean's own path, which had about 200 ps of slack from ``sample_valid``.
+With an inverter ahead of the buffer and an ``AO21x1`` in each lane, the
+ECO stage's own timing missed setup at lane 3 by 5.5 ps at the slow corner.
+The lanes therefore take the register's QN through the ``BUFx6f``, with no
+inverter on the way, and each lane forms ``~track`` with a ``NAND2x1`` from
+``sample_valid`` (a spare inverter on the lane's ``sample_valid`` QN) and
+the buffered QN. The same inverter drives the valid of ``dc``.
 
 Frozen figures
 ~~~~~~~~~~~~~~

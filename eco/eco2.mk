@@ -244,3 +244,4 @@ selftest-metal-eco: $(SPARE1100)/rfc_pair/6_final.odb
 		REPORTS_DIR=$(SELFTEST)/metal_eco/reports SDC_FILE=constraints/rfc_pair.sdc \
 		CORE_PERIOD_PS=$(GRADE1100_PERIOD_PS) $(LAYOUT) flow/common/metal_eco.tcl,list error: _13562_/B is on _02183_ and not on _02184_)
 	@if [ -e $(SELFTEST)/metal_eco/6_final.odb ]; then echo "selftest-metal-eco: FAIL, a database was written"; exit 1; fi
+

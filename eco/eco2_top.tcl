@@ -44,10 +44,10 @@ connect spare_regs_sdfhx1_0 D spare_regs_low eco2_dc_hold_next
 connect spare_regs_invx2_0 A spare_regs_low spare_regs_sdfhx1_0_qn
 connect spare_regs_invx2_0 Y - eco2_dc_hold
 
-# Buffer DC_HOLD's complement to the four lanes, 35 to 95 um from the
-# register block. It is taken straight from QN: the register's clock comes
-# about 40 ps after the lanes', so the path to each mean has no room for an
-# inverter.
+# Buffer DC_HOLD's complement to the four lanes, up to 60 um from the
+# register block. It is taken straight from QN: with an inverter ahead of
+# the buffer and an AO21x1 in each lane, the path to lane 3's mean missed
+# setup by 5.5 ps at the slow corner.
 connect spare_regs_bufx6f_0 A spare_regs_low spare_regs_sdfhx1_0_qn
 connect spare_regs_bufx6f_0 Y - eco2_dc_hold_n_lanes
 

@@ -105,6 +105,15 @@ side_by_side \
     "design rfc_top_spare" "signoff_partial build/ci/top_spare_design.log signoff/rfc_top_spare.toml \
         -j ${side_jobs} --only lock,design --out build/ci/signoff_top_spare_design"
 
+# Release 1.4: the copy of the sources with ECO 2's patches after ECO 1's,
+# and the lock, design and bench of both ECO 2 configurations, side by side
+step "sources eco2" make eco2-sources
+side_by_side \
+    "function rfc_pair_eco2" "signoff_partial build/ci/pair_eco2_function.log signoff/rfc_pair_eco2.toml \
+        -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_pair_eco2_function" \
+    "function rfc_top_eco2" "signoff_partial build/ci/top_eco2_function.log signoff/rfc_top_eco2.toml \
+        -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_top_eco2_function"
+
 # The project's own checks that need no layout: reset X on the RTL, and the
 # self-tests of the reset-X and SLVT checks on their bad inputs
 step "own checks" make check-xprop-rtl selftest-xprop selftest-slvt
