@@ -356,6 +356,7 @@ signoff:
 		$(MAKE) signoff-top-eco2 || metal=1; \
 		$(MAKE) checks-eco2 || metal=1; \
 		$(MAKE) equivalence-pair-eco2 || metal=1; \
+		$(MAKE) eco2-mutants selftest-eco2-mutants || metal=1; \
 		echo "signoff: release 1.4 $$( [ $$metal -eq 0 ] && echo PASS || echo FAIL)"; \
 	fi; \
 	exit $$((status | eco | grade | spare | metal))
@@ -562,3 +563,4 @@ include grade/spare1100.mk
 
 # ECO 2 of release 1.4, on release 1.3's databases
 include eco/eco2.mk
+include eco/eco2_bench.mk
