@@ -56,6 +56,25 @@ rfc_pair_eco1,setup_slack_ns,0.051595
 rfc_pair_eco1,synth_cells,10294
 rfc_pair_eco1,timed_endpoints,7709
 rfc_pair_eco1,wire_length_um,54257.4
+rfc_pair_eco2,bench_error_latency_cycles,3
+rfc_pair_eco2,bench_loop_residual_ms,55.8
+rfc_pair_eco2,bench_loop_residual_peak,20
+rfc_pair_eco2,bench_loop_settle_samples,2816
+rfc_pair_eco2,bench_pair_samples_per_cycle,1
+rfc_pair_eco2,bench_sample_latency_cycles,11
+rfc_pair_eco2,cell_area_um2,1835.49
+rfc_pair_eco2,core_area_um2,3887.26
+rfc_pair_eco2,die_area_um2,4023.61
+rfc_pair_eco2,excepted_endpoints,328
+rfc_pair_eco2,exceptions,10
+rfc_pair_eco2,hold_slack_ns,0.005901
+rfc_pair_eco2,max_delays_ns,0.909
+rfc_pair_eco2,period_ns,0.909
+rfc_pair_eco2,power_mw,19.3754
+rfc_pair_eco2,setup_slack_ns,0.04364
+rfc_pair_eco2,synth_cells,10671
+rfc_pair_eco2,timed_endpoints,7767
+rfc_pair_eco2,wire_length_um,54525.9
 rfc_pair_spare,bench_error_latency_cycles,3
 rfc_pair_spare,bench_loop_residual_ms,55.8
 rfc_pair_spare,bench_loop_residual_peak,20
@@ -132,6 +151,25 @@ rfc_top_eco1,setup_slack_ns,0.038436
 rfc_top_eco1,synth_cells,5752
 rfc_top_eco1,timed_endpoints,5889
 rfc_top_eco1,wire_length_um,70408.8
+rfc_top_eco2,bench_error_latency_cycles,3
+rfc_top_eco2,bench_loop_residual_ms,55.8
+rfc_top_eco2,bench_loop_residual_peak,20
+rfc_top_eco2,bench_loop_settle_samples,2816
+rfc_top_eco2,bench_pair_samples_per_cycle,1
+rfc_top_eco2,bench_sample_latency_cycles,11
+rfc_top_eco2,cell_area_um2,1086.88
+rfc_top_eco2,core_area_um2,31793.7
+rfc_top_eco2,die_area_um2,31931.4
+rfc_top_eco2,excepted_endpoints,384
+rfc_top_eco2,exceptions,13
+rfc_top_eco2,hold_slack_ns,0.007278
+rfc_top_eco2,max_delays_ns,1.909
+rfc_top_eco2,period_ns,0.909
+rfc_top_eco2,power_mw,87.397
+rfc_top_eco2,setup_slack_ns,0.016862
+rfc_top_eco2,synth_cells,5660
+rfc_top_eco2,timed_endpoints,5935
+rfc_top_eco2,wire_length_um,71682
 rfc_top_spare,bench_error_latency_cycles,3
 rfc_top_spare,bench_loop_residual_ms,55.8
 rfc_top_spare,bench_loop_residual_peak,20
