@@ -1275,6 +1275,20 @@ Release 1.2 runs the same twelve runs with ``clk`` at 909 ps. Since release
 model's timing, so every run passes at every period from 0.909 to 1.0 ns (run
 record of bench-period).
 
+Release 1.4 adds three cases to the bench of ECO 2 (run record of
+eco2-bench), each after an earlier run so that the list stays at twelve.
+``adapt_hold`` follows ``converge_inverted``: it sets ``ADAPT_HOLD`` in the
+settled closed loop, holds every coefficient read over the ring across 20
+update rounds with nonzero errors, checks that a ``COEF_i`` write under the
+hold sticks and that the residual meets the bound again after clearing.
+``dc_hold`` follows ``slots``: it sets ``DC_HOLD`` on constant common-mode
+offsets, steps them, and checks the broadcast reference against the model,
+and the means tracking the step out after clearing. ``hold_resets`` follows
+``gaps``: it runs each reset alone with both bits set, an access in the first
+cycle after each, and the edge from which an ``ADAPT_HOLD`` write takes
+effect under valid errors. Each counts the values and transitions of its bits
+and fails if one is missing.
+
 Besides the testbench, project scripts run a scan shift simulation through each
 chain, a four-state simulation in which no control output is unknown after
 reset, and flat timing across both levels. None of these runs has been made

@@ -2,8 +2,8 @@ Titicaca-RFC releases
 =====================
 
 Each release below names its commit and the clean rebuild that its figures
-come from. The README gives the targets and results of releases 1.0 and 1.3
-side by side, and the section "Figures of releases 1.1 and 1.2" below those of
+come from. The README gives the targets and results of releases 1.0 and 1.4
+side by side, and the section "Figures of releases 1.1 to 1.3" below those of
 the releases between them.
 
 Release 1.0
@@ -311,8 +311,8 @@ Closed and open in release 1.3
   every register (DR-43).
 - The items open in releases 1.0 to 1.2 stay open.
 
-Figures of releases 1.1 and 1.2
--------------------------------
+Figures of releases 1.1 to 1.3
+------------------------------
 
 Each column comes from the clean rebuild in its first row and the whole
 sign-off of each level on it, the partition's figure first where the levels
@@ -322,46 +322,54 @@ column of release 1.0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 24 24 12
+   :widths: 20 14 20 20 20 6
 
    * - Target
      - Limit
      - Release 1.1, partition and top
      - Release 1.2, partition and top
+     - Release 1.3, partition and top
      - Met
    * - run
      -
      - release-1.1
      - release-1.2
+     - release-1.3
      -
    * - setup at SS, 0.63 V, 100 C
-     - 1.0 GHz (1.1 GHz in release 1.2), 0 ps or better
+     - 1.0 GHz (1.1 GHz from release 1.2), 0 ps or better
      - +51.6 ps, +38.4 ps
      - +47.8 ps, +29.0 ps at 909 ps
+     - +43.6 ps, +30.6 ps at 909 ps
      - yes
    * - hold at FF
      - 0 ps or better
      - +6.6 ps, +5.5 ps
      - +6.2 ps, +6.5 ps
+     - +5.9 ps, +7.3 ps
      - yes
    * - flat timing across both levels, func and shift at SS and FF
      - 0 ps or better
      - setup +38.4, hold +6.6 ps; across the boundary +122.3, +15.7 ps
      - setup +37.5, hold +6.0 ps; across the boundary +78.0, +8.4 ps
+     - setup +30.6, hold +5.9 ps; across the boundary +109.9, +17.1 ps
      - yes
    * - sample latency
      - at most 18 cycles
      - 11 on the RTL and the ECO netlists
+     - 11 on the RTL and both netlists
      - 11 on the RTL and both netlists
      - yes
    * - error latency
      - at most 7 cycles
      - 3 on the RTL and the ECO netlists
      - 3 on the RTL and both netlists
+     - 3 on the RTL and both netlists
      - yes
    * - throughput
      - 1 sample per pair a cycle
      - 1.000 on the RTL and the ECO netlists
+     - 1.000 on the RTL and both netlists
      - 1.000 on the RTL and both netlists
      - yes
    * - closed-loop convergence (``converge`` run)
@@ -370,50 +378,62 @@ column of release 1.0.
        netlists
      - 55.8 after 2,816 samples on the RTL (run release-1.2.1); both runs
        pass on both netlists
+     - 55.8 after 2,816 samples on the RTL; ``converge`` and
+       ``converge_inverted`` pass on both netlists
      - yes
    * - static IR drop per rail at 0.7 V
      - 0.6% partition, 1.4% top
      - 0.44%; 0.77% VDD, 0.57% VSS
      - 0.40% (2.8 mV); 0.85% VDD (6.0 mV), 0.63% VSS (4.4 mV)
+     - 0.36% (2.5 mV); 0.86% VDD (6.0 mV), 0.63% VSS (4.4 mV)
      - yes
    * - die area (outline at RTL freeze)
      - 4,024 and 31,932 um2
      - as in 1.0
+     - the outlines of release 1.0 (frozen check)
      - the outlines of release 1.0 (frozen check)
      - yes
    * - placed cells and SRAM macros
      - about 115,000 cells and 10 macros (estimate)
      - 11,359 cells each, 52,895 in the block
      - 11,636 cells each, 7,400 in the top, 53,944 in the block
+     - without spares 11,700 cells each, 7,441 in the top, 54,241 in the
+       block; with them 12,008, 7,727 and 55,759
      - see below
    * - partition utilization
      - 54%
      - 54.8%
      - 55.2%
+     - 55.3% without spares, 56.4% with them
      - yes
    * - channels between partitions
      - at most 12 um
      - as in 1.0
+     - 4.428 um
      - 4.428 um
      - yes
    * - SLVT share per level
      - at most 35%
      - 6.0%, 1.6%
      - 10.5%, 5.9%
+     - 9.8%, 15.2%
      - yes
    * - scan chain length
      - at most 500 flops
      - 346
      - 345
+     - 354, spare flops included
      - yes
    * - power at the workload
      -
      - 17.49 mW, 79.29 mW
      - 19.31 mW (run release-1.2.1), 86.95 mW (run release-1.3, on the same
        layouts and bench)
+     - 19.38 mW, 87.40 mW with the partitions
      -
    * - uncertainty and OCV
      - 30 ps setup, 10 ps hold, 5%
+     - as in 1.0
      - as in 1.0
      - as in 1.0
      - yes
@@ -422,4 +442,13 @@ column of release 1.0.
      - PASS (``rfc_pair_eco1``), FAIL on three 'tool:' rows
        (``rfc_top_eco1``)
      - SIGNOFF PASS, SIGNOFF PASS (release-1.2.1)
-     - 1.1 no, 1.2 yes
+     - SIGNOFF PASS, SIGNOFF PASS
+     - 1.1 no, 1.2 and 1.3 yes
+   * - spare cells (plan document, section "Spare cells")
+     -
+     - none
+     - none
+     - 308 in 14 clusters, 2.6% of the partition's cells; 286 in 11
+       clusters, 3.8% of the top's; every cell within 14.8 um and 51.5 um of
+       a cluster, where the plan allows 15 and 55 um
+     -

@@ -178,7 +178,8 @@ selftest-eco2-mutants`` feeds the script a mutant that adds one space to
     selftest-eco2-mutants: failed as expected, eco2_mutants: SURVIVED spaced_track in rtl/top/rfc_lane.sv (84 s)
 
 Both make targets ran as ``make -f Makefile -f eco/eco2_bench.mk TARGET``,
-since the Makefile does not include ``eco/eco2_bench.mk`` yet.
+before the Makefile included ``eco/eco2_bench.mk``. ``make signoff`` now runs
+them for release 1.4.
 
 Sign-off
 --------
@@ -226,7 +227,9 @@ Open points
   short excursion between two reads is not seen.
 - The own mutant runs use an unoptimised Verilator build with its own clock
   gate model, and the three new cases alone, not the twelve sign-off runs.
-- Gate-level runs (gatesim) were not run, because they need the layouts. The
-  RTL runs take 307 us of simulated time, 30% more than release 1.3's 237 us.
+- The gate-level runs (gatesim) were not part of these runs, because they
+  need the layouts. The whole sign-off of both configurations ran them later
+  and passed (run record of eco2). The RTL runs take 307 us of simulated
+  time, 30% more than release 1.3's 237 us.
 - The five pre-existing sign-off survivors above were not answered with a
   better test here.
