@@ -311,6 +311,94 @@ Closed and open in release 1.3
   every register (DR-43).
 - The items open in releases 1.0 to 1.2 stay open.
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``CONTROL.ADAPT_HOLD`` to each partition and
+``DC_SHIFT.DC_HOLD`` to the top (interface document, "Adaptation" and
+"Reference conditioning"). It is ECO 2, made on release 1.3's routed
+databases from spare cells and metal alone (plan document, section "ECO 2";
+run records of eco2 and eco2-bench). ``eco/eco2_rtl.patch`` and
+``eco/eco2_tb.patch`` apply after ECO 1's patches to a copy of the sources,
+and the RTL, the limits and the bench of the repository stay as they were.
+The change lists ``eco/eco2_pair.tcl`` and ``eco/eco2_top.tcl`` use 5 spares
+in the partition and 14 in the top, and ``flow/common/metal_eco.tcl`` applies
+them with an incremental route. No cell is added, removed, moved or resized
+at either level. The configurations ``rfc_pair_eco2`` and ``rfc_top_eco2``
+take the grade's limits and constraints at 909 ps, the resynthesized patched
+RTL as the reference of the logic checks, and a frozen check against release
+1.3's final DEFs that keeps ports, placement, base layers, clock tree, pins,
+pin order and outline. The top names the ECO partition's new abstract, views,
+GDS and report.
+
+Release 1.4 is commit 4dae989. Run release-1.4 rebuilt it in a clean clone
+with an empty HOME, with sign-off 1.6d: ``make signoff SIGNOFF_ARGS=--release``
+(all five releases) and, beside it in the same clone, ``make flow-spare`` and
+``make flow-1100``, after the patched copies of the sources had been made
+once. The final DEFs came out bit for bit (SHA-256 prefixes): release 1.0
+``824a4768`` and ``f7166ea5``, release 1.1's partition ``996d1ab7`` with
+release 1.0's top, release 1.2 ``3d040e1f`` and ``ad352f8b``, release 1.3
+``d6e9b717`` and ``5028b014``, and release 1.4 ``39ee2421`` and
+``177ee1e9``, as in the working build. The run gave:
+
+- ``rfc_pair``, ``rfc_top``, ``rfc_pair_eco1``, ``rfc_pair_1100``,
+  ``rfc_top_1100``, ``rfc_pair_spare`` and ``rfc_top_spare``: SIGNOFF PASS,
+  as in run release-1.3.
+- ``rfc_top_eco1``: SIGNOFF FAIL on its three 'tool:' rows alone, tried again
+  in this run with the same message ("frozen.start is the final layout
+  itself"). ``make frozen-top-eco1`` still stands in and passes.
+- ``rfc_pair_eco2`` and ``rfc_top_eco2``: SIGNOFF PASS with the release bars.
+  Setup is +43.6 ps in the partition and +16.9 ps in the top, hold +5.9 and
+  +7.3 ps. The frozen check keeps ports, placement, base layers, clock tree,
+  pins, pin order and outline against release 1.3, with 0 cells added,
+  removed, moved or resized and 17 and 40 nets routed again.
+- The project's own checks on every set, each passing. For release 1.4 they
+  are the spare rules on both ECO layouts with the used spares counted, the
+  rules' and the ECO stage's self-tests, reset X, scan shift through every
+  chain, SLVT share, clock trees, flat timing across both levels (setup +16.9
+  ps, hold +5.9 ps), the ECO abstract's pins against release 1.0's, the
+  project's proof of the ECO partition against the patched RTL, and the
+  mutants of the new lines. The run record of eco2 lists each result as the
+  run's log gives it.
+
+The lock check was not applicable in the clone, which has no lock beside it.
+In the working checkout it passed for both new configurations.
+
+``make handoff RELEASE=1.4`` builds the views of both ECO layouts into
+``build/eco2/handoff``, with the tables of views and pin orders under
+``doc/tables/1.4``.
+
+.. image:: images/rfc_pair_eco2.png
+   :width: 250
+
+The partition of release 1.4 with its spare clusters marked, and the spares
+that ECO 2 used and the nets that it routed again in red.
+
+Closed and open in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Closed: both bits are specified, built from spares in metal alone and
+  signed off with the release bars at 909 ps, with 0 cells added, removed,
+  moved or resized and 17 and 40 nets routed again. The ECO stage checks
+  every object of its list before it changes anything, and stops on a list
+  that names a wrong net. The spare rules hold on both ECO layouts with the
+  used spares counted. The bench's three new cases pass on the RTL and on
+  both netlists, and catch all 18 mutants of the new lines. The review of the
+  change (DR-52 to DR-58) found no fault in the function or the timing, and
+  its document rows are fixed. The design review's DR-38 and DR-46 are
+  answered: a change of function in metal alone was made at both levels, and
+  the partition's new views carried the top's sign-off and flat timing.
+- Closed: the top's SLVT share of release 1.3 is traced to the setup repair
+  on global routes, a flow mistake, which ``SETUP_REPAIR=failing`` mends for
+  new layouts (run record of eco2). It costs about 6 uW of leakage at TT.
+- Open: the bench does not check the edge at which a ``DC_HOLD`` write takes
+  effect under moving samples, a ``DC_SHIFT`` and ``DC_HOLD`` write under
+  valid samples, or a write that changes both ``CONTROL`` bits under valid
+  errors (run record of eco2-bench). The project's own equivalence proof
+  covers the partition only (DR-57). The top's worst setup path is now the
+  new ``DC_HOLD`` path, at +16.9 ps.
+- The items open in releases 1.0 to 1.3 stay open, but for DR-38 and DR-46.
+
 Figures of releases 1.1 to 1.3
 ------------------------------
 

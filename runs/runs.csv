@@ -51,3 +51,7 @@ release-1.3,rfc_pair_spare,signoff func,43.6,,5.9,56.37,12008,1835.5,,0
 release-1.3,rfc_pair_spare,signoff shift,605.1,,5.9,56.37,12008,1835.5,,0
 release-1.3,rfc_top_spare,signoff func,30.6,,7.3,58.60,7727,1086.9,,0
 release-1.3,rfc_top_spare,signoff shift,298.2,,7.3,58.60,7727,1086.9,,0
+release-1.4,rfc_pair_eco2,signoff func,43.6,,5.9,56.37,12008,1835.5,,0
+release-1.4,rfc_pair_eco2,signoff shift,605.1,,5.9,56.37,12008,1835.5,,0
+release-1.4,rfc_top_eco2,signoff func,16.9,,7.3,58.60,7727,1086.9,,0
+release-1.4,rfc_top_eco2,signoff shift,298.2,,7.3,58.60,7727,1086.9,,0
