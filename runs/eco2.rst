@@ -8,8 +8,8 @@ document, section "ECO 2"). ``make eco-pair-eco2 eco-top-eco2``
 (``eco/eco2.mk``) applies each level's change list with
 ``flow/common/metal_eco.tcl`` to a copy of release 1.3's final database in
 ``build/s1100``, and writes the result into ``build/eco2``. The figures below
-come from run eco2, the working build, unless a row names run release-1.4,
-the clean rebuild of the release commit.
+come from run eco2, the working build, and run release-1.4, the clean rebuild
+of the release commit, gave the same layouts and figures.
 
 Change lists
 ------------
@@ -113,8 +113,8 @@ against release 1.3's final DEFs.
 Timing and power before and after
 ---------------------------------
 
-Release 1.3's column comes from run release-1.3, the ECO's from the sign-off
-of run eco2. Both are at 909 ps.
+Release 1.3's column comes from run release-1.3, release 1.4's from run
+release-1.4 (the same as run eco2's). Both are at 909 ps.
 
 ====================================== ======================= =======================
 Figure                                 release 1.3             release 1.4
@@ -135,6 +135,70 @@ worst path is now the new one from the ``DC_HOLD`` register through the
 buffer and lane 3's ``NAND2x1`` into ``u_lane3.mean[19]``. It adds the spare
 flop's clock-to-output (114 ps at SS), the 60 um net (61 ps) and the gate
 (50 ps) to the mean's path.
+
+Clean rebuild
+-------------
+
+Run release-1.4 rebuilt commit 4dae989 in a clean clone with an empty HOME:
+``make eco1-sources eco2-sources``, then ``make signoff SIGNOFF_ARGS=--release``
+with ``make flow-spare`` and ``make flow-1100`` beside it (sign-off 1.6d,
+2 h 42 min in all, release 1.1 failing on its 'tool:' rows alone as before). A first start of the same three makes at once failed in
+``make flow-spare``, because two of them applied ECO 1's patches to the same
+copy together, so the run was started again from an empty build folder with
+the copies made first. Every final DEF equals the earlier builds':
+``824a4768`` and ``f7166ea5`` (release 1.0), ``996d1ab7`` (release 1.1's
+partition), ``3d040e1f`` and ``ad352f8b`` (release 1.2), ``d6e9b717`` and
+``5028b014`` (release 1.3), and ``39ee2421`` and ``177ee1e9`` (release 1.4,
+as in run eco2).
+
+=================== =========================================================
+Configuration       Verdict in run release-1.4
+=================== =========================================================
+``rfc_pair``        SIGNOFF PASS
+``rfc_top``         SIGNOFF PASS
+``rfc_pair_eco1``   SIGNOFF PASS
+``rfc_top_eco1``    SIGNOFF FAIL on its three 'tool:' rows alone
+``rfc_pair_1100``   SIGNOFF PASS
+``rfc_top_1100``    SIGNOFF PASS
+``rfc_pair_spare``  SIGNOFF PASS
+``rfc_top_spare``   SIGNOFF PASS
+``rfc_pair_eco2``   SIGNOFF PASS, 29 checks passed
+``rfc_top_eco2``    SIGNOFF PASS, 30 checks passed
+=================== =========================================================
+
+The project's own checks of release 1.4, as the run's log gives them::
+
+    lef_pins: PASS 133 pins equal, shape for shape, and the same size
+    targets: 5 spares used by an ECO: 1 AND3x1_ASAP7_75t_R, 1 AO21x1_ASAP7_75t_R, 1 AO33x2_ASAP7_75t_R, 1 INVx2_ASAP7_75t_R, 1 SDFHx1_ASAP7_75t_R
+    targets: largest distance from a cell to the nearest cluster 14.8 um (input483), at most 15.0 um
+    targets: passed
+    targets: 14 spares used by an ECO: 5 INVx2_ASAP7_75t_R, 5 NAND2x1_ASAP7_75t_R, 1 AND3x1_ASAP7_75t_R, 1 AO33x2_ASAP7_75t_R, 1 BUFx6f_ASAP7_75t_R, 1 SDFHx1_ASAP7_75t_R
+    targets: largest distance from a cell to the nearest cluster 51.5 um (hold4522), at most 55.0 um
+    targets: passed
+    selftest-spares-eco2: failed as expected, targets: FAIL spare input spare_regs_sdfhx1_0/D is not tied by a tie cell of cluster regs
+    selftest-metal-eco: failed as expected, metal eco: list error: _13562_/B is on _02183_ and not on _02184_
+    xcheck: PASS no X or Z in 393 samples, up to clk edge 99 (C1 + 55)
+    xcheck: PASS no X or Z in 393 samples, up to clk edge 99 (C1 + 55)
+    scan: PASS 6 chains of rfc_pair, longest 354 flops
+    scan: PASS 28 chains of rfc_top, longest 354 flops
+    slvt: PASS rfc_pair SLVT 9.8% of 12008 cells, limit 35%
+    slvt: PASS rfc_top SLVT 15.2% of 7727 cells, limit 35%
+    clock: PASS clk 152.7/156.3/164.0 ps skew 11.3 ps, ring_clk 63.3/64.5/65.8 ps skew 2.5 ps
+    clock: PASS clk 309.7/316.6/324.0 ps skew 14.3 ps, ring_clk 212.6/214.1/215.2 ps skew 2.6 ps
+    flat: PASS func.slow setup 16.9 ps, hold 16.9 ps, across the boundary 109.9 and 63.2 ps
+    flat: PASS func.fast setup 120.8 ps, hold 5.9 ps, across the boundary 255.9 and 17.1 ps
+    flat: PASS shift.slow setup 245.6 ps, hold 19.7 ps, across the boundary 245.6 and 63.2 ps
+    flat: PASS shift.fast setup 528.4 ps, hold 5.9 ps, across the boundary 528.4 and 17.1 ps
+    eqcheck: rfc_pair equal to its RTL
+    eco2_mutants: PASS 18 of 18 mutants caught
+    selftest-eco2-mutants: bad input, log in build/eco2_bench/selftest/selftest-eco2-mutants.log
+    selftest-eco2-mutants: failed as expected, eco2_mutants: SURVIVED spaced_track in rtl/top/rfc_lane.sv (109 s)
+    signoff: release 1.4 PASS
+
+The own checks of releases 1.0 to 1.3 passed in the same run, as in run
+release-1.3 (each ``xcheck``, ``scan``, ``slvt``, ``clock`` and ``flat`` line
+PASS, the spare rules' self-test and the rules on release 1.3's final
+layouts).
 
 What failed on the way
 ----------------------
