@@ -35,10 +35,8 @@ from pathlib import Path
 REPO = Path(__file__).resolve().parent.parent
 TOLERANCE_MW = 0.01
 CLOCK_PORTS = ["clk", "ring_clk"]
-# Release 1.4's final netlists, for a sign-off run without layout/final.v
-FALLBACK_NETLIST = {"pair": "/var/cache/titicaca/rel14_build/eco2/rfc_pair/6_final.v",
-                    "top": "/var/cache/titicaca/rel14_build/eco2/rfc_top/6_final.v"}
-SELFTEST_RUN = "/var/cache/titicaca/rel14_build/signoff/rfc_pair_eco2"
+# the run whose copies the self-test breaks
+SELFTEST_RUN = "build/signoff/rfc_pair_lp"
 
 # ASAP7 standard cells: the output pins and the clock pin (from the kit's LEF); macros' pins come from their Liberty
 STD_OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
@@ -325,9 +323,6 @@ def run(arguments):
     step(f"reading {signoff / 'power/instances.tsv'}")
     rows = read_instances(signoff / "power/instances.tsv")
     netlist = Path(arguments.netlist or signoff / "layout/final.v")
-    if not arguments.netlist and not netlist.exists():
-        step(f"{netlist} is missing, so the netlist is {FALLBACK_NETLIST[level]}")
-        netlist = Path(FALLBACK_NETLIST[level])
     step(f"reading the netlist {netlist}")
     ports, cells = read_netlist(netlist)
     libs = sorted((signoff / "power").glob("macro*.lib"))
