@@ -35,9 +35,15 @@ ci:
 define stamp
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
-	@echo '$(2)' >> $@.new
+	@echo '$(2)$(if $(FLOW_SETTINGS), $(FLOW_SETTINGS))' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
+
+# Settings of the flow that a build folder gives on make's command line
+# (release 1.5 on). They enter every stamp, so a stage is redone when they
+# change, and with none given the stamps are those of the earlier releases.
+FLOW_SETTINGS = $(strip $(foreach name,SPARE_BALANCE RING_REGION TEST_MODE_STATIC BAND_KEEPOUT SETUP_REPAIR,\
+	$(if $($(name)),$(name)=$($(name)))))
 
 # Runs a step with its log, and shows the log's end if the step fails.
 define logged
@@ -564,3 +570,6 @@ include grade/spare1100.mk
 # ECO 2 of release 1.4, on release 1.3's databases
 include eco/eco2.mk
 include eco/eco2_bench.mk
+
+# Release 1.5: release 1.4's function laid out anew at lower power
+include lowpower/lowpower.mk

@@ -95,6 +95,10 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 set scan_share 0.45
 set scan_period [expr {$mode eq "shift" ? 10000 : 1000}]
 set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_en test_mode}]
+set test_mode_static [expr {$mode eq "flow" && [info exists ::env(TEST_MODE_STATIC)]}]
+if {$test_mode_static} {
+    set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_en}]
+}
 set_input_delay {*}$core -max [expr {$scan_share * $scan_period}] $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
@@ -116,6 +120,17 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # same way and stay stable while the ring side samples them.
 set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# static test control
+# test_mode never changes in use or in shift, where sign-off's modes hold it.
+# With TEST_MODE_STATIC set (release 1.5 on), the flow bounds its paths by
+# one core period from the port with no input delay, as for the resets. Its
+# reset bypass reaches every ring flop through seven gates, and the scan
+# ports' share left 245 ps for them, which repair met only by sizing the
+# whole partition.
+if {$test_mode_static} {
+    set_max_delay $func_period -ignore_clock_latency -from [get_ports test_mode]
+}
 
 # resets
 # rst_n and ring_rst_n assert asynchronously into the reset synchronizers and

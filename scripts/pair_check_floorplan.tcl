@@ -67,7 +67,14 @@ if {$spare_area > 0} {
     puts [format "targets: utilization %.2f%% with the spare cells' %.1f um2" \
         [expr {100 * ($placed_area + $spare_area) / $core_area}] $spare_area]
 }
-if {abs($utilization - $target_utilization) > 0.01} {
+# Where the outline is given (CORE_AREA, release 1.0's outline kept by a
+# later release), the core was sized once for the target, so only logic more
+# than a point above it fails; a netlist that shrank leaves the die as it was
+# and its utilization is reported below the target.
+if {[info exists ::env(CORE_AREA)] && $utilization < $target_utilization - 0.01} {
+    puts [format "targets: utilization %.2f%% is more than a point under %.0f%% in the given outline of release 1.0" \
+        [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+} elseif {abs($utilization - $target_utilization) > 0.01} {
     fail [format "utilization %.2f%% is more than a point from %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
 

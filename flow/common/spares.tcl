@@ -102,7 +102,28 @@ proc spare_place {name master x y} {
         error "spares: no cell $name of $master"
     }
     set width [[$cell getMaster] getWidth]
-    set site [spare_site $x $y $width]
+    # With SPARE_BALANCE set, each cell aims at the point that brings the
+    # mean of its cluster's cells back to the cluster's centre, so that free
+    # sites on one side do not pull the cluster off the place that the reach
+    # was planned from. A site more than half the spread from the centre
+    # gives way to the nearest one, so that a centre beside a macro does not
+    # spread the cluster.
+    if {[info exists ::spare_balance]} {
+        lassign $::spare_balance centre_x centre_y sum_x sum_y count
+        set half [expr {$::spare_spread_um * [$::block getDbUnitsPerMicron] / 2.0}]
+        set x [expr {min(max(($count + 1) * $centre_x - $sum_x, $centre_x - $half), $centre_x + $half)}]
+        set y [expr {min(max(($count + 1) * $centre_y - $sum_y, $centre_y - $half), $centre_y + $half)}]
+        set site [spare_site $x $y $width]
+        if {$site ne {}} {
+            set row [dict get $::spare_rows [lindex $site 0]]
+            set site_y [expr {([dict get $row y0] + [dict get $row y1]) / 2}]
+            if {hypot([lindex $site 1] + $width / 2 - $centre_x, $site_y - $centre_y) > $half} {
+                set site [spare_site $centre_x $centre_y $width]
+            }
+        }
+    } else {
+        set site [spare_site $x $y $width]
+    }
     if {$site eq {}} {
         error "spares: no free site for $name"
     }
@@ -112,6 +133,11 @@ proc spare_place {name master x y} {
     $cell setLocation $cell_x [dict get $row y0]
     $cell setPlacementStatus FIRM
     spare_add_taken $row_name $cell_x [expr {$cell_x + $width}]
+    if {[info exists ::spare_balance]} {
+        set row_middle [expr {([dict get $row y0] + [dict get $row y1]) / 2}]
+        set ::spare_balance [list $centre_x $centre_y [expr {$sum_x + $cell_x + $width / 2}] \
+            [expr {$sum_y + $row_middle}] [expr {$count + 1}]]
+    }
     return $cell
 }
 
@@ -232,8 +258,19 @@ foreach centre $spare_centres {
     }
     lassign $anchor row_name cell_x
     set row [dict get $spare_rows $row_name]
+    set centre_x $x
+    set centre_y $y
     set x [expr {$cell_x + $widest / 2}]
     set y [expr {([dict get $row y0] + [dict get $row y1]) / 2}]
+    # A centre on a macro or keep-out leaves the anchor beyond the spread,
+    # and the cluster then balances on the anchor.
+    if {[info exists ::env(SPARE_BALANCE)]} {
+        if {hypot($x - $centre_x, $y - $centre_y) > $spare_spread_um * [$block getDbUnitsPerMicron]} {
+            set ::spare_balance [list $x $y 0 0 0]
+        } else {
+            set ::spare_balance [list $centre_x $centre_y 0 0 0]
+        }
+    }
 
     set high {}
     for {set i 0} {$i < $spare_high_ties} {incr i} {

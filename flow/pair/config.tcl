@@ -51,6 +51,10 @@ set top_routing_layer M5
 # constraints
 # The resets have no input delay, because the SDC bounds them by set_max_delay.
 set asynchronous_inputs {rst_n ring_rst_n}
+# test_mode joins them where the flow treats it as static (TEST_MODE_STATIC).
+if {[info exists ::env(TEST_MODE_STATIC)]} {
+    lappend asynchronous_inputs test_mode
+}
 
 # scan
 set chain_limit 500

@@ -37,6 +37,35 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength [concat {*}[dict values $regfile_clock_pins]]] regfile clock pins taken off clk"
 
+# regfile clock gates
+# Where the RTL gates a regfile's clock pin, the gate takes the buffer's
+# place: it is taken off clk here and hung on the trunk after the tree,
+# beside the pin that it drives, so that the regfile keeps its early clock.
+# A gate that drives anything but regfile clock pins stays on the tree.
+set regfile_clock_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] ne $clock_net} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set loads [$gated getITerms]
+    set pins [lsearch -all -inline -not -exact $loads [$inst findITerm GCLK]]
+    if {[llength $pins] == 0} continue
+    set all_regfile 1
+    foreach iterm $pins {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            set all_regfile 0
+        }
+    }
+    if {!$all_regfile} continue
+    dict set regfile_clock_gates $inst $pins
+    $clock_pin disconnect
+}
+if {[dict size $regfile_clock_gates] > 0} {
+    puts "cts: [dict size $regfile_clock_gates] regfile clock gates taken off clk"
+}
+
 # trees for clk and ring_clk
 # The root buffer drives the trunk from the north-edge pin into the core, and
 # the clusters stay within 12 um, about a sixth of the core's height. Skew is
@@ -75,6 +104,23 @@ dict for {macro pins} $regfile_clock_pins {
     $buffer setLocation $x [expr {$sum_y / [llength $pins]}]
     $buffer setPlacementStatus PLACED
     puts "cts: $name drives [llength $pins] clock pins of [$macro getName]"
+}
+# The RTL's gate is the smallest, and a regfile clock pin takes 25 fF, which
+# it drives at 0.42 ns of slew at SS. Each regfile gate is sized up to x4.
+set regfile_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+dict for {gate pins} $regfile_clock_gates {
+    $gate swapMaster $regfile_gate_master
+    [$gate findITerm CLK] connect $trunk
+    set macro [[lindex $pins 0] getInst]
+    set sum_y 0
+    foreach iterm $pins {
+        incr sum_y [lindex [$iterm getAvgXY] 2]
+    }
+    set master [$gate getMaster]
+    set x [expr {[[$macro getBBox] xMin] - round($macro_keepout_pins * $dbu) - [$master getWidth]}]
+    $gate setLocation $x [expr {$sum_y / [llength $pins]}]
+    $gate setPlacementStatus PLACED
+    puts "cts: [$gate getName] drives [llength $pins] clock pin of [$macro getName] from the trunk"
 }
 global_connect
 detailed_placement

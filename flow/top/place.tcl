@@ -139,6 +139,30 @@ foreach port [get_ports adc*] {
 stack_cells $cells $xs $band_rows
 puts "place: [llength $cells] adc port buffers in the band"
 
+# band gap
+# With BAND_KEEPOUT set (release 1.5 on), the stretch of the band that lies
+# beyond the spare reach of both band clusters, less 2 um for the clusters'
+# spread, takes no cells. Repair buffers of the top's long nets land there
+# otherwise, out of reach of every spare (plan document, section "Spare
+# cells"). The blockage is soft, because the band's tap cells stand in it.
+if {[info exists ::env(BAND_KEEPOUT)]} {
+    source flow/top/spare_plan.tcl
+    foreach {grid_name grid_columns grid_rows grid_box} $spare_grids {
+        if {$grid_name eq "b"} {
+            set band_columns $grid_columns
+            lassign $grid_box band_x0 band_y0 band_x1 band_y1
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set pitch [expr {($band_x1 - $band_x0) / $band_columns}]
+    set gap_x0 [expr {$band_x0 + 0.5 * $pitch + $spare_reach_um - 2.0}]
+    set gap_x1 [expr {$band_x0 + 1.5 * $pitch - $spare_reach_um + 2.0}]
+    set gap [odb::dbBlockage_create $block [expr {round($gap_x0 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+        [expr {round($gap_x1 * $dbu)}] [expr {round($band_y1 * $dbu)}]]
+    $gap setSoft
+    puts [format "place: band from %.1f to %.1f um kept free of cells" $gap_x0 $gap_x1]
+}
+
 # global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 foreach inst [$block getInsts] {

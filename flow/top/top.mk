@@ -45,7 +45,8 @@ floorplan-top: $(TOP)/floorplan.odb
 # placement, scan chains, port buffers and legalization
 $(TOP)/placed.sha: FORCE | $(TOP)/floorplan.odb
 	$(call stamp,$(TOP)/floorplan.odb $(TOP_COMMON) flow/top/place.tcl flow/common/scan_stitch.tcl \
-		flow/common/report.tcl $(wildcard $(TOP_PAIR_LIB_SLOW) $(TOP_PAIR_LIB_FAST)))
+		flow/common/report.tcl $(wildcard $(TOP_PAIR_LIB_SLOW) $(TOP_PAIR_LIB_FAST)) \
+		$(if $(BAND_KEEPOUT),flow/top/spare_plan.tcl))
 
 $(TOP)/placed.odb: $(TOP)/placed.sha
 	$(call logged,$(TOP_ENV) $(LAYOUT) flow/top/place.tcl,$(TOP)/logs/place.log,place-top)
