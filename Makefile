@@ -311,7 +311,7 @@ FORCE:
 # project checks that the sign-off command does not make
 include scripts/checks.mk
 
-# Every release from its sources to GDS (RELEASES, all five unless given),
+# Every release from its sources to GDS (RELEASES, all six unless given),
 # the sign-off command at each level, and the project's own checks on the
 # final netlists. A failure stops nothing after it, and the target fails at
 # the end. SIGNOFF_ARGS=--release holds every level to the release bars.
@@ -319,7 +319,7 @@ SIGNOFF_CHECKS = check-xprop check-scan-pair check-scan-top check-slvt check-clo
 FINAL_NETLISTS = CHECK_PAIR_NETLIST=$(BUILD)/rfc_pair/6_final.v CHECK_TOP_NETLIST=$(BUILD)/rfc_top/6_final.v
 
 .PHONY: signoff
-RELEASES ?= 1.0 1.1 1.2 1.3 1.4
+RELEASES ?= 1.0 1.1 1.2 1.3 1.4 1.5
 signoff:
 	@status=0; \
 	if [[ " $(RELEASES) " == *" 1.0 "* ]]; then \
@@ -365,7 +365,17 @@ signoff:
 		$(MAKE) eco2-mutants selftest-eco2-mutants || metal=1; \
 		echo "signoff: release 1.4 $$( [ $$metal -eq 0 ] && echo PASS || echo FAIL)"; \
 	fi; \
-	exit $$((status | eco | grade | spare | metal))
+	power=0; \
+	if [[ " $(RELEASES) " == *" 1.5 "* ]]; then \
+		$(MAKE) signoff-pair-lp || power=1; \
+		$(MAKE) lef-pins-lp || power=1; \
+		$(MAKE) signoff-top-lp || power=1; \
+		$(MAKE) checks-lp || power=1; \
+		$(MAKE) equivalence-pair-lp || power=1; \
+		$(MAKE) check-lockstep selftest-lockstep selftest-power-table || power=1; \
+		echo "signoff: release 1.5 $$( [ $$power -eq 0 ] && echo PASS || echo FAIL)"; \
+	fi; \
+	exit $$((status | eco | grade | spare | metal | power))
 
 # Hand-off views: the GDS of both levels, the partition's abstract, the final
 # netlists, parasitics at each corner, one resolved SDC per level and mode,

@@ -80,12 +80,13 @@ handoff-1.5: $(LP_SRC)/applied lef-pins-lp
 
 # The spare table of each level, from its final layout.
 LP_RUN ?= lp
+LP_SPARE_TABLE = python3 scripts/spare_table.py --command "make spare-table-lp"
 spare-table-lp: $(LP)/rfc_pair/6_final.def $(LP)/rfc_top/6_final.def $(LP)/rfc_pair/abstract/rfc_pair.lef \
 		scripts/spare_table.py
 	@mkdir -p $(LP_TABLES)
-	$(SPARE_TABLE) $(addprefix --lef ,$(PAIR_LEFS)) --core "$(GRADE1100_CORE)" --plan flow/pair/spare_plan.tcl \
+	$(LP_SPARE_TABLE) $(addprefix --lef ,$(PAIR_LEFS)) --core "$(GRADE1100_CORE)" --plan flow/pair/spare_plan.tcl \
 		--out $(LP_TABLES)/spares_pair.rst $(LP)/rfc_pair/6_final.def $(LP_RUN)
-	$(SPARE_TABLE) $(addprefix --lef ,$(TOP_LEFS) $(LP)/rfc_pair/abstract/rfc_pair.lef) \
+	$(LP_SPARE_TABLE) $(addprefix --lef ,$(TOP_LEFS) $(LP)/rfc_pair/abstract/rfc_pair.lef) \
 		--plan flow/top/spare_plan.tcl --out $(LP_TABLES)/spares_top.rst $(LP)/rfc_top/6_final.def $(LP_RUN)
 
 # pictures of both final layouts with the spare clusters marked

@@ -75,6 +75,25 @@ rfc_pair_eco2,setup_slack_ns,0.04364
 rfc_pair_eco2,synth_cells,10671
 rfc_pair_eco2,timed_endpoints,7767
 rfc_pair_eco2,wire_length_um,54525.9
+rfc_pair_lp,bench_error_latency_cycles,3
+rfc_pair_lp,bench_loop_residual_ms,55.8
+rfc_pair_lp,bench_loop_residual_peak,20
+rfc_pair_lp,bench_loop_settle_samples,2816
+rfc_pair_lp,bench_pair_samples_per_cycle,1
+rfc_pair_lp,bench_sample_latency_cycles,11
+rfc_pair_lp,cell_area_um2,1812.24
+rfc_pair_lp,core_area_um2,3887.26
+rfc_pair_lp,die_area_um2,4023.61
+rfc_pair_lp,excepted_endpoints,328
+rfc_pair_lp,exceptions,10
+rfc_pair_lp,hold_slack_ns,0.00562
+rfc_pair_lp,max_delays_ns,0.909
+rfc_pair_lp,period_ns,0.909
+rfc_pair_lp,power_mw,14.4472
+rfc_pair_lp,setup_slack_ns,0.039202
+rfc_pair_lp,synth_cells,9967
+rfc_pair_lp,timed_endpoints,7805
+rfc_pair_lp,wire_length_um,60350.7
 rfc_pair_spare,bench_error_latency_cycles,3
 rfc_pair_spare,bench_loop_residual_ms,55.8
 rfc_pair_spare,bench_loop_residual_peak,20
@@ -170,6 +189,25 @@ rfc_top_eco2,setup_slack_ns,0.016862
 rfc_top_eco2,synth_cells,5660
 rfc_top_eco2,timed_endpoints,5935
 rfc_top_eco2,wire_length_um,71682
+rfc_top_lp,bench_error_latency_cycles,3
+rfc_top_lp,bench_loop_residual_ms,55.8
+rfc_top_lp,bench_loop_residual_peak,20
+rfc_top_lp,bench_loop_settle_samples,2816
+rfc_top_lp,bench_pair_samples_per_cycle,1
+rfc_top_lp,bench_sample_latency_cycles,11
+rfc_top_lp,cell_area_um2,1085.8
+rfc_top_lp,core_area_um2,31793.7
+rfc_top_lp,die_area_um2,31931.4
+rfc_top_lp,excepted_endpoints,384
+rfc_top_lp,exceptions,13
+rfc_top_lp,hold_slack_ns,0.009312
+rfc_top_lp,max_delays_ns,1.909
+rfc_top_lp,period_ns,0.909
+rfc_top_lp,power_mw,67.7408
+rfc_top_lp,setup_slack_ns,0.006417
+rfc_top_lp,synth_cells,5624
+rfc_top_lp,timed_endpoints,5937
+rfc_top_lp,wire_length_um,71472.6
 rfc_top_spare,bench_error_latency_cycles,3
 rfc_top_spare,bench_loop_residual_ms,55.8
 rfc_top_spare,bench_loop_residual_peak,20

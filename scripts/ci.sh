@@ -114,6 +114,16 @@ side_by_side \
     "function rfc_top_eco2" "signoff_partial build/ci/top_eco2_function.log signoff/rfc_top_eco2.toml \
         -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_top_eco2_function"
 
+# Release 1.5: the copy of the sources with the clock gates after ECO 2's
+# patches, and the lock, design and bench of both lp configurations
+step "sources lp" make lp-sources
+side_by_side \
+    "function rfc_pair_lp" "signoff_partial build/ci/pair_lp_function.log signoff/rfc_pair_lp.toml \
+        -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_pair_lp_function" \
+    "function rfc_top_lp" "signoff_partial build/ci/top_lp_function.log signoff/rfc_top_lp.toml \
+        -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_top_lp_function"
+step "lockstep" make check-lockstep selftest-lockstep
+
 # The project's own checks that need no layout: reset X on the RTL, and the
 # self-tests of the reset-X and SLVT checks on their bad inputs
 step "own checks" make check-xprop-rtl selftest-xprop selftest-slvt
