@@ -11,6 +11,11 @@ This document gives what is seen at the ports and registers, fully enough to
 build a testbench from. The plan (see the plan document) gives the structure
 that produces it. All samples and coefficients are two's complement.
 
+Release 1.5 gates the clocks of the partition's regfiles and of some of its
+registers to save power (plan document, section "Power"). Nothing in this
+document changes with it: every port, register, latency and reset behaves as
+in release 1.4.
+
 Clocks and edges
 ----------------
 

@@ -1152,6 +1152,210 @@ which loses its wires and is routed again. The router may also patch the
 wires of neighbouring nets where a new route passes, so ``nets_rerouted`` is
 bounded by half as many again: 21 in the partition and 57 in the top.
 
+Power
+-----
+
+Release 1.5 lays out release 1.4's function again at the grade's period of
+909 ps, with ECO 1 and ECO 2 synthesized from RTL, and spends the layout on
+power. Power is sign-off's own figure at TT on the bench's workload, where
+errors arrive in 71% of the cycles and the references in 74%.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The groups below come from release 1.4's sign-off power check (run
+release-1.4) by ``scripts/power_table.py``, which gives every leaf cell of
+sign-off's instance table to one group: registers by their names, clock cells
+by the clock network, and other logic by the registers that it feeds. The
+full tables, with the split into internal, switching and leakage power and
+the comparison with sign-off's own clock, sequential, combinational and macro
+figures, are ``doc/tables/1.4/power_pair.rst`` and ``power_top.rst``. Rows
+marked (est.) rest on the regfiles' and capture RAMs' typical-only views and
+are estimates.
+
+.. list-table:: Partition, release 1.4, 19.375 mW
+   :header-rows: 1
+   :widths: 40 15 12
+
+   * - Group
+     - mW
+     - Share
+   * - regfiles (est.)
+     - 12.142
+     - 62.7%
+   * - product tree and its pipeline
+     - 2.629
+     - 13.6%
+   * - clock tree
+     - 1.109
+     - 5.7%
+   * - tap lines of the filter and the update
+     - 1.059
+     - 5.5%
+   * - LMS read-modify-write
+     - 0.628
+     - 3.2%
+   * - coefficient copies
+     - 0.574
+     - 3.0%
+   * - reference delay line, without its regfile
+     - 0.509
+     - 2.6%
+   * - error path and input registers
+     - 0.252
+     - 1.3%
+   * - adder tree
+     - 0.240
+     - 1.2%
+   * - register ring
+     - 0.188
+     - 1.0%
+   * - spare cells and other logic
+     - 0.045
+     - 0.2%
+
+.. list-table:: Top, release 1.4, 87.397 mW with the partitions
+   :header-rows: 1
+   :widths: 40 15 12
+
+   * - Group
+     - mW
+     - Share
+   * - four partitions (est.)
+     - 77.502
+     - 88.7%
+   * - capture RAMs, 3.0 mW each by the limits (est.)
+     - 6.258
+     - 7.2%
+   * - broadcast buses and their repeaters
+     - 1.171
+     - 1.3%
+   * - DC lanes
+     - 1.168
+     - 1.3%
+   * - clock tree
+     - 0.783
+     - 0.9%
+   * - register block
+     - 0.431
+     - 0.5%
+   * - capture, spare cells and other logic
+     - 0.085
+     - 0.1%
+
+Nearly all of the regfiles' power is the energy of their clock pins: their
+view charges 1.345 pJ for each rising and each falling edge of ``rclk`` and
+``wclk``, 5.92 mW a regfile at 909 ps, whatever they read or write. Both
+pins take every edge of ``clk``, while the delay memory reads and writes in
+every other cycle and the coefficient memory with each valid error. The
+coefficient copies (288 flops) load in about one cycle in 17 and take every
+edge as well, at about 1.3 uW a flop. The top's own logic is 3.6 mW, and its
+route stage resized cells on paths that met the margin (15.2% SLVT in release
+1.4).
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 15 40
+
+   * - Measure
+     - Cause
+     - Expected saving
+     - Why function, latency, scan and timing stay
+   * - a clock gate on each regfile clock pin, opened by that port's own
+       enable (4 gates)
+     - regfile clock pins take every edge (12.1 mW, 62.7%)
+     - 2.96 mW on the delay memory, 1.72 mW on the coefficient memory,
+       4.7 mW a partition and 18.7 mW at the top (est.)
+     - The gate passes exactly the edges at which the enable was high, the
+       only edges that read or wrote. Read data is registered only in the
+       cycle after a read, so holding the last word where the model gave X
+       changes nothing used. No register is added. Each gate hangs on the
+       trunk in place of the regfile's clock buffer, so the regfile keeps its
+       early clock; its enable is registered (delay memory, both writes) or
+       is the read enable that met the regfile's own setup before.
+   * - a clock gate for each word of the coefficient copies, opened by a
+       write into that word (12 gates)
+     - 288 copy flops take every edge and load in 6% of the cycles
+       (0.57 mW)
+     - 0.35 mW a partition, less the gates' own 0.03 mW
+     - The enable is the load condition of the copies, ``write_valid`` and
+       the write address, from registers. The copies are outputs of the
+       write path and no register of the path reads them, so a closed gate
+       replays nothing (DR-16, DR-17).
+   * - clock gates on the held half and the read word of the reference line
+       (2 gates)
+     - 96 flops loaded in every other cycle
+     - 0.07 mW a partition
+     - Both enables are registers (``write_now``, ``read_loaded``) and are
+       the conditions that loaded them before.
+   * - setup repair at the top only while the worst slack misses the margin
+       (``SETUP_REPAIR=failing``)
+     - the route stage sized the whole top, 884 cells to SLVT
+     - about 6 uW of leakage at TT, and the SLVT share back to about 4%
+     - Repair still runs wherever the margin is missed.
+
+Every gate is an ``rfc_clock_gate`` with its test enable on ``scan_en``, so
+shift clocks every flop and both ports of each regfile as before. Expected
+totals are about 14.3 mW a partition and 67 mW at the top, against goals of
+18.2 and 82.1 mW (6% below release 1.4). The capture RAMs' 3.0 mW each is a
+figure of the limits and is not a measure's to change.
+
+Measured by sign-off's power check on the routed levels of run lp-4 (record
+``runs/lp.rst``, tables ``doc/tables/1.5/power_pair.rst`` and
+``power_top.rst``), the partition draws 14.447 mW and the top 67.741 mW, 25.4%
+and 22.5% under release 1.4. Each measure shows in its group: the regfiles
+fell by 4.688 mW to 7.454 mW (est.), the coefficient copies by 0.276 mW to
+0.298 mW, and the reference delay line by 0.090 mW to 0.418 mW, while the 18
+gates added 0.060 mW to the clock tree (1.169 mW). The top's own logic did
+not fall: its clock tree rose by 0.012 mW and its buses by 0.094 mW with the
+new partition's pin timing, and its SLVT share fell from 15.2 to 3.2%. The
+partition's rose from 9.8 to 13.4%.
+
+Weighed and not taken for the first layout: power recovery by sizing on
+paths with slack (a trial on the first clock tree stage moved the SLVT share
+from 39.4 to 34.1% with no slack given up, and is the second measure if the
+first misses), a clock tree built for power (the tree is 5.7% of the
+partition and its leaves are already 24 sinks each), hold buffers (0.3 mW of
+repair buffers of every kind in the partition), and clock gates on registers
+that load with most valid samples or errors, where a gate saves little.
+
+Layout of release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow is release 1.3's with spares, in ``build/lp``, with these settings
+on make's command line (``lowpower/lowpower.mk``), each of which enters every
+stage's stamp:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Setting
+     - Effect
+   * - ``SPARE_BALANCE=1``
+     - Each spare cell aims at the point that brings its cluster's mean back
+       to the cluster's centre, so that free sites on one side do not pull a
+       grid cluster off the place that the 15 um reach was planned from.
+   * - ``RING_REGION=18``
+     - The ring node, configuration port and register block stay within
+       18 um of the partition's north edge, beside the ring and test pins.
+   * - ``TEST_MODE_STATIC=1``
+     - In the flow's own mode, ``test_mode`` is bounded by one core period
+       from the port, as the resets are. Sign-off's modes hold it constant.
+   * - ``BAND_KEEPOUT=1``
+     - The stretch of the top's band beyond the reach of both band clusters
+       takes no cells.
+   * - ``SETUP_REPAIR=failing``
+     - The top's route stage repairs setup only while the margin is missed.
+
+The partition's clock gates shrink its logic, so in release 1.0's outline its
+utilization at placement is 53.2%, under the 54% that sized the outline. The
+floorplan check fails only above the target where the outline is given,
+since a smaller netlist leaves the die as it was.
+
 Budgets
 -------
 

@@ -55,3 +55,16 @@ release-1.4,rfc_pair_eco2,signoff func,43.6,,5.9,56.37,12008,1835.5,,0
 release-1.4,rfc_pair_eco2,signoff shift,605.1,,5.9,56.37,12008,1835.5,,0
 release-1.4,rfc_top_eco2,signoff func,16.9,,7.3,58.60,7727,1086.9,,0
 release-1.4,rfc_top_eco2,signoff shift,298.2,,7.3,58.60,7727,1086.9,,0
+lp-1,rfc_pair,cts,8.4,0.0,6.1,59.23,12110,1946.4,,
+lp-1,rfc_pair,routed,28.4,0.0,5.9,59.59,12262,1960.6,0,0
+lp-2,rfc_pair,cts,-126.3,-1234.1,6.2,55.86,11607,1815.5,,
+lp-2,rfc_pair,routed,20.3,0.0,4.9,58.56,11890,1920.6,0,0
+lp-3,rfc_pair,placed,-6.8,-6.8,-7.0,53.23,10755,1713.3,,
+lp-3,rfc_pair,routed,25.5,0.0,6.4,56.87,12047,1854.8,0,0
+lp-4,rfc_pair,cts,24.6,0.0,6.4,55.44,11372,1799.4,,
+lp-4,rfc_pair,routed,28.3,0.0,5.7,55.77,11525,1812.2,0,0
+lp-4,rfc_top,placed,2.6,0.0,-2.1,58.23,6876,967.6,,
+lp-4,rfc_top,routed,10.4,0.0,7.8,58.60,7700,1085.8,0,0
+lp-4,rfc_pair_lp,signoff func,39.2,,5.6,55.77,11525,1812.2,,0
+lp-4,rfc_top_lp,signoff func,6.4,,9.3,58.60,7700,1085.8,,0
+lp-5,rfc_pair,global_route,9.9,0.0,6.3,56.27,11693,1831.7,0,
