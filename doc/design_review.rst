@@ -251,7 +251,8 @@ clock rates is entered as DR-22 to DR-24.
        slot, and they load after 2 edges. The choice comes from the
        partition's ``eq_error_valid`` pin through the read address of the
        coefficient regfile, a path with 369 ps of setup slack at the slow
-       corner on the routed layouts.
+       corner on the routed layouts of release 1.0. In release 1.5 it ends at
+       the regfile's read gate, with 63.6 ps (DR-60).
      - ``slots``: both variants, the served slot checked against the model in
        every ``eq0_sample``, both coefficients of words 3 and 7 read back.
        Passes on the RTL. Flat timing in the run record of the bench cases.
@@ -767,3 +768,207 @@ below are gaps of the verification and of the documents.
        59.9 um.
      - Both say up to 60 um.
      - none (document)
+
+Review of the clock gates for power (release 1.5)
+-------------------------------------------------
+
+The clock gates of release 1.5 were reviewed independently of their writing,
+against the requirements, the plan document's sections "Clock gating", "Power
+grid" and "Power" with DR-2, DR-16 and DR-17, the interface document and
+release 1.4's RTL, on the patched RTL and on the partition's final layouts of
+runs lp-3 and lp-4. The patch adds 18 gates to each partition: a read and a
+write gate on each regfile, one gate for each of the 12 words of coefficient
+copies, and one each for the reference line's held half and read word. Each
+gate was worked through cycle by cycle during the refill hold, during the
+reset sweep, at step 0 and as the step falls to 0, with ``ADAPT_HOLD`` set and
+cleared, under ring reads and writes of ``COEF_i`` to each half of a word in
+the rider and the fetched slot, across each domain's reset alone from
+power-up, and in scan. Every write gate opens on the registered enable that
+also drives its regfile's write enable, and every copy, held-half and word
+gate on the condition that selected the load before. No port, used register,
+latency or scan capture changes in any of these cases. The coefficient RAM's
+read gate opens on a move or a fetch, and every use of its data (``current``
+at an update, the returned coefficient, the merged word and ``current`` in a
+fetched slot) comes in the cycle after such an edge. The reference line loads
+its word in the cycle after each read edge. The read data that now hold, where
+release 1.4's models gave an unknown, therefore reach no used value, and no
+used value that was known becomes unknown. With ``rst_n`` low at power-up each
+gate passes one unknown edge, at the first ``clk`` edge, and is known from the
+second, so the sweep and the refill hold cover it as before. No enable depends
+on either reset, on ``test_mode`` or on the ring domain, and the layout has no
+timing path from ``rst_n``, ``ring_rst_n``, ``test_mode`` or the reset
+synchronizers to an enable pin. On run lp-4 the enables of the copy, write,
+held-half, word and delay-read gates come from registers, with at least
+110.5 ps of setup at SS and 86.8 ps of hold at FF. The coefficient RAM's read
+gate is the only new gate whose enable comes from a pin (DR-60). Its latch
+keeps a change of the pin in the low phase off the gated clock. All 17 bench
+runs passed at 909 ps on release 1.4's and 1.5's RTL, in the four-state
+simulator and in the two-state build of the mutant script, with the same log
+on both releases. A checker bound to ``rfc_lms`` and ``rfc_ref_line`` counted
+each case and found no use of read data without a read edge before it. The
+rows below are a fault of the first layout and gaps of the verification and
+of the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-59
+     - serious
+     - On run lp-3 the clock-tree stage hung each regfile gate on the trunk in
+       place of release 1.4's ``BUFx12f``, so the RTL's ``ICGx1`` alone drove
+       each 25 fF regfile clock pin. The four ``GCLK`` pins reached 388.8 to
+       423.8 ps of slew in func and shift, against the limit of 320 ps, and
+       the regfile views' tables end at 227 ps. The regfile clocks arrived at
+       212.8 ps (coefficients) and 224.7 ps (delay) at SS, after the
+       registers' mean of 190.3 ps, where release 1.4 clocks them at 74.3 ps.
+       Their 50 ps hold time was met by hold buffers, 504 of the layout's 815
+       in the regfiles' input cones, against none of release 1.4's 109.
+       Sign-off's electrical check failed on the slews.
+     - The clock-tree stage now sizes each regfile gate to ``ICGx4``. On run
+       lp-4 no pin is over the slew limit, the regfile clocks arrive at
+       104.8 to 109.1 ps at SS, ahead of the registers' mean of 188.3 ps, and
+       one of the 368 hold buffers lies in the regfiles' input cones. The size
+       is set in the clock-tree stage alone. The RTL, the synthesized netlist
+       and the equivalence proof keep ``ICGx1``, so a rebuild that skips the
+       stage's swap brings the fault back.
+     - sign-off's electrical check of ``rfc_pair_lp`` on run lp-4
+   * - DR-60
+     - note
+     - The coefficient RAM's read gate takes its enable from the
+       ``eq_error_valid`` pin, as the read address did before. The gate sits
+       on the trunk at 34.5 ps, so the pin's path now ends about 70 ps ahead
+       of the regfile's clock pin, against the ``ICGx4``'s 81.1 ps of setup.
+       On run lp-4 it is the pin's worst path, at 63.6 ps of slack at SS, with
+       a 32.0 ps hold buffer at the pin (release 1.4: 101.4 ps, to
+       ``raddr_in``). DR-21's figure of 369 ps no longer holds. The plan's
+       section "Power" says that this enable "met the regfile's own setup
+       before", which does not give this margin.
+     - None needed at 909 ps. The plan states the path and its margin, and
+       DR-21 refers to it. Any station added on the error path must keep the
+       gate's enable in the budget.
+     - flat timing of ``make checks-lp`` on run lp-4 (setup +13.3 ps over
+       both levels)
+   * - DR-61
+     - minor
+     - No bench run raises ``scan_en`` or ``test_mode``. Both are 0 from
+       time 0 in every run, and only ``scan_in`` toggles. The project's scan
+       shift simulation shifts through every chain of the netlist, with each
+       gate open on its test enable, but no simulation captures with
+       ``scan_en`` at 0 behind the 18 new gates. The lockstep check leaves out
+       shift and the core reset after it. By reading, capture gives each gated
+       register the value that its old enable gave.
+     - A bench case can shift a few hundred cycles with ``scan_en`` and
+       ``test_mode`` at 1, capture with ``scan_en`` at 0, and return to use
+       through a core reset while the model checks from the sweep on. This
+       shows that a shift's random regfile writes leave nothing behind.
+     - shift: the scan shift simulation of ``make checks-lp`` on run lp-4;
+       capture: not covered
+   * - DR-62
+     - minor
+     - DR-16's case is not reached. The bench withholds the error of the cycle
+       in which the partition's step changes, because the model cannot place
+       its increment. The error before a fall to 0 is therefore invalid, and
+       the increment register already holds zero when its gate closes. Over
+       the 33 falls to 0 in ``coef``, ``control``, ``hold_resets``, ``sweep``,
+       ``delay`` and ``gaps`` no update was in flight. A mutant whose increment
+       gate closes without the extra cycle (enable without ``step_q != 0``)
+       passes all 17 runs on release 1.4's and 1.5's RTL in both simulators,
+       so DR-17's stale increment is not reached either. The rows of DR-16 and
+       DR-17 name ``coef`` for both. None of the new gates depends on the
+       step.
+     - None in the RTL, which is right by reading. Add a phase in which the
+       last error under the old step is valid with a nonzero increment and
+       valid errors follow at step 0, with ring writes to each half of a word
+       after the fall. The model must then place the partition's step change
+       on its exact edge.
+     - bench: not covered. The lockstep check drives 189 falls to 0 under
+       runs of valid errors, with ring writes, and finds release 1.5 equal to
+       release 1.4 at every port, which compares the releases and not the
+       model.
+   * - DR-63
+     - note
+     - In release 1.4 the regfile models put an unknown on the read data after
+       every edge with ``ren_in`` low. Summed over the four partitions, this
+       happened in 3,909 to 105,527 cycles of a run at the coefficient RAM and
+       13,551 to 146,260 at the delay RAM, so a design that used read data in
+       the wrong cycle failed the bench. With the gates no such edge comes and
+       the data hold. A use one cycle late would often see the right value
+       and pass, so the runs no longer show that read data are used only in
+       the cycle after their read.
+     - Keep the review's check in the testbench as a bound assertion in a
+       file of its own. A run fails when ``current``, the returned
+       coefficient, the merged word of a fetched slot or ``read_word`` takes
+       regfile data without a read edge at the edge before.
+     - the review's checker, all 17 runs; not in the bench
+   * - DR-64
+     - note
+     - Six of the new gates do not change the function. A mutant that holds
+       open either read or write gate of either regfile, the held-half gate or
+       the word gate passes all 17 runs. The regfiles' own enables decide the
+       same edges, and the held half and the word would load the same values.
+       Sign-off's mutant check can draw such a mutant and report it as a
+       survivor, which no test can catch.
+     - List these six mutants as equivalent in release 1.5's run record. The
+       gates' effect is measured by sign-off's power figure.
+     - power figure of ``rfc_pair_lp`` (goal 18.2 mW)
+   * - DR-65
+     - minor
+     - The plan's section "Clock gating" still says that two gates serve the
+       function and that the copies and the reference delay line run on the
+       free clock, which the section "Power" contradicts. The plan's section
+       "Power grid", the integration notes (section "Power") and the comment
+       in the partition's limits file give about 5.4 mW for each regfile as the
+       reason that the drop analysis adds no power. With gated clock pins the
+       two regfiles draw 7.454 mW together at the workload on run lp-4
+       (estimate, typical-only views), still above the drop target's 2 mW
+       each, but the stated figure is release 1.4's.
+     - "Clock gating" names the new gates, points to the table in "Power",
+       and states why the copies, the held half and the read word may be
+       gated (no register of the write path reads them). "Power grid" and the
+       integration notes restate the reason with the gated figures. The
+       limits file is locked and keeps its comment.
+     - none (documents)
+   * - DR-66
+     - note
+     - Two combinations are not reached. No run serves a ring access to
+       ``COEF_i`` during the refill hold, which is reachable only after a
+       ``DELAY`` write at K3 within the window of DR-33. No run writes
+       ``COEF_i`` in a fetched slot under ``ADAPT_HOLD``, because ``adapt_hold``
+       writes under valid errors in every cycle, so each write rides its
+       word's LMS slot. No gate's enable depends on the refill hold or on
+       ``ADAPT_HOLD``, so the fetched writes at step 0 in ``coef`` give the
+       gates the same enables.
+     - None for the gates. ``adapt_hold`` can stop its errors for one write,
+       so that the interface document's row for a ``COEF_i`` write while
+       ``ADAPT_HOLD`` is 1 is also met in a fetched slot.
+     - bench: not covered. The lockstep check serves 8 ``COEF_i`` accesses in
+       the refill hold and 33 under ``ADAPT_HOLD``, in whichever slot they
+       fall, and finds the ports equal to release 1.4's.
+
+Cases with no fault, and the runs that reach them:
+
+- Refill hold: write-backs with zero increments during the hold open the read,
+  write and copy gates in ``core_reset``, ``sweep``, ``control`` and
+  ``hold_resets``.
+- Reset sweep: every run's first sweep, and sweeps under valid errors at the
+  pins in ``core_reset``, ``sweep``, ``control`` and ``hold_resets``.
+- Step 0: write-backs at step 0 in most runs, 45,229 of them in ``coef``.
+- ``ADAPT_HOLD`` set and cleared: ``adapt_hold`` (updates and rider writes to
+  both halves under the hold) and ``hold_resets`` (the bit changed while
+  updates ran).
+- Ring accesses: ``coef`` reaches all eight combinations of slot, direction
+  and half, including writes to each half at step 0 in both slots. A fetched
+  write to the pointer's word occurs in ``core_reset``, ``reset_phase``,
+  ``delay`` and ``dc_hold``.
+- Resets alone: core resets in mid-traffic in ``core_reset``, ``sweep``,
+  ``control``, ``hold_resets`` and ``reset_phase``, with a write-back or an
+  access in flight in ``reset_phase`` and ``sweep``. Ring resets in
+  ``ring_reset``, ``control`` and ``hold_resets``. Power-up with the latches
+  unknown in every run of the four-state simulator, where each of the 76
+  partition gates passes exactly one unknown edge.

@@ -677,9 +677,10 @@ because M9 is thin and the width of the pad matters. The worst partition corner
 against the nearest bump is checked at trial placement with the measured power
 of the partition. The specification assumes 2 mW for each 1R1W regfile and
 3 mW for each single-port RAM, 22 mW for the ten macros. Each regfile's own
-Liberty view already draws about 5.4 mW at the workload, so the drop analysis
-takes that figure and adds nothing to it, which is above the specification's
-assumption. The capture RAMs' clock is gated while no capture or ring access
+Liberty view already draws about 5.4 mW at the workload (5.9 mW at 909 ps),
+so the drop analysis takes that figure and adds nothing to it, which is above
+the specification's assumption. With release 1.5's gated clock pins the two
+regfiles draw 7.45 mW together (about 4.2 and 3.2 mW), still above it. The capture RAMs' clock is gated while no capture or ring access
 is pending, so their own view may draw nothing, and the analysis adds the
 specification's 3 mW to each of them.
 
@@ -723,8 +724,9 @@ Clock gating
 ------------
 
 Clock gates use the ICG cell of the PDK behind ``rfc_clock_gate``, with the
-test enable on ``scan_en``, so that shift clocks all scan flops. Two gates
-serve the function.
+test enable on ``scan_en``, so that shift clocks all scan flops. Up to release
+1.4 two gates serve the function. Release 1.5 adds 18 in each partition for
+power, which the section "Power" lists.
 
 .. list-table::
    :header-rows: 1
@@ -745,8 +747,12 @@ serve the function.
      - capture logic
 
 The pointer, the address, enable and data registers of the RAM, the
-read-modify-write, the copies, the reset sweep and the reference delay line run
-on the free clock, because ring accesses and the sweep use them at step 0. A
+read-modify-write, the reset sweep and the reference delay line's shift
+registers run on the free clock, because ring accesses and the sweep use them
+at step 0. Release 1.5 gates the coefficient copies, the held half and the
+read word of the reference line, each on the condition that loaded it, and
+the regfiles' clock pins on their own enables. No register of the write path
+reads any of them, so a closed gate replays nothing into it. A
 gated register that the write path still read would replay its last value at
 step 0. With errors every cycle and the step falling from 3 to 0, an increment
 register stopped at +40 would drive all coefficients to the clamp, and a ring
@@ -1275,7 +1281,9 @@ Measures
        changes nothing used. No register is added. Each gate hangs on the
        trunk in place of the regfile's clock buffer, so the regfile keeps its
        early clock; its enable is registered (delay memory, both writes) or
-       is the read enable that met the regfile's own setup before.
+       is the read enable from ``eq_error_valid``, which now ends at the gate
+       on the trunk, about 70 ps ahead of the regfile pin (63.6 ps of slack
+       at SS on run lp-4, DR-60).
    * - a clock gate for each word of the coefficient copies, opened by a
        write into that word (12 gates)
      - 288 copy flops take every edge and load in 6% of the cycles

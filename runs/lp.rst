@@ -227,3 +227,19 @@ Open
 - ``rfc_top_eco1``'s three 'tool:' rows were tried again on 2026-12-23 with
   run release-1.4's files (``--only frozen``): the check stopped with the same
   message.
+- Six mutants of the new gates cannot be caught by any test: either read or
+  write gate of either regfile held open, the held half's gate held open, or
+  the read word's gate held open (DR-64). The regfiles' own enables and the
+  loaded values make them equivalent in function, and only the power figure
+  shows them. Sign-off's mutant check drew none of them in run lp-4.
+- The bench does not raise ``scan_en``, does not reach DR-16's case (the step
+  falling to 0 with an update in flight), a ``COEF_i`` access in the refill
+  hold, or a fetched ``COEF_i`` write under ``ADAPT_HOLD`` (DR-61, DR-62,
+  DR-66). The lockstep check reaches the last three against release 1.4.
+- The regfile models no longer put an unknown on read data after an edge
+  with the read enable low, so the bench no longer shows that read data are
+  used only in the cycle after their read (DR-63). The review's checker found
+  no such use in all 17 runs; it is not part of the bench.
+- The partition has 368 hold buffers against release 1.4's 109, 0.058 mW
+  against 0.027 mW at the workload, since the regfile clocks arrive at 105 to
+  109 ps at SS behind their gates, where release 1.4 clocked them at 74 ps.
