@@ -123,3 +123,4 @@ ci-lp: $(LP_SRC)/applied
 
 # lockstep check of the gated partition against release 1.4's
 -include lowpower/lockstep.mk
+-include lowpower/read_use.mk

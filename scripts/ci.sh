@@ -123,6 +123,7 @@ side_by_side \
     "function rfc_top_lp" "signoff_partial build/ci/top_lp_function.log signoff/rfc_top_lp.toml \
         -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_top_lp_function"
 step "lockstep" make check-lockstep selftest-lockstep
+step "read use" make check-read-use selftest-read-use
 
 # The project's own checks that need no layout: reset X on the RTL, and the
 # self-tests of the reset-X and SLVT checks on their bad inputs
