@@ -372,7 +372,7 @@ signoff:
 		$(MAKE) signoff-top-lp || power=1; \
 		$(MAKE) checks-lp || power=1; \
 		$(MAKE) equivalence-pair-lp || power=1; \
-		$(MAKE) check-lockstep selftest-lockstep selftest-power-table || power=1; \
+		$(MAKE) check-lockstep selftest-lockstep check-read-use selftest-read-use selftest-power-table || power=1; \
 		echo "signoff: release 1.5 $$( [ $$power -eq 0 ] && echo PASS || echo FAIL)"; \
 	fi; \
 	exit $$((status | eco | grade | spare | metal | power))
