@@ -421,9 +421,11 @@ def write(arguments, report, figures, sums, kind_lines, notes, energy, macro_mw,
     text.append("The rows marked (estimate) rest on typical-only macro views.")
     if len(energy) == 1 and "period_clk_ns" in figures:
         text[-1] += (" Almost all of the regfiles' internal power is the energy of their two clock pins, "
-                     f"{energy[0]:g} pJ on each rising and each falling edge in fakeregfile_*.lib: "
-                     f"4 x {energy[0]:g} pJ in each {figures['period_clk_ns']:g} ns cycle, "
-                     f"{4 * energy[0] / figures['period_clk_ns']:.3f} mW each, whatever they read or write.")
+                     f"{energy[0]:g} pJ on each rising and each falling edge in fakeregfile_*.lib, "
+                     f"so a regfile whose pins take every edge of the {figures['period_clk_ns']:g} ns clock draws "
+                     f"4 x {energy[0]:g} pJ a cycle, {4 * energy[0] / figures['period_clk_ns']:.3f} mW, and one whose "
+                     "pins are gated draws that share of it which its gates pass.")
+    text[-1] += " Sign-off's activity comes from a run without cell delays, so glitch power is left out."
     if macro_mw:
         text[-1] += (f" The capture RAMs count with the {' and '.join(f'{value:g}' for value in macro_mw.values())} mW "
                      "each of the limits' power.macro_mw (in the internal column) besides their view's leakage.")
@@ -456,7 +458,7 @@ def write(arguments, report, figures, sums, kind_lines, notes, energy, macro_mw,
 def selftest(arguments):
     """Runs the pair level on copies of a run: intact it must pass, without its largest standard cell's row it must
     fail the sum check, and with a garbled row it must fail to parse."""
-    source = Path(arguments.signoff or SELFTEST_RUN)
+    source = Path(arguments.signoff or SELFTEST_RUN).resolve()
     lines = read_text(source / "power/instances.tsv").splitlines(keepends=True)
     largest = max(read_instances(source / "power/instances.tsv"), key=lambda row: row[2][3] * ("_ASAP7_75t_" in row[1]))
     cases = [("intact", lines, 0, "PASS"),
