@@ -905,7 +905,10 @@ of the documents.
        file of its own. A run fails when ``current``, the returned
        coefficient, the merged word of a fetched slot or ``read_word`` takes
        regfile data without a read edge at the edge before.
-     - the review's checker, all 17 runs; not in the bench
+     - ``make check-read-use``: the assertion bound into ``rfc_lms`` and
+       ``rfc_ref_line`` over the twelve runs of ``rfc_pair_lp``, 1,504,607
+       uses and no violation. Its self-test loads the read word a cycle late,
+       which the bench passes and the check fails in every run.
    * - DR-64
      - note
      - Six of the new gates do not change the function. A mutant that holds
@@ -950,6 +953,92 @@ of the documents.
      - bench: not covered. The lockstep check serves 8 ``COEF_i`` accesses in
        the refill hold and 33 under ``ADAPT_HOLD``, in whichever slot they
        fall, and finds the ports equal to release 1.4's.
+   * - DR-67
+     - minor
+     - The plan's section "Power" and release 1.5's run record say that the
+       18 gates added 0.060 mW to the partition's clock tree. On run lp-4 the
+       group rose by 0.059 mW (1.1094 to 1.1686 mW), and the gates are only
+       part of it. They draw 0.052 mW, the 57 clock buffers below the copy,
+       held-half and word gates draw another 0.052 mW, and the rest of the
+       tree grew from 111 to 134 buffers and by 0.022 mW. The regfile gates
+       took the place of the two ``BUFx12f`` regfile clock buffers, which drew
+       0.067 mW in release 1.4.
+     - Both documents say that the clock tree rose by 0.059 mW to 1.169 mW,
+       with 0.052 mW in the 18 gates, 0.052 mW in the buffers below them and
+       0.022 mW in the rest of the tree, less the 0.067 mW of the two regfile
+       clock buffers that the gates replaced.
+     - sign-off's power check of ``rfc_pair_lp`` on run lp-4 (instance
+       table)
+   * - DR-68
+     - minor
+     - The run record says that the coefficient copies fell by 0.276 mW,
+       under the 0.35 mW expected, because their enable logic stayed in their
+       group. On run lp-4 the group's cells other than the 288 flops went
+       from 798 cells and 0.189 mW to 567 cells and 0.186 mW, and the 306
+       ``AO32x1`` cells of release 1.4's hold multiplexers drew only 7.7 uW.
+       The 18 cells that feed only the gates' enables (5.5 uW) go to the LMS
+       read-modify-write by the table script's backward walk. The shortfall
+       lies in the flops, which fell from 0.385 to 0.112 mW (1.34 to 0.39 uW
+       a flop), where one load in 17 would leave about 0.02 mW. Without the
+       hold multiplexer their D pins follow the write data, at 3.8e8
+       transitions/s a flop on average against 1.4e7/s in release 1.4. The
+       record also puts the LMS read-modify-write's rise of 0.016 mW on the
+       changed placement, but its registers went from 0.442 to 0.441 mW, and
+       the rise lies in its logic cells, the 18 enable cells among them.
+     - The record says that the copy flops keep 0.112 mW because their D
+       pins now toggle with the write data, and that the LMS group rose in
+       its logic, which now holds the copy gates' enable logic.
+     - none (document)
+   * - DR-69
+     - note
+     - The run record puts the edges that the gates leave out at 4.67 mW.
+       The plan's expectation is 2.96 plus 1.72 mW, which is 4.68 mW, and
+       sign-off's activity of run lp-4 gives 4.679 mW. The coefficient RAM's
+       clock pins take 1.5627e9 and 1.5651e9 transitions/s and the delay
+       RAM's 1.0968e9 and 1.0971e9, against 2.2002e9 each in release 1.4, at
+       1.345 pJ each. The remaining 0.009 mW of the 4.688 mW fall is the
+       regfiles' switching power.
+     - The record reads 4.68 mW.
+     - none (document)
+   * - DR-70
+     - note
+     - The plan's table of measures gives each cause the power of its whole
+       group. In release 1.4 the regfile clock pins draw 11.837 mW (61.1% of
+       the partition), and the 12.1 mW (62.7%) also holds the views' leakage
+       (0.258 mW) and the switching and data pin power (0.047 mW). The 288
+       copy flops draw 0.385 mW, and the 0.57 mW also holds 798 other cells
+       (0.189 mW) that the gates do not stop.
+     - The cause column reads 11.8 mW (61.1%) for the regfile clock pins and
+       0.39 mW for the copy flops, or names the group for both figures.
+     - none (document)
+   * - DR-71
+     - note
+     - Release 1.5's power tables of run lp-4 still say that each regfile
+       draws 5.919 mW from its clock pins, whatever it reads or writes. The
+       table script writes this sentence from the views' 1.345 pJ and the
+       period alone. On run lp-4 the gated pins draw 4.207 mW (coefficients)
+       and 2.951 mW (delay).
+     - The script takes the clock pins' transitions from the run's activity
+       and states their power from them. The tables of run lp-4 are then
+       generated again.
+     - none (script)
+   * - DR-72
+     - note
+     - The plan marks (est.) on the regfile, capture RAM and partition rows
+       and on the regfiles' savings. The partition's 19.375 and 14.447 mW,
+       the top's 87.397 and 67.741 mW, the expected 14.3 and 67 mW and the
+       falls of 25.4% and 22.5% carry no mark in the plan or in the run
+       record, although the regfiles' typical-only views give 62.7% of
+       release 1.4's partition and 51.6% of lp-4's. Of the capture RAMs'
+       6.258 mW, 6.000 mW is the limits' 3.0 mW each and only the leakage
+       (0.258 mW) comes from their view, while the plan says that the marked
+       rows rest on the views. Sign-off's power check notes for every run
+       that glitch power is left out, since its activity comes from a run
+       without cell delays. Neither document says so.
+     - The totals and the falls carry (est.). The plan's sentence on the
+       marks names the limits' 3.0 mW for each capture RAM and says that
+       glitch power is left out.
+     - none (documents)
 
 Cases with no fault, and the runs that reach them:
 
@@ -972,3 +1061,15 @@ Cases with no fault, and the runs that reach them:
   ``ring_reset``, ``control`` and ``hold_resets``. Power-up with the latches
   unknown in every run of the four-state simulator, where each of the 76
   partition gates passes exactly one unknown edge.
+- Power arithmetic: the table script, run again on the sign-off runs of
+  release 1.4, lp-3 and lp-4, gave the committed tables and the run record's
+  lp-3 column exactly, and every level's groups add up to sign-off's
+  ``power_mw``. From these tables, the regfile views and sign-off's activity,
+  the following were recomputed and are right: every share, the 1.345 pJ an
+  edge and 5.92 mW a regfile, the expected 2.96, 1.72, 4.7, 18.7, 0.35 and
+  0.07 mW (the copy gates draw 0.028 mW with their buffers), the expected
+  14.3 and 67 mW, the falls of 4.688, 0.276 and 0.090 mW, the top's group
+  changes, the 25.4% and 22.5%, the top as four partitions of 14.447 mW,
+  6.258 mW of capture RAMs and 3.694 mW of its own logic, the 71% and 74% of
+  valid cycles, one copy load in 17 cycles, about 1.3 uW a flop and the SLVT
+  shares.

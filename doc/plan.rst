@@ -1176,10 +1176,12 @@ by the clock network, and other logic by the registers that it feeds. The
 full tables, with the split into internal, switching and leakage power and
 the comparison with sign-off's own clock, sequential, combinational and macro
 figures, are ``doc/tables/1.4/power_pair.rst`` and ``power_top.rst``. Rows
-marked (est.) rest on the regfiles' and capture RAMs' typical-only views and
-are estimates.
+and totals marked (est.) rest on the regfiles' typical-only views, and the
+capture RAMs' rows on the limits' 3.0 mW each besides their views' leakage,
+so they are estimates. Sign-off's activity comes from a run without cell
+delays, so glitch power is left out.
 
-.. list-table:: Partition, release 1.4, 19.375 mW
+.. list-table:: Partition, release 1.4, 19.375 mW (est.)
    :header-rows: 1
    :widths: 40 15 12
 
@@ -1220,7 +1222,7 @@ are estimates.
      - 0.045
      - 0.2%
 
-.. list-table:: Top, release 1.4, 87.397 mW with the partitions
+.. list-table:: Top, release 1.4, 87.397 mW with the partitions (est.)
    :header-rows: 1
    :widths: 40 15 12
 
@@ -1272,7 +1274,8 @@ Measures
      - Why function, latency, scan and timing stay
    * - a clock gate on each regfile clock pin, opened by that port's own
        enable (4 gates)
-     - regfile clock pins take every edge (12.1 mW, 62.7%)
+     - regfile clock pins take every edge (11.8 mW, 61.1% of the
+       partition, in the regfiles' group of 12.1 mW)
      - 2.96 mW on the delay memory, 1.72 mW on the coefficient memory,
        4.7 mW a partition and 18.7 mW at the top (est.)
      - The gate passes exactly the edges at which the enable was high, the
@@ -1287,7 +1290,7 @@ Measures
    * - a clock gate for each word of the coefficient copies, opened by a
        write into that word (12 gates)
      - 288 copy flops take every edge and load in 6% of the cycles
-       (0.57 mW)
+       (0.39 mW, in the copies' group of 0.57 mW)
      - 0.35 mW a partition, less the gates' own 0.03 mW
      - The enable is the load condition of the copies, ``write_valid`` and
        the write address, from registers. The copies are outputs of the
@@ -1307,17 +1310,22 @@ Measures
 
 Every gate is an ``rfc_clock_gate`` with its test enable on ``scan_en``, so
 shift clocks every flop and both ports of each regfile as before. Expected
-totals are about 14.3 mW a partition and 67 mW at the top, against goals of
+totals are about 14.3 mW a partition and 67 mW at the top (est.), against goals of
 18.2 and 82.1 mW (6% below release 1.4). The capture RAMs' 3.0 mW each is a
 figure of the limits and is not a measure's to change.
 
 Measured by sign-off's power check on the routed levels of run lp-4 (record
 ``runs/lp.rst``, tables ``doc/tables/1.5/power_pair.rst`` and
-``power_top.rst``), the partition draws 14.447 mW and the top 67.741 mW, 25.4%
-and 22.5% under release 1.4. Each measure shows in its group: the regfiles
+``power_top.rst``), the partition draws 14.447 mW and the top 67.741 mW (est.),
+25.4% and 22.5% under release 1.4. Each measure shows in its group: the regfiles
 fell by 4.688 mW to 7.454 mW (est.), the coefficient copies by 0.276 mW to
-0.298 mW, and the reference delay line by 0.090 mW to 0.418 mW, while the 18
-gates added 0.060 mW to the clock tree (1.169 mW). The top's own logic did
+0.298 mW, and the reference delay line by 0.090 mW to 0.418 mW. The clock
+tree rose by 0.059 mW to 1.169 mW: the 18 gates draw 0.052 mW and the
+buffers below them another 0.052 mW, the rest of the tree 0.022 mW more, less
+the 0.067 mW of the two regfile clock buffers that the gates replaced. The
+copies kept 0.112 mW of their flops' 0.385 mW, more than a load in 17 would
+leave, because their D pins now follow the write data where a hold
+multiplexer stood. The top's own logic did
 not fall: its clock tree rose by 0.012 mW and its buses by 0.094 mW with the
 new partition's pin timing, and its SLVT share fell from 15.2 to 3.2%. The
 partition's rose from 9.8 to 13.4%.

@@ -139,11 +139,18 @@ Power
      - 14.447
 
 The regfiles fell by 4.688 mW, as the plan expected from the edges that the
-gates leave out (4.67 mW), and the coefficient copies by 0.276 mW, under the
-0.35 mW expected, since the copies' enable logic stayed in their group. The
-reference delay line fell by 0.090 mW. The 18 gates added 0.060 mW to the
-clock tree. The tap lines and the LMS read-modify-write rose by 0.06 and
-0.02 mW, with the changed placement of the partition.
+gates leave out (4.68 mW; the clock pins take 1.56e9 and 1.10e9 transitions
+a second instead of 2.20e9), and the coefficient copies by 0.276 mW, under
+the 0.35 mW expected. The copy flops fell from 0.385 to 0.112 mW, not to
+about 0.02 mW, because without the hold multiplexer their D pins follow the
+write data (3.8e8 transitions a second a flop, against 1.4e7). The reference
+delay line fell by 0.090 mW. The clock tree rose by 0.059 mW: the 18 gates
+draw 0.052 mW and the 57 buffers below them 0.052 mW, the rest of the tree
+grew by 23 buffers and 0.022 mW, and the two regfile clock buffers that the
+gates replaced drew 0.067 mW. The tap lines rose by 0.06 mW, and the LMS
+read-modify-write by 0.016 mW in its logic cells, which now include the copy
+gates' enable logic. All figures are estimates, since the regfiles' views
+are typical only, and sign-off leaves glitch power out.
 
 At the top, sign-off counts each partition with its own 14.447 mW, and the
 top draws 67.741 mW, 22.5% under release 1.4's 87.397 mW. The top's own
