@@ -399,6 +399,185 @@ Closed and open in release 1.4
   new ``DC_HOLD`` path, at +16.9 ps.
 - The items open in releases 1.0 to 1.3 stay open, but for DR-38 and DR-46.
 
+Release 1.5
+-----------
+
+Release 1.5 lays release 1.4's function out anew at the grade's period of
+909 ps, with ECO 1 and ECO 2 synthesized from RTL and 18 clock gates in each
+partition for power (plan document, section "Power"; run record of lp).
+``lowpower/gated_clocks.patch`` applies after ECO 2's patches to a copy of
+the sources: a gate on each regfile clock pin, opened by that port's own
+enable, one for each word of the coefficient copies, and one each for the
+reference line's held half and read word, each an ``rfc_clock_gate`` with its
+test enable on ``scan_en``. Nothing that a user sees changes. Both levels are
+laid out again with the spare clusters of release 1.3 in ``build/lp``, with
+the flow settings that the plan lists. The configurations ``rfc_pair_lp``
+and ``rfc_top_lp`` keep release 1.0's outline and pins (frozen check of
+ports, pins, pin order and outline) and add goals of 18.2 and 82.1 mW at the
+workload, 6% under release 1.4.
+
+Release 1.5 is commit 184fb5c. Run release-1.5 rebuilt it in a clean clone
+with an empty HOME, with sign-off 1.6d: ``make signoff SIGNOFF_ARGS=--release``
+(all six releases) and, beside it in the same clone, ``make flow-spare``,
+``make flow-1100`` and ``make flow-lp``, after the patched copies of the
+sources had been made once. Together the makes took 3 h 10 min, and ``make
+signoff`` ended with release 1.1's known failure alone (exit status 2, every
+other release PASS). A first start at commit 47af7d7 was stopped
+during release 1.1, because the power table's self-test failed there on its
+own scratch links, and the run was started again from the mended commit. The
+final DEFs came out bit for bit (SHA-256 prefixes): release 1.0 ``824a4768``
+and ``f7166ea5``, release 1.1's partition ``996d1ab7`` with release 1.0's top,
+release 1.2 ``3d040e1f`` and ``ad352f8b``, release 1.3 ``d6e9b717`` and
+``5028b014``, release 1.4 ``39ee2421`` and ``177ee1e9``, and release 1.5
+``3e9b3dc8`` and ``7048e9ef``, as in the working build. The run gave:
+
+- ``rfc_pair``, ``rfc_top``, ``rfc_pair_eco1``, ``rfc_pair_1100``,
+  ``rfc_top_1100``, ``rfc_pair_spare``, ``rfc_top_spare``, ``rfc_pair_eco2``
+  and ``rfc_top_eco2``: SIGNOFF PASS, as in run release-1.4.
+- ``rfc_top_eco1``: SIGNOFF FAIL on its three 'tool:' rows alone, with the
+  same message as before. ``make frozen-top-eco1`` still stands in and passes.
+- ``rfc_pair_lp`` and ``rfc_top_lp``: SIGNOFF PASS with the release bars,
+  29 and 30 checks. Power at the workload is 14.447 and 67.741 mW, setup
+  +39.2 and +6.4 ps, hold +5.6 and +9.3 ps.
+- The project's own checks on every set, each passing. The run record of lp
+  quotes those of release 1.5 from the run's log.
+
+``make handoff RELEASE=1.5`` builds the views of both levels into
+``build/lp/handoff``, with the tables of views, pin orders, spares and power
+under ``doc/tables/1.5``.
+
+.. image:: images/rfc_pair_lp.png
+   :width: 250
+
+The partition of release 1.5 with its spare clusters marked. The band along
+the north edge holds the ring block alone.
+
+Closed and open in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Closed: both levels laid out anew with the clock gates at 909 ps and signed
+  off with the release bars. The partition draws 14.447 mW and the top
+  67.741 mW at the workload (estimates, typical-only regfile views), 25.4%
+  and 22.5% under release 1.4 and under the goals of 18.2 and 82.1 mW, at
+  the first attempt. The regfiles' gated clock pins save 4.688 mW a
+  partition, the copies' gates 0.276 mW and the reference line's 0.090 mW.
+  The top's SLVT share fell from 15.2 to 3.2%.
+- Closed: the lockstep check finds release 1.5's partition equal to release
+  1.4's at every port and edge outside scan shift, and the read-use check
+  finds no use of regfile data without a read edge before it. The review of
+  the gates (DR-59 to DR-72) found no fault of the function. Its one fault,
+  the regfile gates' slew on the first layout, was mended before sign-off,
+  and its document findings are fixed.
+- Open: the bench does not raise ``scan_en``, nor reach DR-16's case, a
+  ``COEF_i`` access in the refill hold or a fetched ``COEF_i`` write under
+  ``ADAPT_HOLD`` (DR-61, DR-62, DR-66). Six mutants of the gates are
+  equivalent in function (DR-64). The partition has 368 hold buffers against
+  109, its SLVT share rose from 9.8 to 13.4%, and the top's setup slack is
+  +6.4 ps.
+- The items open in releases 1.0 to 1.4 stay open.
+
+Figures of release 1.4
+----------------------
+
+The column comes from run release-1.4 and the whole sign-off of each level on
+it, the partition's figure first where the levels differ. It stood in the
+README until release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 38 12
+
+   * - Target
+     - Limit
+     - Release 1.4, partition and top
+     - Met
+   * - run
+     -
+     - release-1.4
+     -
+   * - setup at SS, 0.63 V, 100 C
+     - 1.0 GHz (1.1 GHz in release 1.4), 0 ps or better
+     - +43.6 ps, +16.9 ps at 909 ps
+     - yes
+   * - hold at FF
+     - 0 ps or better
+     - +5.9 ps, +7.3 ps
+     - yes
+   * - flat timing across both levels, func and shift at SS and FF
+     - 0 ps or better
+     - setup +16.9, hold +5.9 ps; across the boundary +109.9, +17.1 ps
+     - yes
+   * - sample latency
+     - at most 18 cycles
+     - 11 on the RTL and both netlists
+     - yes
+   * - error latency
+     - at most 7 cycles
+     - 3 on the RTL and both netlists
+     - yes
+   * - throughput
+     - 1 sample per pair a cycle
+     - 1.000 on the RTL and both netlists
+     - yes
+   * - closed-loop convergence (``converge`` run)
+     - residual mean square at most 150 within 5,120 samples
+     - 55.8 after 2,816 samples on the RTL; ``converge``,
+       ``converge_inverted`` and ``adapt_hold`` pass on both netlists
+     - yes
+   * - static IR drop per rail at 0.7 V
+     - 0.6% partition, 1.4% top
+     - 0.36% (2.5 mV); 0.86% VDD (6.0 mV), 0.63% VSS (4.4 mV)
+     - yes
+   * - die area (outline at RTL freeze)
+     - 4,024 and 31,932 um2
+     - the outlines of release 1.0, kept through release 1.3 (frozen check)
+     - yes
+   * - placed cells and SRAM macros
+     - about 115,000 cells and 10 macros (estimate)
+     - release 1.3's cells, none added: without spares 11,700 cells each,
+       7,441 in the top, 54,241 in the block; with them 12,008, 7,727 and
+       55,759
+     - see below
+   * - partition utilization
+     - 54%
+     - 55.3% without spares, 56.4% with them
+     - yes
+   * - channels between partitions
+     - at most 12 um
+     - 4.428 um
+     - yes
+   * - SLVT share per level
+     - at most 35%
+     - 9.8%, 15.2%
+     - yes
+   * - scan chain length
+     - at most 500 flops
+     - 354, spare flops included
+     - yes
+   * - spare cells (plan document, section "Spare cells")
+     -
+     - 308 in 14 clusters, 2.6% of the partition's cells; 286 in 11
+       clusters, 3.8% of the top's; every cell within 14.8 um and 51.5 um of
+       a cluster, where the plan allows 15 and 55 um; ECO 2 used 5 and 14
+     -
+   * - power at the workload
+     -
+     - 19.38 mW, 87.40 mW with the partitions
+     -
+   * - uncertainty and OCV
+     - 30 ps setup, 10 ps hold, 5%
+     - as in 1.0
+     - yes
+   * - metal-only change (plan document, section "ECO 2")
+     - no cell added, removed, moved or resized
+     - 0 at both levels; 17 and 40 nets routed again, against goals of 21
+       and 57
+     - yes
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, SIGNOFF PASS
+     - yes
+
 Figures of releases 1.1 to 1.3
 ------------------------------
 

@@ -250,3 +250,48 @@ Open
 - The partition has 368 hold buffers against release 1.4's 109, 0.058 mW
   against 0.027 mW at the workload, since the regfile clocks arrive at 105 to
   109 ps at SS behind their gates, where release 1.4 clocked them at 74 ps.
+
+Run release-1.5
+---------------
+
+Release 1.5 is commit 184fb5c. Run release-1.5 rebuilt it in a clean clone
+with an empty HOME and sign-off 1.6d: ``make signoff SIGNOFF_ARGS=--release``
+over all six releases, with ``make flow-spare``, ``make flow-1100`` and ``make
+flow-lp`` beside it, after the patched copies of the sources had been made
+once, in 3 h 10 min. A first start at commit 47af7d7 was stopped during release 1.1, since
+``make selftest-power-table`` was seen to fail on the intact table there (its
+scratch links to the relative run folder broke), and the run was started
+again from the mended commit. The final DEFs came out bit for bit, release
+1.5's ``3e9b3dc8`` and ``7048e9ef`` as in run lp-4. The lines below are read
+from the run's log.
+
+::
+
+    SIGNOFF PASS rfc_pair_lp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    lef_pins: PASS 133 pins equal, shape for shape, and the same size
+    SIGNOFF PASS rfc_top_lp: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    targets: largest distance from a cell to the nearest cluster 14.7 um (hold1450), at most 15.0 um
+    targets: largest distance from a cell to the nearest cluster 50.9 um (input50), at most 55.0 um
+    xcheck: PASS no X or Z in 393 samples, up to clk edge 99 (C1 + 55)
+    xcheck: PASS no X or Z in 393 samples, up to clk edge 99 (C1 + 55)
+    scan: PASS 6 chains of rfc_pair, longest 357 flops
+    scan: PASS 28 chains of rfc_top, longest 357 flops
+    slvt: PASS rfc_pair SLVT 13.4% of 11525 cells, limit 35%
+    slvt: PASS rfc_top SLVT 3.2% of 7700 cells, limit 35%
+    clock: PASS clk 183.3/188.1/194.5 ps skew 11.2 ps, ring_clk 75.4/76.9/77.5 ps skew 2.1 ps
+    clock: PASS clk 330.8/337.4/344.5 ps skew 13.7 ps, ring_clk 216.9/219.2/221.8 ps skew 4.9 ps
+    flat: PASS func.slow setup 13.3 ps, hold 11.1 ps, across the boundary 66.0 and 62.3 ps
+    flat: PASS func.fast setup 118.8 ps, hold 5.6 ps, across the boundary 245.9 and 15.2 ps
+    flat: PASS shift.slow setup 210.4 ps, hold 20.1 ps, across the boundary 210.4 and 61.1 ps
+    flat: PASS shift.fast setup 522.8 ps, hold 6.4 ps, across the boundary 522.8 and 15.3 ps
+    eqcheck: rfc_pair equal to its RTL
+    lockstep: PASS 4 seeds, 81402 clk cycles, every port equal at every edge, in 1 s
+    selftest-lockstep: failed as expected, lockstep: seed 1: MISMATCH seed 1 at 165438.0 ps, clk falling edge, clk cycle 182, ring cycle 16, phase 1 adaptation: eq_sample release 1.5 61f, release 1.4 620
+    read_use: PASS 12 runs, 1504607 uses checked, 0 violations, in 11 s
+    selftest-read-use-word: failed as expected, read_use:   workload: FAIL, 60471 uses checked, 17716 violations, BENCH PASS, log build/read_use/selftest/word/workload.log
+    selftest-read-use-fetch: failed as expected, read_use:     first violation rfc_tb.dut.u_pair0.u_lms.u_read_use: returned coefficient at clk cycle 721
+    power table: selftest: PASS (the intact table passes, the truncated one fails the sum check, the garbled one fails to parse)
+    signoff: release 1.5 PASS
+
+The ten configurations of releases 1.0 to 1.4 gave their verdicts of run
+release-1.4, ``rfc_top_eco1`` with its three 'tool:' rows alone.
