@@ -14,7 +14,9 @@ READ_USE_RUN = python3 scripts/read_use.py --src $(LP_SRC) --bind tests/read_use
 	--design designs/rfc_pair_lp.json --simulator "$(SIMULATOR)" --period-ps $(GRADE1100_PERIOD_PS) \
 	--jobs $(READ_USE_JOBS)
 
-# the bench's runs with the assertions bound into every partition
+# The bench's runs with the assertions bound into every partition. Sign-off's
+# design check refuses a bind in the bench, so this check stays beside
+# sign-off's bench for the gated configurations (signoff/pending).
 check-read-use: $(LP_SRC)/applied
 	$(call run_check,$@,$(READ_USE)/check.log,$(READ_USE_RUN) --out $(READ_USE)/check,read_use)
 
