@@ -1,0 +1,33 @@
+# Equivalence of the top's final netlists with their RTL (releases 1.4 and 1.5)
+
+.PHONY: equivalence-top-eco2 equivalence-top-lp selftest-equivalence-top
+
+EQ_TOP = bash tools/eqcheck_top.sh
+EQ_TOP_THREADS ?= 3
+EQ_TOP_SCRIPTS = tools/eqcheck_top.sh tools/eqcheck_top_netlist.py
+
+# The self-test turns one AND2 of release 1.5's top into an OR2, and passes
+# only when the proof finds the difference.
+EQ_TOP_SELFTEST_GATE ?= _06462_=OR2x2_ASAP7_75t_R
+
+equivalence-top-eco2: $(ECO2_SRC)/applied $(EQ_TOP_SCRIPTS)
+	$(call logged,THREADS=$(EQ_TOP_THREADS) $(EQ_TOP) 1.4 $(ECO2_TOP)/6_final.v $(ECO2)/equivalence_top \
+		"$(addprefix $(ECO2_SRC)/,$(TOP_RTL))",$(ECO2)/logs/equivalence_top.log,equivalence-top-eco2)
+	@tail -n 3 $(ECO2)/logs/equivalence_top.log
+
+equivalence-top-lp: $(LP_SRC)/applied $(EQ_TOP_SCRIPTS)
+	$(call logged,THREADS=$(EQ_TOP_THREADS) $(EQ_TOP) 1.5 $(LP)/rfc_top/6_final.v $(LP)/equivalence_top \
+		"$(addprefix $(LP_SRC)/,$(TOP_RTL))",$(LP)/logs/equivalence_top.log,equivalence-top-lp)
+	@tail -n 3 $(LP)/logs/equivalence_top.log
+
+# The proof of the changed netlist must end NOT-EQUIVALENT (exit 1). A pass or
+# no answer fails the self-test.
+selftest-equivalence-top: $(LP_SRC)/applied $(EQ_TOP_SCRIPTS)
+	@mkdir -p $(LP)/logs
+	@echo "selftest-equivalence-top: log in $(LP)/logs/selftest_equivalence_top.log"
+	@THREADS=$(EQ_TOP_THREADS) $(EQ_TOP) 1.5 $(LP)/rfc_top/6_final.v $(LP)/equivalence_top_selftest \
+		"$(addprefix $(LP_SRC)/,$(TOP_RTL))" --change-cell $(EQ_TOP_SELFTEST_GATE) \
+		> $(LP)/logs/selftest_equivalence_top.log 2>&1; status=$$?; \
+	tail -n 3 $(LP)/logs/selftest_equivalence_top.log; \
+	if [ $$status -eq 1 ]; then echo "selftest-equivalence-top: PASS, the changed gate was found"; \
+	else echo "selftest-equivalence-top: FAIL, exit $$status where 1 was due"; exit 1; fi
