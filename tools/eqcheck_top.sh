@@ -2,6 +2,11 @@
 # Equivalence of the top's final netlist with its RTL
 
 set -euo pipefail
+
+# A step before the proof that fails ends with 10, so that no self-test takes
+# it for the proof's exit 1.
+trap 'echo "eqcheck top: setup failed"; exit 10' ERR
+
 release=$1
 netlist=$2
 work=$3
@@ -18,7 +23,7 @@ work=$(realpath -m "$work")
 rm -rf "$work"
 mkdir -p "$work/in/lib"
 echo "eqcheck top: release $release, $netlist in $work"
-test -f "$netlist" || { echo "eqcheck top: no netlist $netlist"; exit 1; }
+test -f "$netlist" || { echo "eqcheck top: no netlist $netlist"; exit 10; }
 
 # slow-corner libraries of the three thresholds, copied
 libraries=()
@@ -45,7 +50,7 @@ gatesyn ref --top rfc_top --threads "$threads" "${libraries[@]}" --blackbox rfc_
 if grep -Eq '^stop\b' "$work/in/reference.found"; then
     echo "eqcheck top: no reference was written"
     cat "$work/in/reference.found"
-    exit 1
+    exit 10
 fi
 
 # The RTL leaves the default of some case statements open (findings of kind
@@ -95,6 +100,7 @@ JOB
 echo "eqcheck top: proving"
 cd "$work"
 start=$(date +%s)
+trap - ERR
 set +e
 eqcheck --config job.yaml > eqcheck.out 2>&1
 status=$?

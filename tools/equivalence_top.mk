@@ -20,8 +20,8 @@ equivalence-top-lp: $(LP_SRC)/applied $(EQ_TOP_SCRIPTS)
 		"$(addprefix $(LP_SRC)/,$(TOP_RTL))",$(LP)/logs/equivalence_top.log,equivalence-top-lp)
 	@tail -n 3 $(LP)/logs/equivalence_top.log
 
-# The proof of the changed netlist must end NOT-EQUIVALENT (exit 1). A pass or
-# no answer fails the self-test.
+# The proof of the changed netlist must end NOT-EQUIVALENT (exit 1) on the
+# changed gate. A pass, no answer or a failed setup fails the self-test.
 selftest-equivalence-top: $(LP_SRC)/applied $(EQ_TOP_SCRIPTS)
 	@mkdir -p $(LP)/logs
 	@echo "selftest-equivalence-top: log in $(LP)/logs/selftest_equivalence_top.log"
@@ -29,5 +29,7 @@ selftest-equivalence-top: $(LP_SRC)/applied $(EQ_TOP_SCRIPTS)
 		"$(addprefix $(LP_SRC)/,$(TOP_RTL))" --change-cell $(EQ_TOP_SELFTEST_GATE) \
 		> $(LP)/logs/selftest_equivalence_top.log 2>&1; status=$$?; \
 	tail -n 3 $(LP)/logs/selftest_equivalence_top.log; \
-	if [ $$status -eq 1 ]; then echo "selftest-equivalence-top: PASS, the changed gate was found"; \
+	if [ $$status -eq 1 ] && grep -q "^netlist: .* changed from" $(LP)/logs/selftest_equivalence_top.log \
+		&& grep -q "Verdict: NOT-EQUIVALENT" $(LP)/equivalence_top_selftest/eqcheck.log; then \
+		echo "selftest-equivalence-top: PASS, the changed gate was found"; \
 	else echo "selftest-equivalence-top: FAIL, exit $$status where 1 was due"; exit 1; fi
