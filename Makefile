@@ -362,6 +362,7 @@ signoff:
 		$(MAKE) signoff-top-eco2 || metal=1; \
 		$(MAKE) checks-eco2 || metal=1; \
 		$(MAKE) equivalence-pair-eco2 || metal=1; \
+		$(MAKE) equivalence-top-eco2 || metal=1; \
 		$(MAKE) eco2-mutants selftest-eco2-mutants || metal=1; \
 		echo "signoff: release 1.4 $$( [ $$metal -eq 0 ] && echo PASS || echo FAIL)"; \
 	fi; \
@@ -372,6 +373,7 @@ signoff:
 		$(MAKE) signoff-top-lp || power=1; \
 		$(MAKE) checks-lp || power=1; \
 		$(MAKE) equivalence-pair-lp || power=1; \
+		$(MAKE) equivalence-top-lp selftest-equivalence-top || power=1; \
 		$(MAKE) check-lockstep selftest-lockstep check-read-use selftest-read-use selftest-power-table || power=1; \
 		echo "signoff: release 1.5 $$( [ $$power -eq 0 ] && echo PASS || echo FAIL)"; \
 	fi; \
@@ -583,3 +585,6 @@ include eco/eco2_bench.mk
 
 # Release 1.5: release 1.4's function laid out anew at lower power
 include lowpower/lowpower.mk
+
+# Release 1.5.1: the top's own equivalence proof of releases 1.4 and 1.5
+include tools/equivalence_top.mk
