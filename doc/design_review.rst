@@ -757,10 +757,17 @@ below are gaps of the verification and of the documents.
        reset), so the top's 51 pin moves rest on sign-off's ``equiv`` alone.
        Sign-off's ``rtl`` check of the top leaves 18 points of the lanes'
        ``reference`` to 20,000 random cycles, as in release 1.3.
-     - The plan's sentence is limited to the partition. The top's own proof
-       stays open.
-     - sign-off's ``equiv`` of ``rfc_top_eco2``; ``make
-       equivalence-pair-eco2``
+     - The top's proof now names both resets, holds ``scan_en`` and
+       ``test_mode`` at 0, and reads a copy of the netlist without
+       ``scan_out`` and without the unused spare flops, whose tied inputs
+       left them with no partner. It concludes on releases 1.4 and 1.5, and
+       the plan's sentence covers both levels again. Scan chains, the
+       test-mode bypass of the reset synchronizers and the unused spares stay
+       outside it.
+     - ``make equivalence-top-eco2`` and ``make equivalence-top-lp``
+       (equivalent), ``make selftest-equivalence-top`` (one gate changed, not
+       equivalent), run verify-rebuild (release 1.5.1); sign-off's ``equiv``
+       of ``rfc_top_eco2``; ``make equivalence-pair-eco2``
    * - DR-58
      - note
      - The plan and the top's change list put the lanes 35 to 95 um from the

@@ -1105,7 +1105,8 @@ neighbouring register of the same block (``error_invert`` in the partition,
 ``dc_shift[0]`` in the top) and of the increment's enable and the lanes'
 ``sample_valid``. The rest is built from spares. Sign-off's equivalence
 check then compares each changed netlist with the patched RTL, synthesized
-again, and the project's own proof does the same for the partition.
+again, and the project's own proofs do the same for both levels, the top's
+with the partitions and the capture RAMs as boxes.
 
 .. list-table::
    :header-rows: 1
