@@ -14,7 +14,8 @@
     "build/lp/src/rtl/pair/rfc_pair.sv",
     "build/lp/src/rtl/pair/rfc_pair_input.sv",
     "build/lp/src/rtl/pair/rfc_pair_regs.sv",
-    "build/lp/src/rtl/pair/rfc_ref_line.sv"
+    "build/lp/src/rtl/pair/rfc_ref_line.sv",
+    "tests/read_use/read_use_bind.sv"
   ],
   "inc": [],
   "clocks": [

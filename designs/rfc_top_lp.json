@@ -23,7 +23,8 @@
     "build/lp/src/rtl/top/rfc_ring_station.sv",
     "build/lp/src/rtl/top/rfc_step_schedule.sv",
     "build/lp/src/rtl/top/rfc_top.sv",
-    "build/lp/src/rtl/top/rfc_top_regs.sv"
+    "build/lp/src/rtl/top/rfc_top_regs.sv",
+    "tests/read_use/read_use_bind.sv"
   ],
   "inc": [],
   "clocks": [

@@ -912,10 +912,13 @@ of the documents.
        file of its own. A run fails when ``current``, the returned
        coefficient, the merged word of a fetched slot or ``read_word`` takes
        regfile data without a read edge at the edge before.
-     - ``make check-read-use``: the assertion bound into ``rfc_lms`` and
-       ``rfc_ref_line`` over the twelve runs of ``rfc_pair_lp``, 1,504,607
-       uses and no violation. Its self-test loads the read word a cycle late,
-       which the bench passes and the check fails in every run.
+     - Sign-off's bench, gate-level runs and mutants of ``rfc_pair_lp`` and
+       ``rfc_top_lp``, which take the bound file among the design's files
+       (sign-off refuses a bind in the bench), and the configuration's fault
+       that loads the read word a cycle late, which the bench fails (run
+       verify-1). ``make check-read-use`` runs the same assertions in four
+       states over the twelve runs, 1,504,607 uses and no violation, and its
+       self-tests fail on the late read word and on a fetch left out.
    * - DR-64
      - note
      - Six of the new gates do not change the function. A mutant that holds

@@ -15,8 +15,9 @@ READ_USE_RUN = python3 scripts/read_use.py --src $(LP_SRC) --bind tests/read_use
 	--jobs $(READ_USE_JOBS)
 
 # The bench's runs with the assertions bound into every partition. Sign-off's
-# design check refuses a bind in the bench, so this check stays beside
-# sign-off's bench for the gated configurations (signoff/pending).
+# bench runs the same assertions from the design's files, in two states. This
+# check stays because it runs in four states, where an unknown use or read
+# enable counts as a violation, and it counts every violation of a run.
 check-read-use: $(LP_SRC)/applied
 	$(call run_check,$@,$(READ_USE)/check.log,$(READ_USE_RUN) --out $(READ_USE)/check,read_use)
 

@@ -33,7 +33,8 @@ endmodule
 
 # lines of the bench and of the bound assertions
 PASS_LINE = "BENCH PASS"
-END_LINE = re.compile(r"^read_use: (\S+)\.(u_lms|u_ref_line)\.u_read_use: (\d+) uses checked \((.*)\), (\d+) violations$")
+# The end lines come from $info, behind the simulator's own prefix.
+END_LINE = re.compile(r"(?:^|: )read_use: (\S+)\.(u_lms|u_ref_line)\.u_read_use: (\d+) uses checked \((.*)\), (\d+) violations$")
 KIND = re.compile(r"^(\d+) (.+)$")
 VIOLATION = re.compile(r"read_use: (\S+): (.+) takes read data at clk cycle (\d+) without a read edge before it$")
 KINDS = ("current on update", "returned coefficient", "merged word", "current in fetched slot", "read word")
@@ -144,7 +145,7 @@ def judge(result):
     verdict = "no bench verdict"
     for line in result["lines"]:
         violation = VIOLATION.search(line)
-        end = END_LINE.match(line)
+        end = END_LINE.search(line)
         if violation:
             messages.append(f"{violation.group(1)}: {violation.group(2)} at clk cycle {violation.group(3)}")
         elif end:

@@ -37,3 +37,20 @@ vars = { CORE_PERIOD_PS = "909" }
 name = "shift"
 sdc = ["constraints/rfc_pair.sdc"]
 vars = { CORE_PERIOD_PS = "909" }
+
+# The read-use assertions are bound into every partition from a file of their
+# own among the design's files (tests/read_use/read_use_bind.sv). Their
+# violation arms run only on a fault.
+[[coverage.exclude]]
+module = "rfc_lms_read_use"
+reason = "bound assertions, whose violation arms run only on a fault"
+
+[[coverage.exclude]]
+module = "rfc_ref_line_read_use"
+reason = "bound assertions, whose violation arms run only on a fault"
+
+# read_word loaded again two edges after its read, which only the bound
+# assertions see
+[[fault]]
+patch = "tests/faults/late_read_word.patch"
+fails = "bench"

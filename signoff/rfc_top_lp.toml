@@ -46,3 +46,14 @@ lef = "build/lp/rfc_pair/abstract/rfc_pair.lef"
 gds = "build/lp/rfc_pair/6_final.gds"
 lib = { slow = "build/lp/rfc_pair/abstract/rfc_pair_slow.lib", fast = "build/lp/rfc_pair/abstract/rfc_pair_fast.lib", typical = "build/lp/rfc_pair/abstract/rfc_pair_typical.lib" }
 report = "build/signoff/rfc_pair_lp/report.json"
+
+# The read-use assertions are bound into every partition from a file of their
+# own among the design's files (tests/read_use/read_use_bind.sv). Their
+# violation arms run only on a fault.
+[[coverage.exclude]]
+module = "rfc_lms_read_use"
+reason = "bound assertions, whose violation arms run only on a fault"
+
+[[coverage.exclude]]
+module = "rfc_ref_line_read_use"
+reason = "bound assertions, whose violation arms run only on a fault"

@@ -17,23 +17,25 @@ module rfc_lms_read_use (
   input logic [4:0] previous_address_q
 );
 
-  localparam int KINDS = 4;
   localparam int MESSAGES = 20;
 
-  string            names [KINDS] = '{"current on update", "returned coefficient", "merged word",
-                                  "current in fetched slot"};
-  logic             released = 1'b0;
-  logic             read_before = 1'b0;
-  int               cycle = 0;
-  int               checked [KINDS] = '{default: 0};
-  int               violations = 0;
-  logic             from_memory;
-  logic [KINDS-1:0] uses;
+  logic       released = 1'b0;
+  logic       read_before = 1'b0;
+  int         cycle = 0;
+  int         checked_update = 0;
+  int         checked_returned = 0;
+  int         checked_merged = 0;
+  int         checked_fetched = 0;
+  int         violations = 0;
+  logic       judged;
+  logic       from_memory;
+  logic [3:0] uses;
 
   // Count a use only when fetched comes from the regfile. A bypassed write
   // needs no read edge.
   assign from_memory = !(write_enable_q && write_address_q == read_address_q) &&
                        !(previous_enable_q && previous_address_q == read_address_q);
+  assign judged      = released && reset_n === 1'b1 && from_memory !== 1'b0;
 
   // decode the uses of fetched, as the registers load it
   assign uses[0] = !sweeping && update_q;
@@ -45,18 +47,41 @@ module rfc_lms_read_use (
   // counts as a use, so that it cannot pass unseen. Only the first MESSAGES
   // violations are reported, to keep the logs small, and all are counted.
   always @(posedge clk) begin
-    if (released && reset_n === 1'b1 && from_memory !== 1'b0) begin
-      for (int kind = 0; kind < KINDS; kind++) begin
-        if (uses[kind] !== 1'b0) begin
-          checked[kind]++;
-          if (read_before !== 1'b1) begin
-            violations++;
-            if (violations <= MESSAGES)
-              $error("read_use: %m: %s takes read data at clk cycle %0d without a read edge before it",
-                     names[kind], cycle);
-          end
+    if (judged && uses[0] !== 1'b0) begin
+      checked_update++;
+      assert (read_before === 1'b1)
+        else begin
+          violations++;
+          if (violations <= MESSAGES)
+            $error("read_use: %m: current on update takes read data at clk cycle %0d without a read edge before it", cycle);
         end
-      end
+    end
+    if (judged && uses[1] !== 1'b0) begin
+      checked_returned++;
+      assert (read_before === 1'b1)
+        else begin
+          violations++;
+          if (violations <= MESSAGES)
+            $error("read_use: %m: returned coefficient takes read data at clk cycle %0d without a read edge before it", cycle);
+        end
+    end
+    if (judged && uses[2] !== 1'b0) begin
+      checked_merged++;
+      assert (read_before === 1'b1)
+        else begin
+          violations++;
+          if (violations <= MESSAGES)
+            $error("read_use: %m: merged word takes read data at clk cycle %0d without a read edge before it", cycle);
+        end
+    end
+    if (judged && uses[3] !== 1'b0) begin
+      checked_fetched++;
+      assert (read_before === 1'b1)
+        else begin
+          violations++;
+          if (violations <= MESSAGES)
+            $error("read_use: %m: current in fetched slot takes read data at clk cycle %0d without a read edge before it", cycle);
+        end
     end
   end
 
@@ -71,9 +96,9 @@ module rfc_lms_read_use (
 
   // report the counts
   final begin
-    $display("read_use: %m: %0d uses checked (%0d %s, %0d %s, %0d %s, %0d %s), %0d violations",
-             checked.sum(), checked[0], names[0], checked[1], names[1], checked[2], names[2],
-             checked[3], names[3], violations);
+    $info("read_use: %m: %0d uses checked (%0d current on update, %0d returned coefficient, %0d merged word, %0d current in fetched slot), %0d violations",
+          checked_update + checked_returned + checked_merged + checked_fetched, checked_update, checked_returned,
+          checked_merged, checked_fetched, violations);
   end
 
 endmodule
@@ -108,17 +133,18 @@ module rfc_ref_line_read_use (
   always @(posedge word_clk) begin
     if (released && reset_n === 1'b1) begin
       checked++;
-      if (read_before !== 1'b1) begin
-        violations++;
-        if (violations <= MESSAGES)
-          $error("read_use: %m: read_word takes read data at clk cycle %0d without a read edge before it", cycle);
-      end
+      assert (read_before === 1'b1)
+        else begin
+          violations++;
+          if (violations <= MESSAGES)
+            $error("read_use: %m: read_word takes read data at clk cycle %0d without a read edge before it", cycle);
+        end
     end
   end
 
   // report the counts
   final begin
-    $display("read_use: %m: %0d uses checked (%0d read word), %0d violations", checked, checked, violations);
+    $info("read_use: %m: %0d uses checked (%0d read word), %0d violations", checked, checked, violations);
   end
 
 endmodule
