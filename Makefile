@@ -583,3 +583,6 @@ include eco/eco2_bench.mk
 
 # Release 1.5: release 1.4's function laid out anew at lower power
 include lowpower/lowpower.mk
+
+# Proofs of release 1.5's mutant survivors
+include verify/survivors.mk
