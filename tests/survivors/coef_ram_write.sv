@@ -41,10 +41,13 @@ module coef_ram_write (
     first <= 1'b0;
   end
 
-  // Hold scan shift off, as in use
+  // Hold scan_en at 0, as in use. With scan_en at 1 the write gate stands
+  // open, and the mutant writes in every cycle.
+`ifndef SCAN_FREE
   always_comb begin
     assume (!scan_en);
   end
+`endif
 
   // Start both copies in one state
   always_comb begin

@@ -86,10 +86,13 @@ module lms_read #(
     first <= 1'b0;
   end
 
-  // Hold scan shift off, as in use
+  // Hold scan_en at 0, as in use. With scan_en at 1 the copy gates stand
+  // open and load the read data of every cycle, which the mutant changes.
+`ifndef SCAN_FREE
   always_comb begin
     assume (!scan_en);
   end
+`endif
 
   // Registers that must agree in every state. The read gate's latch and the
   // regfile's read data are left out, because the mutant reads every cycle.

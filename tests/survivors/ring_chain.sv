@@ -152,10 +152,13 @@ module ring_chain (
     first <= 1'b0;
   end
 
-  // Hold test mode off, as in use
+  // Hold test_mode at 0, as in use. A rise of test_mode during a ring reset
+  // lets u_pair3 forward a strobe that the mutant passed on in reset.
+`ifndef TEST_MODE_FREE
   always_comb begin
     assume (!test_mode);
   end
+`endif
 
   // Reset the ring before its first frame
   always_comb begin

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Survivor proofs: each mutated module against the original."""
+"""Proofs of the mutant survivors"""
 
 import argparse
 import concurrent.futures
@@ -24,13 +24,15 @@ MUTANTS = {
         "file": "rtl/common/rfc_ring_node.sv",
         "old": "assign in_progress = access_open || ack_sync;",
         "new": "assign in_progress = 1'b0 || ack_sync;",
-        "change": "u_ring_node.access_open stuck at 0 in 'access_open || ack_sync'",
+        "change": ("u_ring_node.access_open stuck at 0 in 'access_open || ack_sync', "
+                   "in the logic of u_ring_node.in_progress"),
     },
     "pair-96": {
         "file": "rtl/common/rfc_ring_node.sv",
         "old": "outcome     <= access_busy ? OUTCOME_BUSY : OUTCOME_DONE;",
         "new": "outcome     <= outcome_t'((access_busy ? OUTCOME_BUSY : OUTCOME_DONE) & 2'b01);",
-        "change": "bit 1 of 'access_busy ? OUTCOME_BUSY : OUTCOME_DONE' stuck at 0",
+        "change": ("bit 1 of 'access_busy ? OUTCOME_BUSY : OUTCOME_DONE' stuck at 0 in "
+                   "'end else if (complete) begin', in the logic of u_ring_node.outcome"),
     },
     "pair-99": {
         "file": "rtl/common/rfc_cfg_port.sv",
@@ -58,20 +60,26 @@ MUTANTS = {
                 "      ring_out_frame <= 1'b0;\n"),
         "new": ("      ring_out_data  <= 8'd0;\n"
                 "      ring_out_frame <= ring_in_frame;\n"),
-        "change": "u_pair2.u_ring_node.u_ack_sync.reset_n stuck at 1 in the logic of ring_out_frame",
+        "change": ("u_pair2.u_ring_node.u_ack_sync.reset_n stuck at 1 in 'if (!reset_n) begin', "
+                   "in the logic of u_pair2.u_ring_node.ring_out_frame"),
     },
 }
 
 # Self-tests of each proof: mutants of the same level that change an
-# output, and for the clock-ratio proofs the survivor with ring_clk as fast
-# as clk. A ratio proof finds only short traces in good time, so its bad
-# mutants act soon after reset.
+# output, and the survivor itself without the hold that its proof needs
+# (scan_en or test_mode free, or ring_clk as fast as clk). A ratio proof
+# finds only short traces in good time, so its bad mutants act soon after
+# reset.
 SELFTESTS = {
     "pair-11": [{
         "file": "rtl/pair/rfc_coef_ram.sv",
         "old": ".wen_in    (write_enable),",
         "new": ".wen_in    (!write_enable),",
         "change": "write_enable inverted at pin wen_in of u_coef_ram.u_macro",
+    }, {
+        "survivor": True,
+        "defines": ["SCAN_FREE"],
+        "change": "the survivor with scan_en free",
     }],
     "pair-17": [{
         "file": "rtl/common/rfc_ring_node.sv",
@@ -114,12 +122,20 @@ SELFTESTS = {
         "old": "assign read_enable  = move | fetch;",
         "new": "assign read_enable  = move;",
         "change": "fetch dropped from the coefficient regfile's read enable",
+    }, {
+        "survivor": True,
+        "defines": ["SCAN_FREE"],
+        "change": "the survivor with scan_en free",
     }],
     "top-103": [{
         "file": "rtl/common/rfc_ring_node.sv",
         "old": "      read_buffer <= 32'd0;\n",
         "new": "      read_buffer <= read_buffer;\n",
         "change": "ring reset of u_pair2's read buffer lost",
+    }, {
+        "survivor": True,
+        "defines": ["TEST_MODE_FREE"],
+        "change": "the survivor with test_mode free",
     }],
 }
 
@@ -127,14 +143,16 @@ PAIR_SOURCES = ["rtl/common/*.sv", "rtl/pair/*.sv"]
 TIMEOUT_SECONDS = 1800
 RING_CUT = "pair_shadow/w:dut.u_cfg_port.access_rdata"
 
-# Levels of the proofs. A miter compares two copies of one module from one
-# start; a ratio proof runs the whole partition at the specified clock ratio
-# beside a copy of the mutated module.
+# Levels of the proofs and the inputs that each holds. A miter compares two
+# copies of one module from one start; a ratio proof runs the whole partition
+# at the specified clock ratio beside a copy of the mutated module.
+RATIO_HELD = "scan_en and test_mode at 0, ring_clk of {ring}"
 CASES = {
     "pair-11": {
         "level": "rfc_coef_ram",
         "kind": "miter",
         "harness": "coef_ram_write.sv",
+        "held": "scan_en at 0",
         "top": "coef_ram_write",
         "sources": ["rtl/common/rfc_clock_gate.sv", "rtl/pair/rfc_coef_ram.sv"],
         "multiclock": True,
@@ -175,6 +193,7 @@ CASES = {
         "level": "rfc_lms",
         "kind": "miter",
         "harness": "lms_read.sv",
+        "held": "scan_en at 0",
         "top": "lms_read",
         "sources": ["rtl/common/rfc_clock_gate.sv", "rtl/pair/rfc_coef_ram.sv",
                     "rtl/pair/rfc_lms.sv"],
@@ -186,6 +205,7 @@ CASES = {
         "level": "ring nodes of u_pair1 to u_pair3",
         "kind": "miter",
         "harness": "ring_chain.sv",
+        "held": "test_mode at 0",
         "top": "ring_chain",
         "sources": ["rtl/common/rfc_reset_sync.sv", "rtl/common/rfc_sync.sv",
                     "rtl/common/rfc_ring_node.sv"],
@@ -219,10 +239,10 @@ def sources(src, patterns):
     return files
 
 
-def write_job(name, case, src, folder, edit, selftest, ring_half, step):
+def write_job(name, case, src, folder, edit, selftest, ring_half, step, test_defines):
     mutant = mutate(src, folder / "mutant", edit)
     files = [HERE / "models.sv"] + sources(src, case["sources"]) + [mutant, HERE / case["harness"]]
-    defines = [f"-D {define}" for define in case.get("defines", [])]
+    defines = [f"-D {define}" for define in case.get("defines", []) + test_defines]
     if step == "condition":
         defines.append("-D CONDITION")
 
@@ -273,9 +293,9 @@ def failed_check(log, harness, kind):
     return compared.group(1)[len("shadow_"):] if compared else None
 
 
-def run_step(name, case, src, folder, edit, selftest, ring_half, step):
+def run_step(name, case, src, folder, edit, selftest, ring_half, step, test_defines):
     folder.mkdir(parents=True)
-    job = write_job(name, case, src, folder, edit, selftest, ring_half, step)
+    job = write_job(name, case, src, folder, edit, selftest, ring_half, step, test_defines)
     start = time.monotonic()
     result = subprocess.run(["sby", "-f", "-d", str(folder / "proof"), str(job)],
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -297,20 +317,28 @@ def run_case(name, src, out, selftest, variant):
         test = SELFTESTS[name][variant]
         edit = MUTANTS[name] if test.get("survivor") else test
         change, ring_half = test["change"], test.get("ring_half")
+        test_defines = test.get("defines", [])
         steps = [test.get("step", "comparison")]
         folder = out / f"{name}.{variant + 1}"
     else:
         edit, change, ring_half = MUTANTS[name], MUTANTS[name]["change"], None
+        test_defines = []
         folder = out / name
     if folder.exists():
         shutil.rmtree(folder)
     level = case["level"]
     if case["kind"] == "ratio":
-        level += f" with ring_clk at {ring_half or '9 to 12'} clk period{'s' if ring_half != 1 else ''}"
+        held = RATIO_HELD.format(ring="1 clk period" if ring_half == 1 else f"{ring_half or '9 to 12'} clk periods")
+    else:
+        held = case["held"]
+    for define, freed in [("SCAN_FREE", "scan_en"), ("TEST_MODE_FREE", "test_mode")]:
+        if define in test_defines:
+            held = held.replace(f"{freed} at 0", f"{freed} free")
+    level += f", {held}"
     results = []
     for step in steps:
         where = folder / step if len(steps) > 1 else folder
-        results.append((step,) + run_step(name, case, src, where, edit, selftest, ring_half, step))
+        results.append((step,) + run_step(name, case, src, where, edit, selftest, ring_half, step, test_defines))
     return name, level, change, results
 
 
@@ -319,7 +347,7 @@ def main():
     parser.add_argument("action", choices=["prove", "selftest"])
     parser.add_argument("--src", default="build/lp/src")
     parser.add_argument("--out", default="build/survivors")
-    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
 
@@ -335,11 +363,14 @@ def main():
         print(f"{tag}: FAIL, sby is not installed")
         return 1
 
-    # Run the cases, at most --jobs solvers at a time
-    print(f"{tag}: {len(names)} cases on {src}, {args.jobs} at a time")
+    # Run the cases with at most --threads solvers at a time. A miter proof
+    # runs its base case and its induction side by side, so a proof counts
+    # two.
+    jobs = args.threads if selftest else max(1, args.threads // 2)
+    print(f"{tag}: {len(names)} cases on {src}, {jobs} at a time")
     failed = 0
     runs = 0
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         if selftest:
             work = [(name, variant) for name in names for variant in range(len(SELFTESTS[name]))]
         else:
