@@ -176,7 +176,22 @@ module pair_shadow #(
     assume (!mutant_acts);
   end
 
+  // The busy mutant leaves every register of the node as it was, and the
+  // whole state is compared so that the comparison holds by induction. The
+  // other node mutant may load the held access differently in reset.
   always_comb begin
+`ifdef MUTANT_BUSY
+`ifndef OUTPUTS_ONLY
+    assert (`SAME(frame_active) && `SAME(byte_index) && `SAME(taken) && `SAME(command)
+            && `SAME(frame_addr) && `SAME(frame_data) && `SAME(snapshot_data)
+            && `SAME(snapshot_pending) && `SAME(snapshot_outcome) && `SAME(ring_out_data)
+            && `SAME(ring_out_frame) && `SAME(access_write) && `SAME(access_addr)
+            && `SAME(access_wdata) && `SAME(access_req) && `SAME(access_open) && `SAME(outcome)
+            && `SAME(read_buffer) && `SAME(u_core_reset_flag.stage1)
+            && `SAME(u_core_reset_flag.stage2) && `SAME(u_ack_sync.stage1)
+            && `SAME(u_ack_sync.stage2));
+`endif
+`endif
     assert (shadow_ring_out_data == `NODE.ring_out_data);
     assert (shadow_ring_out_frame == `NODE.ring_out_frame);
     assert (shadow_access_req == `NODE.access_req);

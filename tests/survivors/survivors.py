@@ -46,7 +46,8 @@ MUTANTS = {
                 "    if (!start) begin\n"
                 "      bus_addr  <= access_addr;\n"
                 "    end\n"),
-        "change": "u_cfg_port.start inverted as the condition of 'if (start)' in the logic of bus_addr",
+        "change": ("u_cfg_port.start inverted as the condition of 'if (start) begin', "
+                   "in the logic of u_cfg_port.bus_addr"),
     },
     "top-93": {
         "file": "rtl/pair/rfc_lms.sv",
@@ -141,6 +142,9 @@ SELFTESTS = {
 
 PAIR_SOURCES = ["rtl/common/*.sv", "rtl/pair/*.sv"]
 TIMEOUT_SECONDS = 1800
+
+# The node passes the port's read data on without looking at it, so the
+# node proofs take it free
 RING_CUT = "pair_shadow/w:dut.u_cfg_port.access_rdata"
 
 # Levels of the proofs and the inputs that each holds. A miter compares two
@@ -176,6 +180,7 @@ CASES = {
         "top": "pair_shadow",
         "defines": ["SHADOW_NODE", "MUTANT_BUSY"],
         "steps": ["condition", "comparison"],
+        "induction_depth": 6,
         "sources": PAIR_SOURCES,
         "cut": [RING_CUT],
     },
@@ -246,8 +251,9 @@ def write_job(name, case, src, folder, edit, selftest, ring_half, step, test_def
     if step == "condition":
         defines.append("-D CONDITION")
 
-    # A miter's self-test drops the invariant and looks for an output that
-    # differs; a ratio proof's self-test is the same proof on a bad input
+    # A self-test drops the invariants and looks for an output that differs.
+    # A ratio proof's comparison runs by induction where the harness
+    # compares the whole state of the two copies, else by PDR.
     script = []
     if case["kind"] == "miter":
         engine = "smtbmc yices"
@@ -259,6 +265,10 @@ def write_job(name, case, src, folder, edit, selftest, ring_half, step, test_def
             mode, depth = "prove", case["depth"]
     else:
         engine, multiclock, mode, depth = "abc pdr", "on", "prove", None
+        if selftest:
+            defines.append("-D OUTPUTS_ONLY")
+        elif step == "comparison" and "induction_depth" in case:
+            engine, depth = "smtbmc yices", case["induction_depth"]
         script.append(f"read_verilog -formal {HERE / 'ratio_clocks.v'}")
         if ring_half:
             defines.append(f"-G RING_HALF_MIN={ring_half} -G RING_HALF_MAX={ring_half}")
