@@ -588,3 +588,6 @@ include lowpower/lowpower.mk
 
 # Release 1.5.1: the top's own equivalence proof of releases 1.4 and 1.5
 include tools/equivalence_top.mk
+
+# Proofs of release 1.5's mutant survivors
+include verify/survivors.mk
