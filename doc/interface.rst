@@ -61,7 +61,8 @@ Port                         Dir    Width Clock   Description
 Scan chains: ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's own chains
 (bits 0 to 2 on ``clk``, bit 3 on ``ring_clk``). Bits ``4+6P`` to ``9+6P``
 belong to pair partition ``u_pairP`` (its own bits 0 to 5). In use, hold
-``scan_en`` and ``test_mode`` at 0; ``scan_out`` is then undefined.
+``scan_en`` and ``test_mode`` at 0; ``scan_out`` is then undefined. Section
+"After scan" under Resets gives the way back to use after a scan shift.
 
 Pair partition ports
 --------------------
@@ -557,6 +558,28 @@ Both resets
 
 Asserted together, they give both outcomes above, and the node reports no
 previous access.
+
+After scan
+~~~~~~~~~~
+
+While ``test_mode`` is 1 the resets do not reach the logic, and while
+``scan_en`` is 1 every clock gate is open and each chain shifts one bit at each
+edge of its clock. A capture, with ``scan_en`` at 0 and ``test_mode`` at 1,
+loads every register from the shifted state. From the first edge of a shift
+until both resets after it have acted, every output, every register, the
+content of the coefficient, delay and capture RAMs, and every access in
+progress are undefined, and a frame sent into the ring in that time is lost.
+
+To return to use, set ``scan_en`` to 0, assert both resets, and set
+``test_mode`` to 0 while they are held. Each reset acts from the instant
+``test_mode`` falls, as if asserted then, and must stay low for at least three
+cycles of its own clock after it. The block then comes out of the resets as
+from power-up: every core and ring register takes its reset value, every step
+is 0, the sweep clears the coefficients and the refill hold covers the delay
+line, the ports open as above, and no node reports a previous access or holds
+data in its read buffer. Nothing of the shift, the capture or the traffic
+before them remains, except the content of the capture RAM, which stays
+undefined until a capture completes.
 
 Meetings on one resource
 ------------------------

@@ -11,7 +11,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
    localparam int CANDIDATES = 80;
  
    localparam bit [7:0] TAKEN = 8'h01;
-@@ -182,6 +185,7 @@
+@@ -183,6 +186,7 @@
  
      // top registers
      int dc_shift;
@@ -19,7 +19,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
      int gain[PAIRS];
      int step_init[PAIRS];
      int step_final[PAIRS];
-@@ -209,20 +213,36 @@
+@@ -210,20 +214,36 @@
      int mean[PAIRS];
      int condition_unsure_from[PAIRS];
      int condition_unsure_until[PAIRS];
@@ -60,7 +60,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
      // coefficients, and the corrected samples at the pins rule candidates out.
      // A write that flips an error's polarity twice, takes a mix, or drops an
      // error leaves no candidate.
-@@ -359,6 +379,17 @@
+@@ -376,6 +396,17 @@
        out_frame = null;
        out_position = 8;
        exact_slots = 0;
@@ -75,10 +75,10 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
 +        hold_rises[kind] = 0;
 +        hold_falls[kind] = 0;
 +      end
-     endfunction
- 
-     // report mismatches
-@@ -501,6 +532,9 @@
+       exact_steps = 0;
+       for (int p = 0; p < PAIRS; p++) begin
+         dr16_falls[p] = 0;
+@@ -526,6 +557,9 @@
      // reset core registers
      function void reset_core();
        dc_shift = 6;
@@ -88,7 +88,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
        for (int p = 0; p < PAIRS; p++) begin
          gain[p] = 16;
          step_init[p] = 0;
-@@ -520,6 +554,7 @@
+@@ -548,6 +582,7 @@
          delay_unsure_from[p] = NEVER;
          delay_unsure_until[p] = -1;
          error_invert[p] = 0;
@@ -96,7 +96,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
          control_unsure_from[p] = NEVER;
          control_unsure_until[p] = -1;
          last_moving_error[p] = -1;
-@@ -531,6 +566,7 @@
+@@ -559,6 +594,7 @@
          mean[p] = 0;
          condition_unsure_from[p] = NEVER;
          condition_unsure_until[p] = -1;
@@ -104,7 +104,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
          for (int i = 0; i < COEFS; i++) begin
            coef[p][i] = 0;
            coef_moves[p][i] = 0;
-@@ -561,11 +597,59 @@
+@@ -589,11 +625,59 @@
          return 0;
        dc = cm - (mean[r] >>> 12);
        scaled = (dc * gain[r] + 8) >>> 4;
@@ -165,7 +165,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
      // peek at the next reference
      function int peek_reference(int r, int cm, bit valid);
        if (!sample_open(edge_now + 1) || core_in_reset(edge_now + 1))
-@@ -601,6 +685,10 @@
+@@ -629,6 +713,10 @@
        return 1;
      endfunction
  
@@ -176,7 +176,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
      function bit coef_unsure(int p, int i, int c);
        return c >= coef_unsure_from[p][i] && c <= coef_unsure_until[p][i];
      endfunction
-@@ -640,7 +728,8 @@
+@@ -668,7 +756,8 @@
        // condition common-mode samples
        for (int r = 0; r < PAIRS; r++) begin
          bit valid = cm_valid[r] && sample_open(c);
@@ -186,16 +186,16 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
            guard($sformatf("common-mode sample %0d valid at edge %0d while its gain or DC_SHIFT may change", r, c));
          x_history[slot][r] = byte'(reference_of(r, cm[r], valid, 1));
        end
-@@ -687,7 +776,7 @@
+@@ -731,7 +820,7 @@
          return;
-       step_early = step_history[(n - 1) & 7][0][p];
-       step_late = step_history[(n - 1) & 7][1][p];
+       if (dr16_armed[p])
+         dr16_errors[p]++;
 -      hold = in_refill(p, n + 1);
 +      hold = in_refill(p, n + 1) || adapt_hold[p] != 0;
        t = n - 11 - delay[p];
        w = pointer[p];
        sign = sign_of(e_history[slot][p]);
-@@ -732,7 +821,7 @@
+@@ -778,7 +867,7 @@
          end
        end
        if (win_active[p])
@@ -204,7 +204,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
        pointer[p] = (w + 1) % WORDS;
      endfunction
  
-@@ -741,12 +830,13 @@
+@@ -787,12 +876,13 @@
      function void adapt_candidates(int p, int n, int t, int w, bit hold, int step, int sign);
        for (int K = 0; K < win_slots[p]; K++)
          if (win_alive[p][K]) begin
@@ -220,7 +220,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
                increment = sign * (x <<< (step - 1));
              if (polarity != 0)
                increment = -increment;
-@@ -795,8 +885,8 @@
+@@ -841,8 +931,8 @@
                          win_first[p]));
        if (core_in_reset(edge_now))
          guard($sformatf("pair %0d: CONTROL window announced in a core reset", p));
@@ -231,7 +231,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
        for (int K = 0; K < win_slots[p]; K++) begin
          win_alive[p][K] = 1;
          for (int i = 0; i < COEFS; i++)
-@@ -848,7 +938,8 @@
+@@ -894,7 +984,8 @@
            if (win_low[p] != NEVER)
              guard($sformatf("pair %0d: the corrected samples did not tell a switch of polarity from none", p));
            win_stayed[p] = 1;
@@ -241,7 +241,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
          end
          follow_candidate(p);
          win_active[p] = 0;
-@@ -1096,7 +1187,7 @@
+@@ -1147,7 +1238,7 @@
          if (addr == 0)
            return TOP_ID;
          if (addr == 1)
@@ -250,7 +250,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
          if (addr >= 'h10 && addr < 'h14)
            return gain[addr - 'h10];
          if (addr >= 'h20 && addr < 'h30) begin
-@@ -1118,7 +1209,7 @@
+@@ -1169,7 +1260,7 @@
          if (addr == 3)
            return TAPS;
          if (addr == CONTROL_ADDR)
@@ -259,7 +259,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
          if (addr >= 'h100 && addr < 'h100 + COEFS)
            return coef[p][addr - 'h100];
          return 0;
-@@ -1176,8 +1267,13 @@
+@@ -1227,8 +1318,13 @@
        replaced_until[key] = a.last_edge > c ? a.last_edge : c;
        if (a.node == 0) begin
          if (a.addr == 1) begin
@@ -273,7 +273,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
              condition_unsure_from[r] = a.early_edge - 6;
              condition_unsure_until[r] = replaced_until[key] + 2;
            end
-@@ -1187,6 +1283,7 @@
+@@ -1238,6 +1334,7 @@
          end else if (a.addr >= 'h10 && a.addr < 'h14) begin
            int r = a.addr - 'h10;
            gain[r] = d & 255;
@@ -281,7 +281,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
            condition_unsure_from[r] = a.early_edge - 6;
            condition_unsure_until[r] = replaced_until[key] + 2;
          end else if (a.addr >= 'h20 && a.addr < 'h30) begin
-@@ -1205,15 +1302,16 @@
+@@ -1256,15 +1353,16 @@
            delay_unsure_from[p] = a.early_edge;
            delay_unsure_until[p] = replaced_until[key] + MAX_DELAY + 16;
          end else if (a.addr == CONTROL_ADDR) begin
@@ -301,7 +301,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
          end else if (a.addr >= 'h100 && a.addr < 'h100 + COEFS) begin
            int i = a.addr - 'h100;
            coef_copy_before[p][i] = coef[p][i] >>> 11;
-@@ -1686,6 +1784,7 @@
+@@ -1742,6 +1840,7 @@
          if (!a.write && choice.outcome == DONE) begin
            if (a.node == 0 && a.addr >= 'h1000 && a.addr < 'h1000 + CAPTURE_SAMPLES)
              capture_observe(a, data);
@@ -312,7 +312,7 @@ diff -ruN a/tb/rfc_model.sv b/tb/rfc_model.sv
 diff -ruN a/tb/rfc_tb.sv b/tb/rfc_tb.sv
 --- a/tb/rfc_tb.sv
 +++ b/tb/rfc_tb.sv
-@@ -1265,7 +1265,7 @@
+@@ -1447,7 +1447,7 @@
        int unsigned addrs[$] = '{1, 'h10, 'h24, 'h25, 'h26, 'h2c, 1, 1, 1, 'h113, 0, 0, 2, 3};
        int unsigned written[$] = '{32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff,
                                    32'h5a5a_a5a5, 200, 32'h0000_0181, 32'h0000_0105, 32'hffff_ffff, 0, 0, 0, 0};
@@ -321,7 +321,7 @@ diff -ruN a/tb/rfc_tb.sv b/tb/rfc_tb.sv
        rfc_frame last;
        foreach (nodes[i])
          last = post(nodes[i], 1, addrs[i], written[i]);
-@@ -1277,7 +1277,7 @@
+@@ -1459,7 +1459,7 @@
        int nodes[$] = '{0, 0, 0, 1, 2};
        int unsigned addrs[$] = '{1, 'h10, 'h26, 'h113, 1};
        int unsigned written[$] = '{32'h0000_0a5a, 32'h0000_a5a5, 32'h5a5a_a5a5, 32'h5a5a_5a5a, 32'h0000_0042};
@@ -330,7 +330,7 @@ diff -ruN a/tb/rfc_tb.sv b/tb/rfc_tb.sv
        rfc_frame last;
        foreach (nodes[i])
          last = post(nodes[i], 1, addrs[i], written[i]);
-@@ -1303,7 +1303,7 @@
+@@ -1485,7 +1485,7 @@
      begin
        int nodes[$] = '{0, 1, 1};
        int unsigned addrs[$] = '{1, 1, 'h100};
@@ -339,7 +339,7 @@ diff -ruN a/tb/rfc_tb.sv b/tb/rfc_tb.sv
        expect_list(nodes, addrs, expected, "register after unlisted writes");
      end
  
-@@ -1318,7 +1318,7 @@
+@@ -1500,7 +1500,7 @@
      begin
        int nodes[$] = '{0, 1, 2, 3, 4};
        int unsigned addrs[$] = '{1, 1, 1, 1, 1};
@@ -348,7 +348,7 @@ diff -ruN a/tb/rfc_tb.sv b/tb/rfc_tb.sv
        expect_list(nodes, addrs, expected, "register after frames that reached no node");
      end
  
-@@ -2453,8 +2453,8 @@
+@@ -2845,8 +2845,8 @@
      end
      if (model.win_failed[p])
        return;
@@ -359,7 +359,7 @@ diff -ruN a/tb/rfc_tb.sv b/tb/rfc_tb.sv
               (model.win_high[p] != model.win_low[p]) ? $sformatf(" to %0d", model.win_high[p]) : "",
               model.win_early[p], model.win_last[p], request, model.win_low[p] - request, errors_in_window);
      if (errors_in_window < model.win_last[p] - model.win_early[p])
-@@ -2679,7 +2679,7 @@
+@@ -3071,7 +3071,7 @@
      interference_mix();
      set_delays(delays);
  
@@ -368,7 +368,7 @@ diff -ruN a/tb/rfc_tb.sv b/tb/rfc_tb.sv
      phase("phase CONTROL reset value and width");
      expect_control(zeros, "CONTROL after the first core reset");
      begin
-@@ -2692,14 +2692,15 @@
+@@ -3084,14 +3084,15 @@
      expect_control(ones, "CONTROL written 1");
      begin
        int unsigned all[PAIRS] = '{32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff};
@@ -387,7 +387,7 @@ diff -ruN a/tb/rfc_tb.sv b/tb/rfc_tb.sv
      end
      write_control(zeros);
      expect_control(zeros, "CONTROL written 0");
-@@ -3176,6 +3177,495 @@
+@@ -3568,6 +3569,495 @@
        $error("closed loop: %0d convergence checks failed", misses);
    endtask
  
@@ -883,7 +883,7 @@ diff -ruN a/tb/rfc_tb.sv b/tb/rfc_tb.sv
    // run the selected test
    // cycles that each test may take
    function automatic int test_limit(string name);
-@@ -3194,6 +3684,9 @@
+@@ -3586,6 +4076,9 @@
        "converge": return 16000;
        "control": return 80000;
        "converge_inverted": return 16000;
@@ -893,7 +893,7 @@ diff -ruN a/tb/rfc_tb.sv b/tb/rfc_tb.sv
        default: return 0;
      endcase
    endfunction
-@@ -3214,6 +3707,9 @@
+@@ -3606,6 +4099,9 @@
        "slots": run_slots();
        "converge", "converge_inverted": run_converge(name == "converge_inverted");
        "control": run_control();
@@ -903,7 +903,7 @@ diff -ruN a/tb/rfc_tb.sv b/tb/rfc_tb.sv
        default: ;
      endcase
    endtask
-@@ -3319,6 +3815,7 @@
+@@ -3718,6 +4214,7 @@
      wait_queue_empty();
      wait_ring(20);
      phase("done");
@@ -911,7 +911,7 @@ diff -ruN a/tb/rfc_tb.sv b/tb/rfc_tb.sv
      if (model.errors == 0)
        $display("BENCH PASS");
      else
-@@ -3343,4 +3840,11 @@
+@@ -3742,4 +4239,11 @@
        job_kind = JOB_NONE;
      end
  

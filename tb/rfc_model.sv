@@ -78,6 +78,7 @@ package rfc_model_pkg;
     int pending_edge;
     int landing_edge;
     bit rider;
+    int step_edge;
     bit [7:0] outcome;
     int unsigned old_value;
     bit any_value;
@@ -275,6 +276,22 @@ package rfc_model_pkg;
     // after the core side samples the request.
     bit exact_slots;
 
+    // Start each step schedule by a STEP_CTRL_P write at its exact edge, three clk
+    // edges after the top's core side samples the request, so that both copies
+    // agree and each step change falls on one known edge.
+    bit exact_steps;
+    int step_start_edge[PAIRS];
+
+    // DR-16: falls of a pair's step to 0 whose last error under the old step had a
+    // nonzero increment, the valid errors at step 0 after such a fall until the
+    // step rises, and the exact ring writes to a coefficient there, by slot
+    // (rider) and half
+    int dr16_falls[PAIRS];
+    int dr16_errors[PAIRS];
+    int dr16_writes[2][2];
+    bit dr16_armed[PAIRS];
+    bit dr16_last[PAIRS];
+
     // scratch lists
     bit [7:0] scratch_outcomes[$];
     bit scratch_late[$];
@@ -318,6 +335,14 @@ package rfc_model_pkg;
       out_frame = null;
       out_position = 8;
       exact_slots = 0;
+      exact_steps = 0;
+      for (int p = 0; p < PAIRS; p++) begin
+        dr16_falls[p] = 0;
+        dr16_errors[p] = 0;
+      end
+      for (int rider = 0; rider < 2; rider++)
+        for (int h = 0; h < 2; h++)
+          dr16_writes[rider][h] = 0;
     endfunction
 
     // report mismatches
@@ -466,6 +491,9 @@ package rfc_model_pkg;
         step_final[p] = 0;
         step_period[p] = 0;
         late_edge[p] = NEVER;
+        step_start_edge[p] = NEVER;
+        dr16_armed[p] = 0;
+        dr16_last[p] = 0;
         for (int copy = 0; copy < 2; copy++) begin
           sched_step[copy][p] = 0;
           sched_run[copy][p] = 0;
@@ -602,6 +630,10 @@ package rfc_model_pkg;
       for (int p = 0; p < PAIRS; p++) begin
         tick(0, p);
         tick(1, p);
+        if (step_start_edge[p] == c) begin
+          start_copy(0, p);
+          step_start_edge[p] = NEVER;
+        end
         if (late_edge[p] == c) begin
           start_copy(1, p);
           late_edge[p] = NEVER;
@@ -630,10 +662,22 @@ package rfc_model_pkg;
       bit hold;
       int step_early;
       int step_late;
-      if (!ev_history[slot][p])
-        return;
       step_early = step_history[(n - 1) & 7][0][p];
       step_late = step_history[(n - 1) & 7][1][p];
+
+      // the first error at step 0 after a fall whose last error had an increment
+      if (step_early == 0 && step_late == 0) begin
+        if (dr16_last[p] && (step_history[(n - 2) & 7][0][p] != 0 || step_history[(n - 2) & 7][1][p] != 0)) begin
+          dr16_falls[p]++;
+          dr16_armed[p] = 1;
+        end
+      end else
+        dr16_armed[p] = 0;
+      dr16_last[p] = 0;
+      if (!ev_history[slot][p])
+        return;
+      if (dr16_armed[p])
+        dr16_errors[p]++;
       hold = in_refill(p, n + 1);
       t = n - 11 - delay[p];
       w = pointer[p];
@@ -659,8 +703,10 @@ package rfc_model_pkg;
           probe_old[0] = coef[p][2 * w];
           probe_old[1] = coef[p][2 * w + 1];
         end
-        if (increment != 0)
+        if (increment != 0) begin
           coef_moves[p][i]++;
+          dr16_last[p] = 1;
+        end
         coef[p][i] = saturate(coef[p][i] + increment, COEF_MAX);
       end
       if (probe_state == 1 && p == probe_pair) begin
@@ -752,7 +798,12 @@ package rfc_model_pkg;
     endfunction
 
     function void control(int p, bit start, rfc_access a);
-      if (start) begin
+      if (start && a.step_edge != 0) begin
+        if (a.step_edge <= edge_now)
+          guard($sformatf("step schedule %0d starts at edge %0d, which has passed", p, a.step_edge));
+        step_start_edge[p] = a.step_edge;
+        late_edge[p] = a.step_edge;
+      end else if (start) begin
         start_copy(0, p);
         for (int i = 0; i < 2 + a.first_edge - a.early_edge; i++)
           tick(0, p);
@@ -1006,6 +1057,8 @@ package rfc_model_pkg;
           coef[p][i] = extend23(d);
           coef_unsure_from[p][i] = a.early_edge;
           coef_unsure_until[p][i] = a.orphan ? NEVER : replaced_until[key];
+          if (a.exact && dr16_armed[p])
+            dr16_writes[a.rider][i & 1]++;
         end
       end
     endfunction
@@ -1340,6 +1393,9 @@ package rfc_model_pkg;
         a.exact = 1;
         a.pending_edge = request_edge(t) + 3;
       end
+      if (exact_steps && j == 0 && a.write && !a.withdrawn && !a.tentative && a.addr >= 'h20 && a.addr < 'h30 &&
+          ((a.addr - 'h20) & 3) == 3)
+        a.step_edge = request_edge(t) + 3;
       a.outcome = 0;
       record.started = a;
       if (!a.tentative)

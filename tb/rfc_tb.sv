@@ -151,6 +151,17 @@ module rfc_tb;
   int limit_cycles;
   int show_limit;
 
+  // Scan (interface document, "After scan"): no output is judged from the first
+  // shift edge until the resets after it act, and the model then judges every
+  // output as after any reset.
+  bit core_blind;
+  int ring_judged_from;
+  bit scanning;
+  logic [27:0] scan_out_seen;
+  int scan_out_changes;
+  bit scan_counting;
+  int scan_checked;
+
   // Exact instants. Verilator evaluates $realtime * 1000.0 on the time in whole
   // ns, so the bench never reads the time: it counts each instant that it hands
   // the model from the model's own time of the clock edge that it waited for,
@@ -255,8 +266,14 @@ module rfc_tb;
     end
 
   function automatic void check_samples(int m);
+    if (scanning && scan_out !== scan_out_seen)
+      scan_out_changes++;
+    scan_out_seen = scan_out;
     for (int p = 0; p < PAIRS; p++) begin
-      model.core_check(m, p, eq_sample[p], eq_sample_valid[p]);
+      if (!core_blind)
+        model.core_check(m, p, eq_sample[p], eq_sample_valid[p]);
+      if (scan_counting && model.data_checked(m))
+        scan_checked++;
       seen_sample[m % SEEN][p] = eq_sample[p];
       if (measuring && eq_sample_valid[p] === 1'b1 && eq_sample[p] === 12'(model.y_at(m, p)))
         measured_samples++;
@@ -342,7 +359,7 @@ module rfc_tb;
   // netlist may still be loading its reset synchronizer there.
   always @(negedge ring_clk)
     if (running) begin
-      if (ring_cycle > 3)
+      if (ring_cycle > 3 && ring_cycle >= ring_judged_from)
         model.ring_check(ring_out_data, ring_out_frame);
       if (tx_data.size() > 0 && tx_edge[0] <= ring_cycle + 1) begin
         ring_drive_data = tx_data.pop_front();
@@ -1163,6 +1180,171 @@ module rfc_tb;
     end
     restore_references(2, 100);
     wait_cycles(500);
+
+    // scan shift and capture in mid-traffic, and the return through both resets
+    phase("phase scan shift and capture");
+    scan_capture();
+  endtask
+
+  // DR-61: shift a few hundred cycles with scan_en and test_mode at 1 while the
+  // pairs adapt, capture with scan_en at 0 across a rising edge of each clock,
+  // shift again, and return to use as the interface document gives under "After
+  // scan": scan_en at 0, both resets asserted, test_mode at 0 while they are
+  // held. In a netlist the chains then hold the shifted data and the regfiles
+  // whatever the shift wrote. From the resets on the model judges every output
+  // as after any reset, and the registers are read back at their reset values.
+  task automatic scan_capture();
+    int steps[PAIRS] = '{9, 9, 9, 9};
+    int gains[PAIRS] = '{20, 12, 24, 9};
+    int shift_cycles = 0;
+    int capture_edges = 0;
+    int capture_ring_edges = 0;
+    int unload_cycles = 0;
+    int registers = 0;
+    int statuses_checked = 0;
+    int from_cycle;
+    int from_ring;
+    int c1;
+    int q1;
+    longint at_ps;
+    rfc_frame last;
+
+    // leave the top's registers away from their reset values, with schedules running
+    blank_references(15, longest_delay() + 30);
+    void'(post(0, 1, 1, 5));
+    for (int r = 0; r < PAIRS; r++)
+      void'(post(0, 1, 'h10 + r, gains[r]));
+    for (int p = 0; p < PAIRS; p++) begin
+      void'(post(0, 1, 'h20 + 4 * p, steps[p]));
+      void'(post(0, 1, 'h21 + 4 * p, 3 + p));
+      last = post(0, 1, 'h22 + 4 * p, 150 + 7 * p);
+    end
+    wait_frame(last);
+    restore_references(15, 100);
+    for (int p = 0; p < PAIRS; p++) begin
+      error_on[p] = 1;
+      error_mode[p] = ERROR_SLICER;
+      last = post(0, 1, 'h23 + 4 * p, 1);
+    end
+    wait_frame(last);
+    wait_cycles(300);
+    wait_queue_empty();
+    wait_ring(20);
+
+    // shift, capture, shift
+    @(negedge clk);
+    core_blind = 1;
+    ring_judged_from = NEVER;
+    scan_en = 1;
+    test_mode = 1;
+    toggle_scan = 1;
+    scanning = 1;
+    while (shift_cycles < 300) begin
+      @(negedge clk);
+      shift_cycles++;
+    end
+    @(negedge ring_clk);
+    @(negedge clk);
+    scan_en = 0;
+    from_cycle = cycle;
+    from_ring = ring_cycle;
+    while (ring_cycle == from_ring)
+      @(negedge clk);
+    capture_edges = cycle - from_cycle;
+    capture_ring_edges = ring_cycle - from_ring;
+    scan_en = 1;
+    while (unload_cycles < 100) begin
+      @(negedge clk);
+      unload_cycles++;
+    end
+    scan_en = 0;
+    toggle_scan = 0;
+    scanning = 0;
+
+    // both resets, asserted in test mode; they act as test_mode falls
+    after_core_fall(300, at_ps);
+    rst_n = 0;
+    after_ring_fall(0, at_ps);
+    ring_rst_n = 0;
+    after_core_fall(300, at_ps);
+    test_mode = 0;
+    model.core_reset_assert(at_ps);
+    model.ring_reset_assert(at_ps);
+    core_blind = 0;
+    ring_judged_from = model.ring_edge_after(at_ps);
+    c1 = cycle + 24;
+    q1 = ring_cycle + 5;
+    fork
+      release_core_reset(c1);
+      release_ring_reset(q1);
+    join
+    // the capture RAM holds what the shift left until a capture completes
+    model.capture_known = 0;
+    scan_counting = 1;
+    while (cycle < c1 + 2 + WORDS + 24)
+      @(negedge clk);
+    phase("phase ports open after scan");
+
+    // no node reports a previous access, and every buffer is empty
+    begin
+      rfc_frame frames[NODES];
+      for (int j = 0; j < NODES; j++)
+        frames[j] = post(j, 0, 0, 0);
+      for (int j = 0; j < NODES; j++) begin
+        wait_frame(frames[j]);
+        statuses_checked++;
+        if (frames[j].status() !== TAKEN || frames[j].data() !== 0)
+          fail($sformatf("node %0d after scan and both resets: status %02h data %08h, expected 01 and 0", j,
+                         frames[j].status(), frames[j].data()));
+      end
+    end
+
+    // every register at its reset value
+    begin
+      int nodes[$];
+      int unsigned addrs[$];
+      int unsigned expected[$];
+      int unsigned top_addrs[$] = '{0, 1, 2};
+      int unsigned pair_addrs[$] = '{1, 2, 'h100, 'h100 + COEFS - 1};
+      for (int r = 0; r < PAIRS; r++)
+        top_addrs.push_back('h10 + r);
+      for (int a = 'h20; a < 'h30; a++)
+        top_addrs.push_back(a);
+      foreach (top_addrs[i]) begin
+        nodes.push_back(0);
+        addrs.push_back(top_addrs[i]);
+      end
+      for (int a = 0; a < 4; a++) begin
+        nodes.push_back(1);
+        addrs.push_back(a);
+      end
+      for (int i = 0; i < COEFS; i++) begin
+        nodes.push_back(1);
+        addrs.push_back('h100 + i);
+      end
+      for (int p = 1; p < PAIRS; p++)
+        foreach (pair_addrs[i]) begin
+          nodes.push_back(p + 1);
+          addrs.push_back(pair_addrs[i]);
+        end
+      foreach (addrs[i])
+        expected.push_back(reset_value(nodes[i], addrs[i]));
+      expect_list(nodes, addrs, expected, "register after scan and both resets");
+      registers = addrs.size();
+    end
+
+    // valid errors at step 0 leave every coefficient at 0, then the pairs adapt
+    wait_cycles(300);
+    set_steps(steps);
+    wait_cycles(400);
+    scan_counting = 0;
+    $display("tb: scan: %0d shift cycles, capture over %0d clk and %0d ring_clk edges, %0d more shift cycles, %0d scan_out changes",
+             shift_cycles, capture_edges, capture_ring_edges, unload_cycles, scan_out_changes);
+    $display("tb: scan: after both resets %0d corrected samples, %0d status frames and %0d registers checked", scan_checked,
+             statuses_checked, registers);
+    if (shift_cycles < 300 || unload_cycles < 100 || capture_edges < 1 || capture_ring_edges < 1 || scan_checked == 0 ||
+        statuses_checked < NODES || registers < 63)
+      fail("scan: the case did not shift, capture and return as it claims");
   endtask
 
   task automatic run_ring();
@@ -1533,6 +1715,98 @@ module rfc_tb;
       set_steps(steps);
       wait_cycles(300);
     end
+
+    // DR-16 and DR-17 at the exact edge of each fall
+    phase("phase step falls to 0 under valid errors in every cycle");
+    step_falls();
+  endtask
+
+  // DR-62: the step of each pair rises and falls to 0 while valid errors arrive
+  // in every cycle, so that the last error under the old step is valid with a
+  // nonzero increment and valid errors follow at step 0. Pairs 0 and 2 fall at
+  // once by a start with STEP_INIT_P 0, pairs 1 and 3 by their schedule, 2, 1, 0.
+  // Ring writes then go to each half of a word, in its word's LMS slot. The
+  // model places each step change on its exact edge and each write in its exact
+  // slot, so every corrected sample checks the edge.
+  task automatic step_falls();
+    int highs[PAIRS] = '{3, 5, 7, 9};
+    int falls = 0;
+    int errors_after = 0;
+    int least = NEVER;
+    model.exact_steps = 1;
+    model.exact_slots = 1;
+    for (int p = 0; p < PAIRS; p++) begin
+      error_on[p] = 1;
+      error_mode[p] = ERROR_RANDOM;
+      error_period[p] = 1;
+      error_pattern[p] = 1;
+      error_from[p] = 1;
+      error_to[p] = 0;
+    end
+    for (int round = 0; round < 3; round++) begin
+      rfc_frame starts[PAIRS];
+      int nodes[$];
+      int unsigned addrs[$];
+      int unsigned expected[$];
+
+      // rise
+      for (int p = 0; p < PAIRS; p++) begin
+        void'(post(0, 1, 'h20 + 4 * p, highs[p]));
+        void'(post(0, 1, 'h21 + 4 * p, highs[p]));
+      end
+      for (int p = 0; p < PAIRS; p++)
+        starts[p] = post(0, 1, 'h23 + 4 * p, 1);
+      wait_frame(starts[PAIRS - 1]);
+      wait_cycles(150);
+
+      // fall
+      for (int p = 0; p < PAIRS; p++) begin
+        void'(post(0, 1, 'h20 + 4 * p, (p % 2) ? 2 : 0));
+        void'(post(0, 1, 'h21 + 4 * p, 0));
+        void'(post(0, 1, 'h22 + 4 * p, 19));
+      end
+      for (int p = 0; p < PAIRS; p++)
+        starts[p] = post(0, 1, 'h23 + 4 * p, 1);
+      wait_frame(starts[PAIRS - 1]);
+      for (int p = 0; p < PAIRS; p++)
+        if (starts[p].started == null || starts[p].started.step_edge == 0)
+          model.guard($sformatf("the start of step schedule %0d is not placed on an exact edge", p));
+      while (model.sched_run[0][0] || model.sched_run[0][1] || model.sched_run[0][2] || model.sched_run[0][3] ||
+             model.sched_step[0][0] != 0 || model.sched_step[0][1] != 0 || model.sched_step[0][2] != 0 ||
+             model.sched_step[0][3] != 0)
+        @(negedge clk);
+      wait_cycles(30);
+
+      // ring writes to each half of one word of each pair at step 0
+      for (int p = 0; p < PAIRS; p++) begin
+        int w = (5 * round + 3 * p) % WORDS;
+        for (int h = 0; h < 2; h++) begin
+          int unsigned value = 32'($urandom()) & 32'h007f_ffff;
+          void'(post_write(p + 1, 'h100 + 2 * w + h, value));
+          nodes.push_back(p + 1);
+          addrs.push_back('h100 + 2 * w + h);
+          expected.push_back(32'(extend23(value)));
+        end
+      end
+      wait_queue_empty();
+      wait_ring(20);
+      expect_list(nodes, addrs, expected, "DR-17: word written half by half at step 0 under valid errors");
+      wait_cycles(100);
+    end
+    model.exact_steps = 0;
+    model.exact_slots = 0;
+    for (int p = 0; p < PAIRS; p++) begin
+      falls += model.dr16_falls[p];
+      errors_after += model.dr16_errors[p];
+      if (model.dr16_falls[p] < least)
+        least = model.dr16_falls[p];
+    end
+    $display("tb: DR-16: %0d falls to step 0 whose last error had a nonzero increment (at least %0d a pair), %0d valid errors at step 0 after them",
+             falls, least, errors_after);
+    $display("tb: DR-17: ring writes at step 0 after such a fall: %0d and %0d to the lower and upper half in the LMS slot, %0d and %0d in a free slot",
+             model.dr16_writes[1][0], model.dr16_writes[1][1], model.dr16_writes[0][0], model.dr16_writes[0][1]);
+    if (least < 1 || errors_after == 0 || model.dr16_writes[1][0] == 0 || model.dr16_writes[1][1] == 0)
+      fail("DR-16: the falls did not reach the case they claim");
   endtask
 
   task automatic run_capture();
@@ -1848,6 +2122,124 @@ module rfc_tb;
       expect_read(1, 2, 3, "STATUS after the refill hold");
     end
     wait_cycles(300);
+
+    // ring accesses to a coefficient in the refill hold
+    phase("phase coefficient access in the refill hold");
+    coef_in_refill();
+  endtask
+
+  // Place a DELAY 128 write to u_pair0 that starts at ring edge K3 and a
+  // coefficient access right behind it, so that the access is served in the
+  // refill hold of DELAY 128, at C3 + 128 + REFILL - 1 at the latest, and after
+  // the DELAY write's completion window. The access turns pending three clk
+  // edges after the core side samples its request; a free slot loads the copies
+  // two edges later, and with a valid error in every cycle its word's LMS slot
+  // comes within WORDS + 1 edges. Return K0 of the DELAY frame and C1.
+  function automatic bit place_coef_in_refill(int from_k0, int slack, output int k0_found, output int c1_found);
+    k0_found = from_k0;
+    c1_found = c1_for_ring_edge(byte6_edge(from_k0, 1) - 1);
+    for (int k0 = from_k0; k0 < from_k0 + 256; k0++) begin
+      int k1 = byte6_edge(k0, 1) - 1;
+      int pending = model.request_edge(model.ring_time(byte6_edge(k0 + 8, 1) + 1)) + 3;
+      int delay_last = model.core_edge_before(model.ring_time(byte6_edge(k0, 1) + REGISTER_CYCLES));
+      for (int c1 = c1_for_ring_edge(k1); core_fall_ps(c1 - 1) < model.ring_time(k1); c1++)
+        if (pending + slack - (c1 + 2) <= 128 + REFILL - 1 && delay_last < pending) begin
+          k0_found = k0;
+          c1_found = c1;
+          return 1;
+        end
+    end
+    return 0;
+  endfunction
+
+  // DR-66: after a core reset, DELAY 128 written at ring edge K3 holds the
+  // increments for 142 cycles (DR-33), and a ring access to a coefficient of
+  // u_pair0 right behind it is served in that hold: a write in a free slot, a
+  // write in its word's LMS slot under valid errors in every cycle, and a read.
+  // The interface document's row for a ring write to a coefficient under valid
+  // errors and its refill hold give the outcome: the written value stands from
+  // the slot on, and the other half keeps its zero increment.
+  task automatic coef_in_refill();
+    int free_slots = 0;
+    int lms_slots = 0;
+    int reads = 0;
+    model.exact_slots = 1;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      bit errors_valid = attempt != 0;
+      bit read = attempt == 2;
+      int indexes[3] = '{2, 9, 13};
+      int i = indexes[attempt];
+      int unsigned value = 32'h0015_0000 + 32'h0002_3000 * attempt;
+      int slack = errors_valid ? WORDS + 1 : 2;
+      int k0;
+      int c1;
+      int c3;
+      int served_at;
+      string kind;
+      string errors_text;
+      string slot_text;
+      longint at_ps;
+      rfc_frame access;
+      rfc_frame reply;
+      for (int p = 0; p < PAIRS; p++)
+        error_on[p] = 0;
+      error_mode[0] = ERROR_RANDOM;
+      error_period[0] = 1;
+      error_pattern[0] = 1;
+      error_on[0] = errors_valid;
+      wait_queue_empty();
+      wait_ring(4);
+      if (!place_coef_in_refill(ring_cycle + 6, slack, k0, c1))
+        model.guard("no placement serves the coefficient access behind DELAY 128 inside the refill hold");
+      void'(post(1, 1, 1, 128, k0));
+      access = post(1, read ? 2 : 1, 'h100 + i, value);
+      post_idle(8);
+      reply = post(1, 0, 0, 0);
+      after_core_fall(550, at_ps);
+      assert_core_reset(at_ps);
+      release_core_reset(c1);
+      check_k1(byte6_edge(k0, 1) - 1);
+      wait_frame(reply);
+      c3 = model.last_c3();
+      served_at = 0;
+      if (access.started == null)
+        model.guard("the coefficient access behind the DELAY write did not start");
+      else if (read)
+        served_at = model.request_edge(access.started.start_ps) + 3 + WORDS + 1;
+      else
+        served_at = access.started.landing_edge;
+      kind = read ? "read" : "write";
+      errors_text = errors_valid ? "a valid error in every cycle" : "no valid error";
+      slot_text = read ? "served" : (access.started != null && access.started.rider) ? "LMS slot" : "free slot";
+      $display("tb: %s of coefficient %0d of u_pair0 behind DELAY 128, %s: %s by edge C3 + %0d, the refill hold lasts to C3 + %0d; status %02h",
+               kind, i, errors_text, slot_text, served_at - c3, 128 + REFILL - 1, reply.status());
+      if (served_at == 0 || served_at - c3 > 128 + REFILL - 1)
+        model.guard("the coefficient access is not served inside the refill hold of DELAY 128");
+      else if (read)
+        reads++;
+      else if (access.started.rider)
+        lms_slots++;
+      else
+        free_slots++;
+      if (reply.status() !== (TAKEN | DONE) || (read && reply.data() !== 0))
+        fail($sformatf("coefficient %0d %s in the refill hold returned status %02h data %08h", i, read ? "read" : "write",
+                       reply.status(), reply.data()));
+      while (cycle < c3 + 128 + REFILL + 10)
+        @(negedge clk);
+      begin
+        int nodes[$] = '{1, 1, 1};
+        int unsigned addrs[$] = '{'h100 + i, 'h100 + (i ^ 1), 2};
+        int unsigned expected[$] = '{read ? 0 : 32'(extend23(value)), 0, 3};
+        expect_list(nodes, addrs, expected, "coefficient access in the refill hold");
+      end
+      wait_cycles(50);
+    end
+    model.exact_slots = 0;
+    error_on[0] = 0;
+    $display("tb: DR-66: coefficient accesses served in the refill hold: %0d writes in a free slot, %0d in the LMS slot, %0d reads",
+             free_slots, lms_slots, reads);
+    if (free_slots < 1 || lms_slots < 1 || reads < 1)
+      fail("DR-66: the accesses in the refill hold did not reach the slots they claim");
   endtask
 
   // Reset values of the registers read back after a core reset
@@ -2464,6 +2856,13 @@ module rfc_tb;
     measured_samples = 0;
     residual_sum = 0;
     residual_count = 0;
+    core_blind = 0;
+    ring_judged_from = 0;
+    scanning = 0;
+    scan_out_seen = 0;
+    scan_out_changes = 0;
+    scan_counting = 0;
+    scan_checked = 0;
     for (int i = 0; i < DEPTH; i++)
       for (int p = 0; p < PAIRS; p++)
         data_history[i][p] = 0;
@@ -2505,13 +2904,13 @@ module rfc_tb;
     case (test_name)
       "workload": limit_cycles = 14000;
       "core_reset": limit_cycles = 24000;
-      "ring_reset": limit_cycles = 12000;
+      "ring_reset": limit_cycles = 28000;
       "ring": limit_cycles = 20000;
-      "coef": limit_cycles = 25000;
+      "coef": limit_cycles = 46000;
       "capture": limit_cycles = 12000;
       "gaps": limit_cycles = 20000;
       "delay": limit_cycles = 12000;
-      "sweep": limit_cycles = 8000;
+      "sweep": limit_cycles = 12000;
       "reset_phase": limit_cycles = 30000;
       "slots": limit_cycles = 12000;
       "converge": limit_cycles = 16000;
