@@ -565,9 +565,10 @@ After scan
 While ``test_mode`` is 1 the resets do not reach the logic, and while
 ``scan_en`` is 1 every clock gate is open and each chain shifts one bit at each
 edge of its clock. A capture, with ``scan_en`` at 0 and ``test_mode`` at 1,
-loads every register from the shifted state. From the first edge of a shift
-until both resets after it have acted, every output, every register, the
-content of the coefficient, delay and capture RAMs, and every access in
+clocks the logic from the shifted state with each clock gate on its own enable,
+so a register behind a closed gate keeps its shifted value. From the first edge
+of a shift until both resets after it have acted, every output, every register,
+the content of the coefficient, delay and capture RAMs, and every access in
 progress are undefined, and a frame sent into the ring in that time is lost.
 
 To return to use, set ``scan_en`` to 0, assert both resets, and set
