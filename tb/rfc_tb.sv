@@ -2904,9 +2904,9 @@ module rfc_tb;
     case (test_name)
       "workload": limit_cycles = 14000;
       "core_reset": limit_cycles = 24000;
-      "ring_reset": limit_cycles = 28000;
+      "ring_reset": limit_cycles = 25000;
       "ring": limit_cycles = 20000;
-      "coef": limit_cycles = 46000;
+      "coef": limit_cycles = 42000;
       "capture": limit_cycles = 12000;
       "gaps": limit_cycles = 20000;
       "delay": limit_cycles = 12000;
