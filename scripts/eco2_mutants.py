@@ -50,6 +50,37 @@ MUTANTS = [
      ".cm_valid        (cm_valid[2]),\n    .dc_shift        (dc_shift),\n    .dc_hold         (1'b0),"),
     ("hold_leaks_to_target", "rtl/top/rfc_lane.sv",
      "assign target_shifted = track ?", "assign target_shifted = sample_valid ?"),
+
+    # Edges of effect under valid traffic, the fetched slot under the hold and the hold
+    # written in the refill hold (release 1.5.1). Each survives the bench of e85bf51.
+    ("fetched_write_lost_while_held", "rtl/pair/rfc_lms.sv",
+     "(access_fetched & access_write);", "(access_fetched & access_write & ~adapt_hold);"),
+    ("adapt_hold_needs_filled", "rtl/pair/rfc_pair_regs.sv",
+     "end else if (register_write && bus_addr == 16'h0004) begin\n      adapt_hold",
+     "end else if (register_write && bus_addr == 16'h0004 && filled) begin\n      adapt_hold"),
+    ("adapt_hold_late", "rtl/pair/rfc_lms.sv",
+     "  assign zero     = ~move | holding | (eq_error == 12'd0) | (lms_step == 4'd0) | adapt_hold;",
+     "  logic adapt_hold_late;\n  always_ff @(posedge clk) adapt_hold_late <= adapt_hold;\n"
+     "  assign zero     = ~move | holding | (eq_error == 12'd0) | (lms_step == 4'd0) | adapt_hold_late;"),
+    ("dc_hold_late", "rtl/top/rfc_lane.sv",
+     "  assign track          = sample_valid & ~dc_hold;",
+     "  logic hold_copy;\n  always_ff @(posedge clk) hold_copy <= dc_hold;\n"
+     "  assign track          = sample_valid & ~hold_copy;"),
+    ("shift_copy_bypassed", "rtl/top/rfc_lane.sv",
+     "  always_ff @(posedge clk) begin\n    shift     <= dc_shift;\n    lane_gain <= gain;\n  end",
+     "  assign shift = dc_shift;\n\n  always_ff @(posedge clk) begin\n    lane_gain <= gain;\n  end"),
+    ("dc_hold_in_gaps", "rtl/top/rfc_lane.sv",
+     "  assign track          = sample_valid & ~dc_hold;",
+     "  logic hold_copy;\n  always_ff @(posedge clk) if (!sample_valid) hold_copy <= dc_hold;\n"
+     "  assign track          = sample_valid & ~hold_copy;"),
+    ("dc_hold_release_in_gaps", "rtl/top/rfc_lane.sv",
+     "  assign track          = sample_valid & ~dc_hold;",
+     "  logic hold_copy;\n  always_ff @(posedge clk) if (dc_hold || !sample_valid) hold_copy <= dc_hold;\n"
+     "  assign track          = sample_valid & ~(dc_hold | hold_copy);"),
+    ("adapt_hold_in_gaps", "rtl/pair/rfc_lms.sv",
+     "  assign zero     = ~move | holding | (eq_error == 12'd0) | (lms_step == 4'd0) | adapt_hold;",
+     "  logic hold_copy;\n  always_ff @(posedge clk) if (!eq_error_valid) hold_copy <= adapt_hold;\n"
+     "  assign zero     = ~move | holding | (eq_error == 12'd0) | (lms_step == 4'd0) | hold_copy;"),
 ]
 
 TESTS = ["adapt_hold", "dc_hold", "hold_resets"]
