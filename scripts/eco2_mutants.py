@@ -52,7 +52,9 @@ MUTANTS = [
      "assign target_shifted = track ?", "assign target_shifted = sample_valid ?"),
 
     # Edges of effect under valid traffic, the fetched slot under the hold and the hold
-    # written in the refill hold (release 1.5.1). Each survives the bench of e85bf51.
+    # written in the refill hold (release 1.5.1). The bench of e85bf51 passes each of
+    # them but dc_hold_in_gaps and adapt_hold_in_gaps, which its dc_hold and
+    # hold_resets catch.
     ("fetched_write_lost_while_held", "rtl/pair/rfc_lms.sv",
      "(access_fetched & access_write);", "(access_fetched & access_write & ~adapt_hold);"),
     ("adapt_hold_needs_filled", "rtl/pair/rfc_pair_regs.sv",
