@@ -375,6 +375,7 @@ signoff:
 		$(MAKE) equivalence-pair-lp || power=1; \
 		$(MAKE) equivalence-top-lp selftest-equivalence-top || power=1; \
 		$(MAKE) check-lockstep selftest-lockstep check-read-use selftest-read-use selftest-power-table || power=1; \
+		$(MAKE) prove-survivors selftest-survivors || power=1; \
 		echo "signoff: release 1.5 $$( [ $$power -eq 0 ] && echo PASS || echo FAIL)"; \
 	fi; \
 	exit $$((status | eco | grade | spare | metal | power))
