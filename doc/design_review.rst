@@ -874,8 +874,11 @@ of the documents.
        ``test_mode`` at 1, capture with ``scan_en`` at 0, and return to use
        through a core reset while the model checks from the sweep on. This
        shows that a shift's random regfile writes leave nothing behind.
-     - shift: the scan shift simulation of ``make checks-lp`` on run lp-4;
-       capture: not covered
+     - ``ring_reset``, phase "scan shift and capture" (release 1.5.1), on
+       the RTL of every configuration and on both netlists of each (run
+       verify-2); the shift by the scan shift simulation of ``make
+       checks-lp``. No mutant of the RTL shows the case's gain over the older
+       bench (record of verify).
    * - DR-62
      - minor
      - DR-16's case is not reached. The bench withholds the error of the cycle
@@ -894,10 +897,10 @@ of the documents.
        valid errors follow at step 0, with ring writes to each half of a word
        after the fall. The model must then place the partition's step change
        on its exact edge.
-     - bench: not covered. The lockstep check drives 189 falls to 0 under
-       runs of valid errors, with ring writes, and finds release 1.5 equal to
-       release 1.4 at every port, which compares the releases and not the
-       model.
+     - ``coef``, phase "step falls to 0 under valid errors in every cycle"
+       (release 1.5.1): 12 falls, 49,895 valid errors at step 0, 12 and 12
+       LMS-slot writes to each half. The gate closing without the extra cycle
+       fails it (run verify-2).
    * - DR-63
      - note
      - In release 1.4 the regfile models put an unknown on the read data after
@@ -960,9 +963,10 @@ of the documents.
      - None for the gates. ``adapt_hold`` can stop its errors for one write,
        so that the interface document's row for a ``COEF_i`` write while
        ``ADAPT_HOLD`` is 1 is also met in a fetched slot.
-     - bench: not covered. The lockstep check serves 8 ``COEF_i`` accesses in
-       the refill hold and 33 under ``ADAPT_HOLD``, in whichever slot they
-       fall, and finds the ports equal to release 1.4's.
+     - ``sweep``, phase "coefficient access in the refill hold", and ECO 2's
+       ``adapt_hold``, phase "coefficient write in a fetched slot while held"
+       (release 1.5.1), each with a mutant that only it catches (run
+       verify-2).
    * - DR-67
      - minor
      - The plan's section "Power" and release 1.5's run record say that the

@@ -476,6 +476,40 @@ Closed and open in release 1.5
   +6.4 ps.
 - The items open in releases 1.0 to 1.4 stay open.
 
+Release 1.5.1
+-------------
+
+Release 1.5.1 keeps every layout of releases 1.0 to 1.5 and closes gaps of
+their verification (run record of verify). No RTL, patch of the design,
+constraint or flow setting changed.
+
+- The bench reaches the cases that it did not: a scan shift and capture in
+  mid-traffic with the return to use through both resets, which the
+  interface document now states under "After scan" (DR-61); DR-16's fall of
+  the step to 0 at its exact edge with DR-17's stale increment (DR-62); a
+  ``COEF_i`` access in the refill hold and a fetched ``COEF_i`` write under
+  ``ADAPT_HOLD`` (DR-66); and the open points of ECO 2's bench, the edges of
+  effect of ``DC_HOLD`` and ``ADAPT_HOLD`` under valid traffic and the writes
+  that change two fields at once. Each case prints its count line, and each
+  but the scan capture and the closed loop's ``ADAPT_HOLD`` kills a mutant
+  that the older bench passes.
+- The read-use assertions of DR-63 stand among the design's files of
+  ``rfc_pair_lp`` and ``rfc_top_lp``, so sign-off's bench, gate-level runs
+  and mutants run them, and the late read word is a fault of the partition's
+  configuration. The 'tool:' row of release 1.5 is gone.
+- The project's own proof of the top's final netlist against its RTL
+  concludes on releases 1.4 and 1.5, and fails on a netlist with one gate
+  changed (DR-57).
+- The six mutant survivors of release 1.5 are compared with the original RTL
+  by proofs that conclude: three with ``scan_en`` or ``test_mode`` held at 0,
+  three at the specified clock ratio. All six remain survivors.
+- Run verify-rebuild rebuilt every final DEF bit for bit on the build machine.
+
+The clean release run of release 1.5.1 (``make signoff
+SIGNOFF_ARGS=--release`` over all twelve configurations) has not been made,
+so release 1.5.1 is not yet signed off. Run verify-2 ran the new bench in
+every configuration on the rebuilt layouts.
+
 Figures of release 1.4
 ----------------------
 

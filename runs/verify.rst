@@ -1,0 +1,370 @@
+Verification closure of release 1.5 (release 1.5.1)
+====================================================
+
+Release 1.5.1 keeps every layout of releases 1.0 to 1.5 and closes gaps of
+their verification: bench cases that no run reached (DR-61, DR-62, DR-66 and
+the open points of the record of eco2-bench), read data used in the wrong
+cycle (DR-63), the top's own equivalence proof (DR-57) and the mutant
+survivors of release 1.5. No RTL, patch of the design, constraint or flow
+setting changed, so every stage's stamp is that of release 1.5.
+
+Rebuild on the build machine
+----------------------------
+
+Run verify-rebuild laid out every release from a clean clone of commit
+d730f3e with an empty HOME and sign-off 1.6d: ``make flow-spare``, ``make
+flow-1100`` and ``make flow-lp`` side by side with release 1.0 and ECO 1
+(``make gds-pair abstract-pair gds-top``, then ``make synth-pair-eco1
+gds-pair-eco1 abstract-pair-eco1 gds-top-eco1``) and, after release 1.3, ECO 2
+(``make synth-pair-eco2 synth-top-eco2 gds-pair-eco2 abstract-pair-eco2
+gds-top-eco2``), at 8 threads each, in 6 minutes. The sign-off part of ``make
+signoff`` was started beside them and stopped during release 1.0's partition,
+since the checks were to run on the new bench. Every final DEF came out bit
+for bit (first eight digits of its SHA-256):
+
+======== ============ ============
+Release  Partition    Top
+======== ============ ============
+1.0      ``824a4768`` ``f7166ea5``
+1.1      ``996d1ab7`` release 1.0's
+1.2      ``3d040e1f`` ``ad352f8b``
+1.3      ``d6e9b717`` ``5028b014``
+1.4      ``39ee2421`` ``177ee1e9``
+1.5      ``3e9b3dc8`` ``7048e9ef``
+======== ============ ============
+
+The working runs below read these layouts.
+
+Bench cases of the base bench (DR-61, DR-62, DR-66)
+---------------------------------------------------
+
+Each case is a phase at the end of a run that already exists, so every
+configuration keeps its twelve plusargs entries: ``scan_capture`` ends
+``ring_reset``, ``step_falls`` ends ``coef`` and ``coef_in_refill`` ends
+``sweep``. The model changes in two places. It can start a step schedule at
+the exact edge of its ``STEP_CTRL_P`` write, three ``clk`` edges after the
+top's core side samples the request, and it counts DR-16's falls. The bench
+leaves its checks off only between the first shift edge and the resets after
+it (``core_blind`` and ``ring_judged_from``). ``eco/eco1_tb.patch`` moved in
+context and in the three watchdog values of its ``test_limit``, and
+``eco/eco2_tb.patch`` in context alone.
+
+Scan capture. After the pairs adapt under valid errors (steps 9 down to 3 to
+6, ``DC_SHIFT`` 5), the case shifts 300 ``clk`` cycles with ``scan_en`` and
+``test_mode`` at 1 and random ``scan_in``, captures with ``scan_en`` at 0
+across 5 ``clk`` edges and one ``ring_clk`` edge, and shifts 100 more cycles,
+with sample traffic throughout. It then lowers ``scan_en``, asserts both
+resets and lowers ``test_mode`` while they are held, as the new subsection
+"After scan" of the interface document requires. From the resets on the
+model judges every output as after any reset, a status frame goes to each
+node, 63 registers are read back at their reset values, and the pairs adapt
+again under check. The capture RAM counts as unknown until a capture
+completes. The subsection's first text said that a capture loads every
+register from the shifted state, which is wrong behind a closed clock gate,
+and it now says that each gate stays on its own enable.
+
+Step falls. With valid random errors in every cycle, the steps rise to 3, 5,
+7 and 9 and fall after 150 cycles, pairs 0 and 2 at once by a start with
+``STEP_INIT_P`` 0, pairs 1 and 3 through 2, 1 and 0. Thirty cycles after the
+last fall each half of one word of each pair is written in its LMS slot and
+read back. Every step change is placed on its edge, so the error of the
+changing cycle is no longer withheld.
+
+Refill hold. A ``DELAY`` 128 write to ``u_pair0`` lands at K3 after a core
+reset, and a coefficient access behind it is served after the write's
+completion window and inside the hold, which lasts to C3 + 141: a write in a
+free slot with no valid error, a write in its word's LMS slot and a read
+under valid errors. The expected outcome is the interface document's row
+"Ring write to a coefficient under valid errors" with the refill hold of
+"Adaptation". Since every step is 0 after the reset, the hold's zero
+increment is not seen apart from step 0's; the case covers serving the
+access in the hold.
+
+Each mutant is one edit of ``rfc_lms.sv`` in a scratch copy, run with
+``signoff run signoff/rfc_pair_lp.toml --only bench`` on the bench of
+e85bf51 and on the new bench. The count lines are those of ``rfc_pair_lp``
+at 909 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 26 28
+
+   * - Case
+     - Count line
+     - Mutant
+     - e85bf51's bench, new bench
+   * - DR-61
+     - ``tb: scan: 300 shift cycles, capture over 5 clk and 1 ring_clk
+       edges, 100 more shift cycles, 0 scan_out changes`` on the RTL (405 to
+       414 on the final partition netlists, 374 to 393 on the tops);
+       ``tb: scan: after both resets 43644 corrected samples, 5 status frames
+       and 63 registers checked``
+     - none found (below)
+     -
+   * - DR-62
+     - ``tb: DR-16: 12 falls to step 0 whose last error had a nonzero
+       increment (at least 3 a pair), 49895 valid errors at step 0 after
+       them``; ``tb: DR-17: ring writes at step 0 after such a fall: 12 and
+       12 to the lower and upper half in the LMS slot``
+     - increment gate closing without the extra cycle,
+       ``gate_enable = (lms_step != 4'd0) | sweeping``
+     - 16 of 16 items; ``coef`` fails with 57,072 mismatches from pair 0's
+       first fall (release 1.0: 52,401)
+   * - DR-66
+     - ``tb: DR-66: coefficient accesses served in the refill hold: 1 writes
+       in a free slot, 1 in the LMS slot, 1 reads`` (slots at C3 + 117, 125
+       and 129)
+     - copy gates closed in the refill hold, ``&& (sweeping || !holding)``
+     - 16 of 16 items; ``sweep`` fails with 923 mismatches at the free-slot
+       write
+
+DR-17's stale increment is reached: under the DR-62 mutant the 24 LMS-slot
+writes after a fall give the word's other half the held increment. It is not
+shown apart from DR-16's effect, since both come from the same register and
+DR-16's mismatches come first.
+
+DR-61 has no mutant that the bench of e85bf51 passes and the new case fails.
+The RTL has no scan chains, so ``test_mode`` changes only the reset bypass and
+``scan_en`` only the clock gates' test pins, and the interface document makes
+every output undefined until the resets act. An edit that changes only when a
+reset acts in that window cannot be seen at the ports. The logic that must
+undo a shift (the sweep term of the increment gate and the sweep's reload of
+the copies) is also needed after a reset in mid-traffic, and both mutants
+tried there fail the old bench already (4 and 7 runs). What the case exists
+for, a shift's random register and regfile contents, exists only in the
+netlists, where it passes from every start; no netlist mutant was made. This
+stays open.
+
+The watchdogs of the three runs are their old limits plus the new phases'
+own time at a 1.0 ns ``clk``, rounded up to 1,000 ns: ``ring_reset`` 12,000 +
+13,000 (the phase takes 12,959 ns), ``coef`` 25,000 + 17,000 (16,760 ns) and
+``sweep`` 8,000 + 4,000 (3,220 ns). The cases' first commit had set 28,000 and
+46,000 ns, a margin of a fifth on the new phases. On ``rfc_pair_lp`` the
+twelve runs take 10.6 to 11.8 s of CPU (8.1 to 8.5 s before), and at most
+23.3 s of wall time on a loaded machine, under the budget of 40 s.
+
+ECO 2's open points
+-------------------
+
+The cases are in ``eco/eco2_tb.patch`` alone, as phases after every earlier
+phase of ``adapt_hold``, ``dc_hold`` and ``hold_resets``. The model now
+follows a ``DC_SHIFT`` write sample for sample: each candidate edge X in the
+completion window, and four past it on either side, keeps its own means and
+references, and the corrected samples rule candidates out. Before, a valid
+common-mode sample in such a window was a bench error unless the mean stood
+still. The guard still holds outside the windows, and the steps must stay 0
+inside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 26 22
+
+   * - Case (interface document row)
+     - Reached
+     - Count line
+     - Mutant killed
+   * - ``COEF_i`` write in a fetched slot under ``ADAPT_HOLD`` (DR-66)
+     - errors stopped for one write in each pair, coefficients 7, 12, 17 and
+       22 served in a fetched slot, each read back after 20 update rounds
+     - ``4 of 4 coefficient writes served in a fetched slot while held``
+     - ``fetched_write_lost_while_held``
+   * - ``DC_HOLD`` set and cleared under valid samples
+     - ``DC_SHIFT`` 00 to 10 and back under random common mode within 60,
+       valid in every cycle, one candidate X left each time
+     - ``DC_SHIFT edges of effect followed under moving samples: 5 of 5``
+     - ``dc_hold_release_in_gaps``
+   * - ``DC_HOLD`` and ``DC_SHIFT`` in one write
+     - 00 to 14, 14 to 00 and 04 alone
+     - the same line
+     - ``dc_hold_late``, ``shift_copy_bypassed``
+   * - ``ADAPT_HOLD`` set or cleared under valid errors
+     - each pair 0 to 2 and back at step 9 in the closed loop, ``DELAY`` 0,
+       23, 64 and 128
+     - ``8 of 8 edges of effect followed``
+     - none (below)
+   * - ``ADAPT_HOLD`` and ``ERROR_INVERT`` in one write
+     - each pair 1 to 2 and back under random errors at step 9
+     - ``CONTROL writes that change ADAPT_HOLD and ERROR_INVERT together
+       under valid errors: 8 of 8 followed``
+     - ``adapt_hold_late``
+   * - ``ADAPT_HOLD`` set during the refill hold
+     - the ``CONTROL`` write lands from C3 + 97 to C3 + 140, the hold lasts
+       to C3 + 141, status 03
+     - ``ADAPT_HOLD set in the refill hold: 1 of 1 writes landed inside the
+       hold``
+     - ``adapt_hold_needs_filled``
+
+The six mutants of the last column pass the bench of e85bf51. They and two
+more that the older bench already catches (``dc_hold_in_gaps``,
+``adapt_hold_in_gaps``) are in ``scripts/eco2_mutants.py``, so ``make
+eco2-mutants`` runs 26: ``eco2_mutants: PASS 26 of 26 mutants caught``, with
+its self-test failing as it must, in 113 min on a loaded machine.
+
+The closed loop's ``ADAPT_HOLD`` case kills no mutant of its own. A write of
+one bit can only be placed within its completion window, so a hold one edge
+late looks like a later X, and only the write of both bits shows it. The hold
+reaches the update through one term of ``zero`` in ``rfc_lms.sv`` and through
+the register block, neither of which depends on ``DELAY`` or on the error's
+value, which is all that the closed loop adds to the older case. In the
+refill-hold case the steps are 0 until the hold ends, so what it shows is
+that ``u_pair0`` stays still at step 9 after the hold. The watchdogs of the
+three runs are their old limits plus the new phases' time: ``adapt_hold``
+40,000 + 16,000, ``dc_hold`` 12,000 + 3,000 and ``hold_resets`` 40,000 +
+11,000 ns.
+
+Read use in sign-off's bench (DR-63)
+------------------------------------
+
+The read-use assertions of release 1.5 (``tests/read_use/read_use_bind.sv``,
+bound into every ``rfc_lms`` and ``rfc_ref_line``) ran only in ``make
+check-read-use``, because sign-off's design check refuses a bind in the bench
+("bench/inside"). That rule is sign-off's and stands. The file now sits among
+the design's files of ``rfc_pair_lp`` and ``rfc_top_lp``, where an assertion
+is allowed, so sign-off's bench, its gate-level runs and its mutants run them.
+Three changes made the file fit the design's readers:
+
+- The end-of-run counts are written by ``$info``. The design check failed
+  ``rtl/system_tasks`` on the two ``$display`` lines.
+- Each violation is an immediate assertion whose action counts it and prints
+  the first 20. The synthesis reader of sign-off's ``rtl`` check ignores
+  assertions, and it stopped on ``$error`` outside one and on the counter
+  array's indexed increment.
+- The four counters of the LMS check are separate variables.
+
+``scripts/read_use.py`` finds the end lines behind the simulator's own prefix.
+``make check-read-use`` gave the counts of run release-1.5, 1,504,607 uses and
+no violation, and both self-tests failed as before (17,716 violations in
+``workload`` with the late read word, the fetch left out found at clk cycle
+721). It stays beside sign-off's bench because it runs in four states, where
+an unknown use or read enable counts as a violation, and counts every
+violation of a run.
+
+The late read word is now a fault of ``rfc_pair_lp``'s configuration
+(``tests/faults/late_read_word.patch``, which opens the word's gate again in
+the cycle after its load). Sign-off plants it in a copy and requires the bench
+to fail. Run verify-1 is a full ``signoff run signoff/rfc_pair_lp.toml --release`` on
+the rebuilt layouts, before the new bench cases were merged::
+
+    PASS  rtl          6 of 6 items passed, 443 s
+    PASS  bench        16 of 16 items passed, 966 s
+    PASS  coverage     5 of 5 items passed, 1018 s
+    PASS  gatesim      24 of 24 items passed, 1216 s
+    PASS  faults       1 of 1 items passed, 244 s
+
+In that run the mutants check failed on two ``[[mutants.keep]]`` entries for
+the assertion modules ("the design has 0 instances of this module"), since the
+mutants' reader drops assertions and with them the bound modules. The entries
+were removed. Its draw was unchanged: the same 50 mutants, with partition
+survivors 11, 17, 96 and 99 as in run release-1.5. Both assertion modules are
+excluded from coverage, since their violation arms run only on a fault. The
+``rfc_*_lp:read_use`` row left ``signoff/pending``.
+
+The top's own equivalence proof (DR-57)
+---------------------------------------
+
+The top's proof (``make equivalence-top-eco2`` and ``make
+equivalence-top-lp``, ``tools/README.rst``) had ended without a relation
+between the registers. Three causes were found in the tool's output: no reset
+was named, so the netlist could start in a state that the RTL never reaches
+behind the two reset synchronizers; ``test_mode`` was free and holds both
+synchronizers out of reset; and the unused spare flops (21 in release 1.4, 22
+in release 1.5), with their D pins tied and their outputs on the next scan
+input, had no partner. The proof now names both resets for four cycles, holds
+``scan_en`` and ``test_mode`` at 0, and reads a copy of the netlist without
+``scan_out`` and without the unused spare flops, with the partitions and both
+capture RAMs as boxes. On the rebuilt layouts::
+
+    eqcheck top: rfc_top of release 1.4 equal to its RTL      (59 s)
+    eqcheck top: rfc_top of release 1.5 equal to its RTL      (45 s)
+    selftest-equivalence-top: PASS, the changed gate was found
+
+The self-test turns AND2 ``_06462_`` of release 1.5's top into an OR2, and the
+proof ends not equivalent. The proof says nothing about the scan chains, the
+test-mode bypass of the reset synchronizers, the unused spares, or pulses on
+clocks and resets. Releases 1.1 to 1.3 were not run. CI builds no top netlist,
+so the proof runs in ``make signoff`` only.
+
+Mutant survivors of release 1.5
+-------------------------------
+
+Sign-off's draw for ``rfc_pair_lp`` leaves survivors 11, 17, 96 and 99, and
+for ``rfc_top_lp`` 93 and 103 (runs verify-1 and ``--only mutants`` on both
+configurations). The same draw on release 1.0's configurations gives the
+record of the bench cases' 19, 94, 97 and 92, 102, with the same descriptions
+word for word. Survivor 11 is release 1.0's mutant 10, which the bench caught
+while the regfile's write clock ran ungated. The record of the bench cases
+misreads 102 (103 now): the mutant leaves the acknowledge synchronizer's reset
+alone and takes ``ring_out_frame`` of ``u_pair2``'s node out of the ring
+reset, so the node passes frame strobes on during the reset itself (DR-73).
+
+``make prove-survivors`` compares each mutated module with the original in
+``tests/survivors``, from any common state with every output compared in
+every cycle, with the regfiles and clock gates modelled from their pins. A
+proof passes only on a concluded PASS; a time-out or an unknown result fails
+it. ``make selftest-survivors`` runs each proof on a mutant of its own level
+that changes an output, and on the survivor without the hold that its proof
+needs. The equivalence tool refused the RTL as its candidate, so the proofs
+run on the open formal tools (``tools/README.rst``).
+
+No survivor is proved with every input free, and none is caught by a test.
+Three are proved with a test input held at 0, as the interface document
+requires in use and the configurations' ``[[inserted]]`` tables hold: with
+``scan_en`` at 1 the write gate of 11 and the copy gates of 93 stand open, and
+with ``test_mode`` rising in a ring reset 103 passes a strobe on. Sign-off's
+own rules set aside a mutant that shows only when a clock gate's test pin
+rises, which fits 11 and 93, yet its draw reports them. The other three are
+checked in the whole partition with ``ring_clk`` turning after 9 to 12 half
+periods of ``clk`` (10 at 1.0 GHz and 11 at 909 ps, with drift), and with
+``ring_clk`` as fast as ``clk`` the self-test finds each acting. They remain
+with the arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 28 24
+
+   * - Survivor
+     - Change
+     - Status
+     - Proof, time
+   * - partition 11
+     - coefficient regfile's write enable stuck at 1 at its pin
+     - remains, proved with ``scan_en`` at 0
+     - ``rfc_coef_ram``, 133.3 s
+   * - partition 17
+     - ``access_open`` dropped from the node's in-progress term
+     - remains with the arithmetic
+     - ``rfc_pair`` at the ratio, 698.5 and 381.8 s
+   * - partition 96
+     - BUSY recorded as no outcome
+     - remains with the arithmetic
+     - ``rfc_pair`` at the ratio, 167.8 and 7.2 s
+   * - partition 99
+     - ``bus_addr`` loaded in every cycle but the start
+     - remains with the arithmetic
+     - ``rfc_pair`` at the ratio, 581.8 s
+   * - top 93
+     - read enable of ``u_pair2``'s coefficient regfile stuck at 1
+     - remains, proved with ``scan_en`` at 0
+     - ``rfc_lms``, 294.7 s
+   * - top 103
+     - ``ring_out_frame`` of ``u_pair2``'s node out of the ring reset
+     - remains, proved with ``test_mode`` at 0
+     - ring nodes of ``u_pair1`` to ``u_pair3``, 3.4 s
+
+The run (``THREADS=4``, 19 min 45 s, and 13 min 18 s for the self-tests)
+ended::
+
+    prove-survivors: PASS, 8 runs
+    selftest-survivors: PASS, 12 runs
+
+A first run failed with ``pair-96 comparison ... NOT PROVED (TIMEOUT) in
+1801.2 s``. That mutant leaves every register of the node equal, so its
+comparison now also compares the node's state and runs by induction, in
+7.2 s. Limits of the proofs: the ratio proofs place ``ring_clk``'s edges on
+half periods of ``clk``, and that this covers every phase of two asynchronous
+clocks is an argument; the proof of 103 takes the three ring reset
+synchronizers as leaving reset at one edge, as the RTL does; the first-step
+self-tests of the ratio proofs show the mutated term acting, not an output
+changing; the self-test of 93 took 778.6 s of its 1800 s limit. No bench case
+within sign-off's rules catches 11 or 93 (a run would have to raise
+``scan_en``), and 17, 96 and 99 show only outside the specified clock rates.
