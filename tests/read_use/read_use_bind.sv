@@ -3,6 +3,7 @@
 module rfc_lms_read_use (
   input logic       clk,
   input logic       reset_n,
+  input logic       scan_en,
   input logic       sweeping,
   input logic       update_q,
   input logic       access_fetched,
@@ -20,6 +21,7 @@ module rfc_lms_read_use (
   localparam int MESSAGES = 20;
 
   logic       released = 1'b0;
+  logic       scanned = 1'b0;
   logic       read_before = 1'b0;
   int         cycle = 0;
   int         checked_update = 0;
@@ -35,7 +37,7 @@ module rfc_lms_read_use (
   // needs no read edge.
   assign from_memory = !(write_enable_q && write_address_q == read_address_q) &&
                        !(previous_enable_q && previous_address_q == read_address_q);
-  assign judged      = released && reset_n === 1'b1 && from_memory !== 1'b0;
+  assign judged      = released && reset_n === 1'b1 && scan_en === 1'b0 && from_memory !== 1'b0;
 
   // decode the uses of fetched, as the registers load it
   assign uses[0] = !sweeping && update_q;
@@ -85,11 +87,18 @@ module rfc_lms_read_use (
     end
   end
 
-  // track the reset and the read enable
+  // Track the reset and the read enable. A scan shift leaves every value
+  // undefined until a reset acts, so the check rests from the shift to the
+  // next release.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     read_before <= read_enable;
-    if (reset_n === 1'b1) begin
+    if (scan_en !== 1'b0) begin
+      released <= 1'b0;
+      scanned  <= 1'b1;
+    end else if (reset_n !== 1'b1) begin
+      scanned <= 1'b0;
+    end else if (!scanned) begin
       released <= 1'b1;
     end
   end
@@ -106,6 +115,7 @@ endmodule
 module rfc_ref_line_read_use (
   input logic clk,
   input logic reset_n,
+  input logic scan_en,
   input logic read_enable,
   input logic word_clk
 );
@@ -113,16 +123,24 @@ module rfc_ref_line_read_use (
   localparam int MESSAGES = 20;
 
   logic released = 1'b0;
+  logic scanned = 1'b0;
   logic read_before = 1'b0;
   int   cycle = 0;
   int   checked = 0;
   int   violations = 0;
 
-  // track the reset and the read enable
+  // Track the reset and the read enable. A scan shift leaves every value
+  // undefined until a reset acts, so the check rests from the shift to the
+  // next release.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     read_before <= read_enable;
-    if (reset_n === 1'b1) begin
+    if (scan_en !== 1'b0) begin
+      released <= 1'b0;
+      scanned  <= 1'b1;
+    end else if (reset_n !== 1'b1) begin
+      scanned <= 1'b0;
+    end else if (!scanned) begin
       released <= 1'b1;
     end
   end
@@ -131,7 +149,7 @@ module rfc_ref_line_read_use (
   // that an edit of the gate's enable is seen. The edge comes a delta after
   // clk, before the nonblocking updates above.
   always @(posedge word_clk) begin
-    if (released && reset_n === 1'b1) begin
+    if (released && reset_n === 1'b1 && scan_en === 1'b0) begin
       checked++;
       assert (read_before === 1'b1)
         else begin
