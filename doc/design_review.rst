@@ -1087,3 +1087,95 @@ Cases with no fault, and the runs that reach them:
   6.258 mW of capture RAMs and 3.694 mW of its own logic, the 71% and 74% of
   valid cycles, one copy load in 17 cycles, about 1.3 uW a flop and the SLVT
   shares.
+
+Review of the bench cases (release 1.5.1)
+-----------------------------------------
+
+The bench cases of release 1.5.1 (run record of verify) were reviewed
+independently of their writing, against the requirements, the plan, the
+interface document and the cases themselves. ``step_falls``, the fetched
+``COEF_i`` write under ``ADAPT_HOLD``, both ``ADAPT_HOLD`` edge cases and the
+``DC_HOLD`` edges were worked through and reach what they claim, each edge of
+effect resolving to one candidate, and the DR-16 mutant failed ``coef`` from
+the new phase on. The survivor proofs of the same release gave DR-73.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-73
+     - note
+     - The record of the bench cases and DR-24 describe top survivor 102
+       (103 in release 1.5's draw) as a lost reset of the node's acknowledge
+       synchronizer. The mutant leaves that reset alone and takes
+       ``ring_out_frame`` of ``u_pair2``'s node out of the ring reset, so the
+       node passes frame strobes on during the reset itself.
+     - The run record of verify describes it rightly. Its proof holds with
+       ``test_mode`` at 0, and it remains a survivor.
+     - ``make prove-survivors`` (top 103), run record of verify
+   * - DR-74
+     - serious
+     - With the scan case merged, ``ring_reset`` of ``rfc_pair_lp`` failed in
+       sign-off's bench: the read-use assertion of ``u_pair0.u_ref_line``
+       fired at clk cycle 13,323, the first shift edge, where ``scan_en``
+       opens the word's gate and ``test_mode`` holds the synchronized reset
+       released. The interface document makes every value undefined there.
+     - Both assertions rest while ``scan_en`` is 1 and until a reset has
+       acted after it. ``make check-read-use`` then counted 1,854,324 uses
+       with no violation, and both self-tests still fail.
+     - sign-off's bench of ``rfc_pair_lp`` and ``rfc_top_lp`` (run verify-2),
+       ``make check-read-use``
+   * - DR-75
+     - minor
+     - On the RTL the scan case shifts nothing: the RTL has no chains and
+       ties ``scan_out`` to 0, so the shift only clocks the logic with every
+       gate open. The count of ``scan_out`` changes is printed but not
+       guarded.
+     - None in this release. The final netlists' runs show the chains
+       shifting (405 to 414 changes in the partition, 374 to 393 at the top),
+       which sign-off's gate-level runs print but do not hold to a bound. A
+       guard needs the bench to know that it runs a netlist with chains.
+     - sign-off's gate-level runs of every configuration (runs verify-2 and
+       of the bench branches); the guard is open
+   * - DR-76
+     - minor
+     - ``coef_in_refill`` and ECO 2's ``ADAPT_HOLD`` set in the refill hold
+       run at step 0, since a core reset clears every step and no step write
+       lands before the hold ends. A design that ignored the refill hold for
+       these slots would pass both phases.
+     - Start a step above 0 through the top's node so that it lands before
+       the access. Not done in this release.
+     - open
+   * - DR-77
+     - minor
+     - ``step_falls`` judges every corrected sample around each fall against
+       a step change at the third clk edge after the top's core side samples
+       the request. The interface document places the effect anywhere in the
+       completion window, so a design that meets the document with one more
+       synchronizer stage would fail ``coef``. The older ``exact_slots``
+       placement rests on the same edge.
+     - Give the edge in the interface document, or let the model follow
+       every candidate edge as it does for ``CONTROL`` and ``DC_SHIFT``. Not
+       done in this release.
+     - open
+   * - DR-78
+     - minor
+     - ``step_falls`` writes the lower half of a word and then the upper half
+       and reads both back afterwards, so a stale increment that the first
+       write adds to the upper half is overwritten before any read. Only the
+       other direction is read back (by reading, not shown with a mutant).
+     - Read the word back after each single-half write. Not done in this
+       release.
+     - open
+   * - DR-79
+     - note
+     - After scan, the register reads of ECO 1's and later benches leave out
+       each partition's ``CONTROL``, which "After scan" also returns to its
+       reset value.
+     - Add ``CONTROL`` to the read list. Not done in this release.
+     - open
