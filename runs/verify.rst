@@ -231,9 +231,16 @@ Three changes made the file fit the design's readers:
   array's indexed increment.
 - The four counters of the LMS check are separate variables.
 
-``scripts/read_use.py`` finds the end lines behind the simulator's own prefix.
-``make check-read-use`` gave the counts of run release-1.5, 1,504,607 uses and
-no violation, and both self-tests failed as before (17,716 violations in
+With the scan case merged, the word's check fired at the first shift edge of
+``ring_reset`` (four violations, one a partition), where ``scan_en`` opens
+every gate and ``test_mode`` holds the synchronized resets released, and the
+bench failed (DR-74). The interface document makes every value undefined
+there, so both checks now rest while ``scan_en`` is 1 and until a reset has
+acted after it. ``scripts/read_use.py`` finds the end lines behind the
+simulator's own prefix.
+Before the new cases, ``make check-read-use`` gave the counts of run
+release-1.5, 1,504,607 uses and no violation. On the merged bench it counts
+1,854,324 uses with no violation, and both self-tests fail as before (17,716 violations in
 ``workload`` with the late read word, the fetch left out found at clk cycle
 721). It stays beside sign-off's bench because it runs in four states, where
 an unknown use or read enable counts as a violation, and counts every
@@ -368,3 +375,51 @@ self-tests of the ratio proofs show the mutated term acting, not an output
 changing; the self-test of 93 took 778.6 s of its 1800 s limit. No bench case
 within sign-off's rules catches 11 or 93 (a run would have to raise
 ``scan_en``), and 17, 96 and 99 show only outside the specified clock rates.
+
+Runs of the merged bench (verify-2)
+-----------------------------------
+
+Run verify-2 ran the merged bench (commit f115c1b and the documents after it)
+on the layouts of verify-rebuild, each configuration with its own ``--out``:
+``--only design,bench`` on the ten configurations of releases 1.0 to 1.4,
+``--only gatesim`` on ``rfc_pair_eco2``, ``rfc_top_eco2`` and
+``rfc_top_eco1``, and a full ``--release`` run of ``rfc_pair_lp`` and
+``rfc_top_lp`` (below). The bench runs and gate-level runs all passed::
+
+    rfc_pair        PASS  bench    16 of 16 items passed
+    rfc_top         PASS  bench    16 of 16 items passed
+    rfc_pair_eco1   PASS  bench    16 of 16 items passed
+    rfc_top_eco1    PASS  bench    16 of 16 items passed
+    rfc_pair_1100   PASS  bench    16 of 16 items passed
+    rfc_top_1100    PASS  bench    16 of 16 items passed
+    rfc_pair_spare  PASS  bench    16 of 16 items passed
+    rfc_top_spare   PASS  bench    16 of 16 items passed
+    rfc_pair_eco2   PASS  bench    16 of 16 items passed
+    rfc_top_eco2    PASS  bench    16 of 16 items passed
+    rfc_pair_eco2   PASS  gatesim  24 of 24 items passed
+    rfc_top_eco2    PASS  gatesim  24 of 24 items passed
+    rfc_top_eco1    PASS  gatesim  24 of 24 items passed
+
+The other eight configurations ran at gate level on the bench-cases branch
+before the merge (24 of 24 items each, the three base cases reaching their
+RTL counts from every start). They were not run again on the merged bench,
+whose base cases differ from that branch only in two watchdog limits. Their
+coverage and mutant checks were not run on the new bench.
+
+Not run or open
+---------------
+
+- The clean release run of all twelve configurations (``make signoff
+  SIGNOFF_ARGS=--release``) has not been made, so release 1.5.1 is not
+  signed off, and the project's own checks of ``make signoff`` were run
+  one by one only as this record says.
+- DR-61's case has no mutant that the older bench passes, and the closed
+  loop's ``ADAPT_HOLD`` case none of its own. The review's DR-75 to DR-79
+  stay open: the scan case's ``scan_out`` count is not guarded, the
+  refill-hold cases run at step 0, the step change is placed on one edge
+  that the interface document does not give, one direction of DR-17's read
+  back is not seen, and ``CONTROL`` is not read after scan.
+- The six survivors of release 1.5 remain; none is proved with every input
+  free.
+- The top's proof covers releases 1.4 and 1.5 only, and not the scan
+  chains, the test-mode bypass or the unused spares.
