@@ -400,6 +400,20 @@ on the layouts of verify-rebuild, each configuration with its own ``--out``:
     rfc_top_eco2    PASS  gatesim  24 of 24 items passed
     rfc_top_eco1    PASS  gatesim  24 of 24 items passed
 
+The full run of ``rfc_pair_lp`` with the release bars on the merged bench
+ended::
+
+    PASS  bench        16 of 16 items passed, 633 s
+    PASS  coverage     5 of 5 items passed, 693 s
+    PASS  gatesim      24 of 24 items passed, 736 s
+    PASS  mutants      2 of 2 items passed, 805 s
+    PASS  faults       1 of 1 items passed, 210 s
+    SIGNOFF PASS rfc_pair_lp: 31 passed; not applicable: antenna, rebuilt, levels
+
+with the figures of run release-1.5 (14.447 mW, setup +39.2 ps, hold +5.6 ps,
+100% of lines and 99.4% of branches, mutants 28 of 30 and 18 of 20 with the
+same four survivors), and 8.6 s of RTL simulation for the twelve runs.
+
 The other eight configurations ran at gate level on the bench-cases branch
 before the merge (24 of 24 items each, the three base cases reaching their
 RTL counts from every start). They were not run again on the merged bench,
