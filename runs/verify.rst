@@ -414,6 +414,21 @@ with the figures of run release-1.5 (14.447 mW, setup +39.2 ps, hold +5.6 ps,
 100% of lines and 99.4% of branches, mutants 28 of 30 and 18 of 20 with the
 same four survivors), and 8.6 s of RTL simulation for the twelve runs.
 
+The full run of ``rfc_top_lp`` with the release bars followed, on that
+partition's report::
+
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed, 751 s
+    PASS  mutants      2 of 2 items passed, 1077 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS rfc_top_lp: 31 passed; not applicable: antenna, rebuilt, faults
+
+with 67.741 mW, setup +6.4 ps, hold +9.3 ps, 100% of lines and 99.6% of
+branches, mutants 30 of 30 and 18 of 20 with survivors 93 and 103, and 12.0 s
+of RTL simulation. A clean clone of commit 47f540b ran ``.ci/run`` with an
+empty HOME beside these runs: 24 steps passed, 0 failed, in 1,300 s on the
+loaded machine.
+
 The other eight configurations ran at gate level on the bench-cases branch
 before the merge (24 of 24 items each, the three base cases reaching their
 RTL counts from every start). They were not run again on the merged bench,
