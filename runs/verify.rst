@@ -279,10 +279,10 @@ in release 1.5), with their D pins tied and their outputs on the next scan
 input, had no partner. The proof now names both resets for four cycles, holds
 ``scan_en`` and ``test_mode`` at 0, and reads a copy of the netlist without
 ``scan_out`` and without the unused spare flops, with the partitions and both
-capture RAMs as boxes. On the rebuilt layouts::
+capture RAMs as boxes. On the rebuilt layouts the proof found the top of
+release 1.4 equal to its RTL in 59 s and that of release 1.5 in 45 s (the
+tool's lines stand in ``tools/README.rst``), and::
 
-    eqcheck top: rfc_top of release 1.4 equal to its RTL      (59 s)
-    eqcheck top: rfc_top of release 1.5 equal to its RTL      (45 s)
     selftest-equivalence-top: PASS, the changed gate was found
 
 The self-test turns AND2 ``_06462_`` of release 1.5's top into an OR2, and the
