@@ -32,11 +32,14 @@ ci:
 
 # A stage's stamp holds the sums of its inputs and is rewritten only when
 # they change, so a stage is redone for a change of content, not of date.
+# Each make writes its sums to a file of its own and moves it in whole, so
+# that runs side by side that share a stamp (the flows of releases 1.2 and 1.3
+# on ECO 1's patched sources) never see a stamp half written or gone.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@echo '$(2)$(if $(FLOW_SETTINGS), $(FLOW_SETTINGS))' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@new=$$(mktemp $@.XXXXXX) && { sha256sum $(1) > $$new \
+		&& echo '$(2)$(if $(FLOW_SETTINGS), $(FLOW_SETTINGS))' >> $$new || { rm -f $$new; exit 1; }; } \
+		&& if cmp -s $$new $@; then rm $$new; else chmod 644 $$new && mv $$new $@ && echo "stamp: $@ changed"; fi
 endef
 
 # Settings of the flow that a build folder gives on make's command line
