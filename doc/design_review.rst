@@ -766,7 +766,8 @@ below are gaps of the verification and of the documents.
        outside it.
      - ``make equivalence-top-eco2`` and ``make equivalence-top-lp``
        (equivalent), ``make selftest-equivalence-top`` (one gate changed, not
-       equivalent), run verify-rebuild (release 1.5.1); sign-off's ``equiv``
+       equivalent), runs verify-rebuild and release-1.5.1 (release 1.5.1,
+       39 s and 32 s in the latter); sign-off's ``equiv``
        of ``rfc_top_eco2``; ``make equivalence-pair-eco2``
    * - DR-58
      - note
@@ -875,9 +876,9 @@ of the documents.
        through a core reset while the model checks from the sweep on. This
        shows that a shift's random regfile writes leave nothing behind.
      - ``ring_reset``, phase "scan shift and capture" (release 1.5.1), on
-       the RTL of every configuration and on both netlists of each (run
-       verify-2); the shift by the scan shift simulation of ``make
-       checks-lp``. No mutant of the RTL shows the case's gain over the older
+       the RTL of every configuration and on both netlists of each (runs
+       verify-2 and release-1.5.1); the shift by the scan shift simulation
+       of ``make checks-lp``. No mutant of the RTL shows the case's gain over the older
        bench (record of verify).
    * - DR-62
      - minor
@@ -900,7 +901,8 @@ of the documents.
      - ``coef``, phase "step falls to 0 under valid errors in every cycle"
        (release 1.5.1): 12 falls, 49,895 valid errors at step 0, 12 and 12
        LMS-slot writes to each half. The gate closing without the extra cycle
-       fails it (run verify-2).
+       fails it (run verify-2). The phase passes in every configuration in
+       run release-1.5.1.
    * - DR-63
      - note
      - In release 1.4 the regfile models put an unknown on the read data after
@@ -919,8 +921,9 @@ of the documents.
        ``rfc_top_lp``, which take the bound file among the design's files
        (sign-off refuses a bind in the bench), and the configuration's fault
        that loads the read word a cycle late, which the bench fails (run
-       verify-1). ``make check-read-use`` runs the same assertions in four
-       states over the twelve runs, 1,504,607 uses and no violation, and its
+       verify-1, and again in run release-1.5.1). ``make check-read-use``
+       runs the same assertions in four states over the twelve runs,
+       1,854,324 uses and no violation in run release-1.5.1, and its
        self-tests fail on the late read word and on a fetch left out.
    * - DR-64
      - note
@@ -966,7 +969,7 @@ of the documents.
      - ``sweep``, phase "coefficient access in the refill hold", and ECO 2's
        ``adapt_hold``, phase "coefficient write in a fetched slot while held"
        (release 1.5.1), each with a mutant that only it catches (run
-       verify-2).
+       verify-2). Both phases pass in run release-1.5.1.
    * - DR-67
      - minor
      - The plan's section "Power" and release 1.5's run record say that the

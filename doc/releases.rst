@@ -505,10 +505,34 @@ constraint or flow setting changed.
   three at the specified clock ratio. All six remain survivors.
 - Run verify-rebuild rebuilt every final DEF bit for bit on the build machine.
 
-The clean release run of release 1.5.1 (``make signoff
-SIGNOFF_ARGS=--release`` over all twelve configurations) has not been made,
-so release 1.5.1 is not yet signed off. Run verify-2 ran the new bench in
-every configuration on the rebuilt layouts.
+Release 1.5.1 is commit c9a4415. Run release-1.5.1 made ``make signoff
+SIGNOFF_ARGS=--release`` over all twelve configurations with the new bench,
+from clean clones of that commit with an empty HOME and sign-off 1.6d: the
+first clone ran releases 1.0 to 1.4 with ``make flow-spare``, ``make
+flow-1100`` and ``make flow-lp`` beside it, and a second clone ran release
+1.4's mutants and ``make signoff RELEASES=1.5``, since one clone would not
+have ended within the session (run record of verify). Verdicts:
+
+- ``rfc_pair_lp`` and ``rfc_top_lp``: SIGNOFF PASS at the release bars, with
+  release 1.5's figures (14.447 and 67.741 mW, setup +39.2 and +6.4 ps, the
+  same coverage, mutant scores and survivors), and every project check of
+  release 1.5 passing: the top's own proof (equal, 32 s, and its self-test),
+  lockstep, read use (1,854,324 uses, no violation), the survivor proofs (8
+  runs) and their self-tests (12 runs).
+- Releases 1.0, 1.2, 1.3 and 1.4: SIGNOFF PASS at both levels, as in run
+  release-1.5, with the top's own proof of release 1.4 (equal, 39 s) and
+  ECO 2's mutants (26 of 26 caught, and the self-test's spaced mutant
+  surviving as it must).
+- Release 1.1: ``rfc_pair_eco1`` SIGNOFF PASS; ``rfc_top_eco1`` fails on its
+  three 'tool:' rows alone, for which ``make frozen-top-eco1`` stands in.
+
+No new case failed on any release, so ``signoff/pending`` holds the same
+three rows. Every final DEF came out bit for bit. Found in the run and left
+open: release 1.0's top depends on whether the partition's fast view exists
+when the top is placed (README, "What is closed and what is open"); the
+stamp of a patched copy was shared by flows side by side, which commit
+f9ac940, after the release, gives a file of its own per make, with no stamp's
+content changed.
 
 Figures of release 1.4
 ----------------------

@@ -166,7 +166,8 @@ Configuration       Verdict in run release-1.4
 ``rfc_top_eco2``    SIGNOFF PASS, 30 checks passed
 =================== =========================================================
 
-The project's own checks of release 1.4, as the run's log gives them::
+The project's own checks of release 1.4, as the run's log gives them, the
+equivalence tool's prefix given as "equivalence"::
 
     lef_pins: PASS 133 pins equal, shape for shape, and the same size
     targets: 5 spares used by an ECO: 1 AND3x1_ASAP7_75t_R, 1 AO21x1_ASAP7_75t_R, 1 AO33x2_ASAP7_75t_R, 1 INVx2_ASAP7_75t_R, 1 SDFHx1_ASAP7_75t_R
@@ -189,7 +190,7 @@ The project's own checks of release 1.4, as the run's log gives them::
     flat: PASS func.fast setup 120.8 ps, hold 5.9 ps, across the boundary 255.9 and 17.1 ps
     flat: PASS shift.slow setup 245.6 ps, hold 19.7 ps, across the boundary 245.6 and 63.2 ps
     flat: PASS shift.fast setup 528.4 ps, hold 5.9 ps, across the boundary 528.4 and 17.1 ps
-    eqcheck: rfc_pair equal to its RTL
+    equivalence: rfc_pair equal to its RTL
     eco2_mutants: PASS 18 of 18 mutants caught
     selftest-eco2-mutants: bad input, log in build/eco2_bench/selftest/selftest-eco2-mutants.log
     selftest-eco2-mutants: failed as expected, eco2_mutants: SURVIVED spaced_track in rtl/top/rfc_lane.sv (109 s)

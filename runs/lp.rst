@@ -263,7 +263,7 @@ once, in 3 h 10 min. A first start at commit 47af7d7 was stopped during release 
 scratch links to the relative run folder broke), and the run was started
 again from the mended commit. The final DEFs came out bit for bit, release
 1.5's ``3e9b3dc8`` and ``7048e9ef`` as in run lp-4. The lines below are read
-from the run's log.
+from the run's log, the equivalence tool's prefix given as "equivalence".
 
 ::
 
@@ -284,7 +284,7 @@ from the run's log.
     flat: PASS func.fast setup 118.8 ps, hold 5.6 ps, across the boundary 245.9 and 15.2 ps
     flat: PASS shift.slow setup 210.4 ps, hold 20.1 ps, across the boundary 210.4 and 61.1 ps
     flat: PASS shift.fast setup 522.8 ps, hold 6.4 ps, across the boundary 522.8 and 15.3 ps
-    eqcheck: rfc_pair equal to its RTL
+    equivalence: rfc_pair equal to its RTL
     lockstep: PASS 4 seeds, 81402 clk cycles, every port equal at every edge, in 1 s
     selftest-lockstep: failed as expected, lockstep: seed 1: MISMATCH seed 1 at 165438.0 ps, clk falling edge, clk cycle 182, ring cycle 16, phase 1 adaptation: eq_sample release 1.5 61f, release 1.4 620
     read_use: PASS 12 runs, 1504607 uses checked, 0 violations, in 11 s

@@ -364,6 +364,12 @@ ended::
     prove-survivors: PASS, 8 runs
     selftest-survivors: PASS, 12 runs
 
+Run release-1.5.1 ran both again inside ``make signoff`` with the same
+verdicts, sign-off's draws giving the same six survivors. Its proof times:
+11 in 120.8 s, 17 in 902.7 and 236.8 s, 96 in 115.0 and 5.5 s, 99 in
+1,265.7 s, 93 in 237.1 s and 103 in 3.1 s, the longer ones with the other
+clone's sign-off beside them.
+
 A first run failed with ``pair-96 comparison ... NOT PROVED (TIMEOUT) in
 1801.2 s``. That mutant leaves every register of the node equal, so its
 comparison now also compares the node's state and runs by induction, in
@@ -435,13 +441,159 @@ RTL counts from every start). They were not run again on the merged bench,
 whose base cases differ from that branch only in two watchdog limits. Their
 coverage and mutant checks were not run on the new bench.
 
+Run release-1.5.1
+-----------------
+
+Release 1.5.1 is commit c9a4415. Run release-1.5.1 made its ``make signoff
+SIGNOFF_ARGS=--release`` from clean clones of that commit with an empty HOME
+and sign-off 1.6d, in three parts, all with the targets and order of ``make
+signoff``:
+
+- Clone 1, from 14:09: ``make eco1-sources eco2-sources lp-sources``, then
+  ``make signoff SIGNOFF_ARGS=--release`` with ``make flow-spare``, ``make
+  flow-1100`` and ``make flow-lp`` beside it. ``make flow-1100`` stopped at
+  its start on ECO 1's patched copy: it and ``make flow-spare`` checked that
+  copy's stamp at the same moment through one shared temporary file, and one
+  took the stamp for changed and patched the copy again ("Reversed (or
+  previously applied) patch detected", three hunks refused). The copy was
+  then compared with a fresh copy patched outside make (equal, file for file),
+  and ``make flow-1100`` was started again at 14:34 and passed. Commit
+  f9ac940, after the release, gives each make a temporary stamp file of its
+  own and leaves every stamp's content as it was: thirty rounds of four makes
+  of that one stamp at once gave 78 false changes before it and none after.
+- Clone 2, from 16:24, since the whole run would not have ended within the
+  session's time: ``make eco1-sources eco2-sources lp-sources``, ``make
+  flow-lp`` and ``make signoff RELEASES=1.5 SIGNOFF_ARGS=--release``, which
+  ended at 18:04 with release 1.5's line; and from 17:14 ``make eco2-mutants
+  selftest-eco2-mutants`` (release 1.4's last step), at its 4 jobs.
+- Clone 1's ``make signoff`` was stopped at 17:49, as its release 1.4 part
+  reached ``make eco2-mutants``; that step was running in clone 2, and
+  release 1.5 had run there.
+
+So every step of ``make signoff`` ran once, on the releases' own layouts.
+Release 1.4's line "signoff: release 1.4" was not printed, since its steps
+ran in two clones; its verdict is read from the steps below.
+
+Every final DEF came out bit for bit (first eight digits of its SHA-256),
+those of clone 1 from its flows and ``make signoff``, release 1.5's also in
+clone 2:
+
+======== ============ ============
+Release  Partition    Top
+======== ============ ============
+1.0      ``824a4768`` ``f7166ea5``
+1.1      ``996d1ab7`` ``f7166ea5`` (release 1.0's)
+1.2      ``3d040e1f`` ``ad352f8b``
+1.3      ``d6e9b717`` ``5028b014``
+1.4      ``39ee2421`` ``177ee1e9``
+1.5      ``3e9b3dc8`` ``7048e9ef``
+======== ============ ============
+
+Clone 2 also built release 1.0's layouts, which the 1.5 configurations name
+as their frozen start. Its partition came out ``824a4768``, but its top
+``e20018c2``: ``make signoff-top-lp`` built release 1.0's top when only the
+partition's slow view existed, and the top's placement takes the fast view
+only where the file exists, so it placed without it (the placement stamp of
+clone 2 lacks ``rfc_pair_fast.lib``; the floorplans are equal). Both tops
+have the same die and the same PINS section byte for byte, and the frozen
+check of ``rfc_top_lp`` keeps only ports, pins, pin order and outline. It
+was run again in clone 1 against ``f7166ea5`` (``signoff run
+signoff/rfc_top_lp.toml --only frozen``): 4 of 4 items passed. The top's
+silent dependence on the order of the targets stays open (below).
+
+Verdicts, read from the logs of both clones::
+
+    SIGNOFF PASS rfc_pair: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rfc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    signoff: release 1.0 PASS
+    SIGNOFF PASS rfc_pair_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL rfc_top_eco1 (not signed off): 28 passed; failed: frozen, goals; not applicable: lock, antenna, rebuilt, faults
+    signoff: release 1.1 FAIL
+    SIGNOFF PASS rfc_pair_1100: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rfc_top_1100: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    signoff: release 1.2 PASS
+    SIGNOFF PASS rfc_pair_spare: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rfc_top_spare: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    signoff: release 1.3 PASS
+    SIGNOFF PASS rfc_pair_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rfc_top_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS rfc_pair_lp: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PASS rfc_top_lp: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    signoff: release 1.5 PASS
+
+Every configuration kept its verdict of run release-1.5. ``rfc_top_eco1``
+fails on its three 'tool:' rows alone: sign-off 1.6d still stops its frozen
+check with "frozen.start is the final layout itself", and ``make
+frozen-top-eco1`` stands in (release 1.1's top DEF equals release 1.0's). No
+new case failed on any release, so ``signoff/pending`` gains no row.
+
+Release 1.5 at the release bars: the partition 14.447 mW, setup +39.2 ps,
+hold +5.6 ps, 100% of lines and 99.4% of branches, mutants 28 of 30 (93.3%)
+and 18 of 20 of the control draw (90%), survivors 11, 17, 96 and 99, the
+fault of the late read word caught; the top 67.741 mW, setup +6.4 ps, hold
++9.3 ps, 100% of lines and 99.6% of branches, mutants 30 of 30 and 18 of 20,
+survivors 93 and 103. These are release 1.5's figures and survivors.
+
+The project's own checks, as the logs print them, the equivalence lines
+with the tool's prefix given as "equivalence" (releases 1.0 to 1.4 from
+clone 1, release 1.4's mutants and release 1.5 from clone 2)::
+
+    1.0  xcheck: PASS no X or Z in 393 samples, up to clk edge 99 (C1 + 55)   (RTL and netlists)
+    1.0  scan: PASS 6 chains of rfc_pair, longest 345 flops; PASS 28 chains of rfc_top, longest 345 flops
+    1.0  slvt: PASS rfc_pair SLVT 6.0% of 11348 cells; PASS rfc_top SLVT 1.6% of 7459 cells, limit 35%
+    1.0  clock: PASS clk 184.1/188.5/192.1 ps skew 8.0 ps (partition); clk 329.9/336.5/343.4 ps skew 13.5 ps (top)
+    1.0  flat: PASS func.slow setup 38.4 ps, hold 20.8 ps; func.fast hold 6.6 ps; shift.slow, shift.fast
+    1.1  lef_pins: PASS 133 pins equal, shape for shape, and the same size
+    1.1  xcheck, scan, slvt, clock, flat: PASS (func.slow setup 38.4 ps, func.fast hold 6.6 ps)
+    1.1  frozen-top: PASS build/eco1/rfc_top/6_final.def equals build/rfc_top/6_final.def
+    1.1  selftest-lef-pins, selftest-frozen-top: failed as expected
+    1.1  equivalence: rfc_pair equal to its RTL
+    1.2  lef_pins, xcheck, scan, slvt, clock: PASS; flat: PASS func.slow setup 37.5 ps, func.fast hold 6.0 ps
+    1.2  equivalence: rfc_pair equal to its RTL
+    1.3  selftest-spares: PASS, the spare rules pass the spare stage and fail on each bad copy
+    1.3  spares-final: 14.8 um at most 15.0 um (partition), 51.5 um at most 55.0 um (top)
+    1.3  xcheck, scan, slvt, clock: PASS; flat: PASS func.slow setup 30.6 ps, func.fast hold 5.9 ps
+    1.4  lef_pins: PASS; selftest-spares-eco2, selftest-metal-eco: failed as expected
+    1.4  xcheck, scan, slvt, clock: PASS; flat: PASS func.slow setup 16.9 ps, func.fast hold 5.9 ps
+    1.4  equivalence: rfc_pair equal to its RTL
+    1.4  equivalence top: rfc_top of release 1.4 equal to its RTL (39 s)
+    1.4  eco2_mutants: PASS 26 of 26 mutants caught   (17:14 to 18:55, 4 jobs)
+    1.4  selftest-eco2-mutants: failed as expected, eco2_mutants: SURVIVED spaced_track in rtl/top/rfc_lane.sv (248 s)
+    1.5  lef_pins: PASS 133 pins equal, shape for shape, and the same size
+    1.5  targets: 14.7 um at most 15.0 um (partition), 50.9 um at most 55.0 um (top)
+    1.5  xcheck: PASS (RTL and netlists); scan: PASS 6 and 28 chains, longest 357 flops
+    1.5  slvt: PASS rfc_pair SLVT 13.4% of 11525 cells; rfc_top SLVT 3.2% of 7700 cells
+    1.5  flat: PASS func.slow setup 13.3 ps, hold 11.1 ps, across the boundary 66.0 and 62.3 ps
+    1.5  flat: PASS func.fast setup 118.8 ps, hold 5.6 ps, across the boundary 245.9 and 15.2 ps
+    1.5  equivalence: rfc_pair equal to its RTL
+    1.5  equivalence top: rfc_top of release 1.5 equal to its RTL (32 s)
+    1.5  selftest-equivalence-top: PASS, the changed gate was found
+    1.5  lockstep: PASS 4 seeds, 81402 clk cycles, every port equal at every edge, in 2 s
+    1.5  selftest-lockstep: failed as expected (eq_sample release 1.5 61f, release 1.4 620)
+    1.5  read_use: PASS 12 runs, 1854324 uses checked, 0 violations, in 20 s
+    1.5  selftest-read-use-word, selftest-read-use-fetch: failed as expected
+    1.5  power table: selftest: PASS
+    1.5  prove-survivors: PASS, 8 runs
+    1.5  selftest-survivors: PASS, 12 runs
+
+The flat lines give each release's worst setup at SS and worst hold at FF
+in func; every one of the four mode and corner runs passed in each release.
+
 Not run or open
 ---------------
 
-- The clean release run of all twelve configurations (``make signoff
-  SIGNOFF_ARGS=--release``) has not been made, so release 1.5.1 is not
-  signed off, and the project's own checks of ``make signoff`` were run
-  one by one only as this record says.
+- Run release-1.5.1 ran ``make signoff`` in two clones, not as one
+  command: release 1.4's line was not printed, and its verdict is read from
+  its steps.
+- The top's placement takes the partition's fast view only where its file
+  exists, and the top's stamps take the partition's files by content and
+  never as prerequisites. Release 1.0's top built before that view gave
+  ``e20018c2`` (run release-1.5.1, clone 2), not ``f7166ea5``. A build of a
+  top should fail without both views rather than place without one; until
+  then the README gives the order.
+- ``make prove-survivors`` took 1,265.7 s for the comparison of 99 in run
+  release-1.5.1, with the layouts and sign-off of the other clone beside it,
+  against its limit of 1,800 s.
 - DR-61's case has no mutant that the older bench passes, and the closed
   loop's ``ADAPT_HOLD`` case none of its own. The review's DR-75 to DR-79
   stay open: the scan case's ``scan_out`` count is not guarded, the
