@@ -1,22 +1,17 @@
-# Equivalence of the top's final netlists with their RTL (releases 1.4 and 1.5)
+# Equivalence of the top's final netlist with its RTL (release 1.6)
 
-.PHONY: equivalence-top-eco2 equivalence-top-lp selftest-equivalence-top
+.PHONY: equivalence-top-lp selftest-equivalence-top
 
 EQ_TOP = bash tools/eqcheck_top.sh
 EQ_TOP_THREADS ?= 3
 EQ_TOP_SCRIPTS = tools/eqcheck_top.sh tools/eqcheck_top_netlist.py
 
-# The self-test turns one AND2 of release 1.5's top into an OR2, and passes
+# The self-test turns one AND2 of the top into an OR2, and passes
 # only when the proof finds the difference.
-EQ_TOP_SELFTEST_GATE ?= _06462_=OR2x2_ASAP7_75t_R
-
-equivalence-top-eco2: $(ECO2_SRC)/applied $(EQ_TOP_SCRIPTS)
-	$(call logged,THREADS=$(EQ_TOP_THREADS) $(EQ_TOP) 1.4 $(ECO2_TOP)/6_final.v $(ECO2)/equivalence_top \
-		"$(addprefix $(ECO2_SRC)/,$(TOP_RTL))",$(ECO2)/logs/equivalence_top.log,equivalence-top-eco2)
-	@tail -n 3 $(ECO2)/logs/equivalence_top.log
+EQ_TOP_SELFTEST_GATE ?= _06371_=OR2x2_ASAP7_75t_R
 
 equivalence-top-lp: $(LP_SRC)/applied $(EQ_TOP_SCRIPTS)
-	$(call logged,THREADS=$(EQ_TOP_THREADS) $(EQ_TOP) 1.5 $(LP)/rfc_top/6_final.v $(LP)/equivalence_top \
+	$(call logged,THREADS=$(EQ_TOP_THREADS) $(EQ_TOP) 1.6 $(LP)/rfc_top/6_final.v $(LP)/equivalence_top \
 		"$(addprefix $(LP_SRC)/,$(TOP_RTL))",$(LP)/logs/equivalence_top.log,equivalence-top-lp)
 	@tail -n 3 $(LP)/logs/equivalence_top.log
 
@@ -25,7 +20,7 @@ equivalence-top-lp: $(LP_SRC)/applied $(EQ_TOP_SCRIPTS)
 selftest-equivalence-top: $(LP_SRC)/applied $(EQ_TOP_SCRIPTS)
 	@mkdir -p $(LP)/logs
 	@echo "selftest-equivalence-top: log in $(LP)/logs/selftest_equivalence_top.log"
-	@THREADS=$(EQ_TOP_THREADS) $(EQ_TOP) 1.5 $(LP)/rfc_top/6_final.v $(LP)/equivalence_top_selftest \
+	@THREADS=$(EQ_TOP_THREADS) $(EQ_TOP) 1.6 $(LP)/rfc_top/6_final.v $(LP)/equivalence_top_selftest \
 		"$(addprefix $(LP_SRC)/,$(TOP_RTL))" --change-cell $(EQ_TOP_SELFTEST_GATE) \
 		> $(LP)/logs/selftest_equivalence_top.log 2>&1; status=$$?; \
 	tail -n 3 $(LP)/logs/selftest_equivalence_top.log; \
