@@ -43,9 +43,13 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.sha
 floorplan-top: $(TOP)/floorplan.odb
 
 # placement, scan chains, port buffers and legalization
+# Placement stops where either of the partition's views is missing, since the
+# top placed without them differs from the top placed with them.
 $(TOP)/placed.sha: FORCE | $(TOP)/floorplan.odb
+	@for view in $(TOP_PAIR_LIB_SLOW) $(TOP_PAIR_LIB_FAST); do \
+		[ -f $$view ] || { echo "place-top: no $$view, so make abstract-pair first"; exit 1; }; done
 	$(call stamp,$(TOP)/floorplan.odb $(TOP_COMMON) flow/top/place.tcl flow/common/scan_stitch.tcl \
-		flow/common/report.tcl $(wildcard $(TOP_PAIR_LIB_SLOW) $(TOP_PAIR_LIB_FAST)) \
+		flow/common/report.tcl $(TOP_PAIR_LIB_SLOW) $(TOP_PAIR_LIB_FAST) \
 		$(if $(BAND_KEEPOUT),flow/top/spare_plan.tcl))
 
 $(TOP)/placed.odb: $(TOP)/placed.sha
@@ -63,7 +67,7 @@ place-top: $(TOP)/placed.targets
 
 check-top: $(TOP)/placed.targets
 
-# spare cells (SPARES=1, release 1.3 on): laid into the free sites of the
+# spare cells (SPARES=1): laid into the free sites of the
 # placement, tied, clocked and scanned, and fixed, ahead of the trees.
 ifdef SPARES
 TOP_CTS_START = spares
@@ -92,7 +96,7 @@ $(TOP)/spares.targets: $(TOP)/spares.odb scripts/top_check_floorplan.tcl scripts
 # clock trunks and trees
 $(TOP)/cts.sha: FORCE | $(TOP)/$(TOP_CTS_START).targets
 	$(call stamp,$(TOP)/$(TOP_CTS_START).odb $(TOP_COMMON) flow/top/cts.tcl flow/common/report.tcl \
-		$(wildcard $(TOP_PAIR_LIB_SLOW) $(TOP_PAIR_LIB_FAST)))
+		$(TOP_PAIR_LIB_SLOW) $(TOP_PAIR_LIB_FAST))
 
 $(TOP)/cts.odb: $(TOP)/cts.sha
 	$(call logged,$(TOP_ENV) CTS_START=$(TOP_CTS_START) $(LAYOUT) flow/top/cts.tcl,$(TOP)/logs/cts.log,cts-top)
