@@ -1,8 +1,8 @@
 # Titicaca-RFC build
 
-# Where a release is built and where its sources stand. Release 1.2 runs this
+# Where a release is built and where its sources stand. Release 1.6 runs this
 # Makefile again in a folder of its own, on the patched sources and at its
-# speed grade's period (grade/grade1100.mk).
+# speed grade's period (lowpower/lowpower.mk).
 BUILD ?= build
 SRC ?=
 PAIR_CONFIG ?= rfc_pair
@@ -33,8 +33,8 @@ ci:
 # A stage's stamp holds the sums of its inputs and is rewritten only when
 # they change, so a stage is redone for a change of content, not of date.
 # Each make writes its sums to a file of its own and moves it in whole, so
-# that runs side by side that share a stamp (the flows of releases 1.2 and 1.3
-# on ECO 1's patched sources) never see a stamp half written or gone.
+# that runs side by side that share a stamp (two flows on one patched copy of
+# the sources) never see a stamp half written or gone.
 define stamp
 	@mkdir -p $(@D)
 	@new=$$(mktemp $@.XXXXXX) && { sha256sum $(1) > $$new \
@@ -43,8 +43,8 @@ define stamp
 endef
 
 # Settings of the flow that a build folder gives on make's command line
-# (release 1.5 on). They enter every stamp, so a stage is redone when they
-# change, and with none given the stamps are those of the earlier releases.
+# (release 1.6). They enter every stamp, so a stage is redone when they
+# change, and with none given the stamps are those of release 1.0.
 FLOW_SETTINGS = $(strip $(foreach name,SPARE_BALANCE RING_REGION TEST_MODE_STATIC BAND_KEEPOUT SETUP_REPAIR,\
 	$(if $($(name)),$(name)=$($(name)))))
 
@@ -152,7 +152,7 @@ $(PAIR)/%.targets: $(PAIR)/%.checked scripts/pair_check_floorplan.tcl flow/pair/
 
 place-pair: $(PAIR)/placed.targets
 
-# spare cells (SPARES=1, release 1.3 on): laid into the free sites of the
+# spare cells (SPARES=1): laid into the free sites of the
 # detailed placement, tied, clocked and scanned, and fixed. The clock tree
 # then starts from this stage.
 ifdef SPARES
@@ -314,15 +314,23 @@ FORCE:
 # project checks that the sign-off command does not make
 include scripts/checks.mk
 
-# Every release from its sources to GDS (RELEASES, all six unless given),
-# the sign-off command at each level, and the project's own checks on the
-# final netlists. A failure stops nothing after it, and the target fails at
-# the end. SIGNOFF_ARGS=--release holds every level to the release bars.
+# Release 1.0's final layouts, the frozen start of every later release. The
+# partition's views come first, since the top's placement needs them.
+.PHONY: frozen-start
+frozen-start:
+	$(MAKE) --no-print-directory abstract-pair
+	$(MAKE) --no-print-directory route-top
+
+# Each release of the build from its sources to GDS (RELEASES, release 1.6
+# unless given), the sign-off command at each level, and the project's own
+# checks on the final netlists. A failure stops nothing after it, and the
+# target fails at the end. SIGNOFF_ARGS=--release holds every level to the
+# release bars.
 SIGNOFF_CHECKS = check-xprop check-scan-pair check-scan-top check-slvt check-clocks check-flat check-selftest
 FINAL_NETLISTS = CHECK_PAIR_NETLIST=$(BUILD)/rfc_pair/6_final.v CHECK_TOP_NETLIST=$(BUILD)/rfc_top/6_final.v
 
 .PHONY: signoff
-RELEASES ?= 1.0 1.1 1.2 1.3 1.4 1.5
+RELEASES ?= 1.6
 signoff:
 	@status=0; \
 	if [[ " $(RELEASES) " == *" 1.0 "* ]]; then \
@@ -332,56 +340,19 @@ signoff:
 		$(MAKE) -k $(SIGNOFF_CHECKS) $(FINAL_NETLISTS) || status=1; \
 		echo "signoff: release 1.0 $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	fi; \
-	eco=0; \
-	if [[ " $(RELEASES) " == *" 1.1 "* ]]; then \
-		$(MAKE) signoff-pair-eco1 || eco=1; \
-		$(MAKE) abstract-pair-eco1 lef-pins-eco1 || eco=1; \
-		$(MAKE) signoff-top-eco1 || eco=1; \
-		$(MAKE) checks-eco1 selftest-lef-pins frozen-top-eco1 selftest-frozen-top || eco=1; \
-		$(MAKE) equivalence-pair-eco1 || eco=1; \
-		echo "signoff: release 1.1 $$( [ $$eco -eq 0 ] && echo PASS || echo FAIL)"; \
+	current=0; \
+	if [[ " $(RELEASES) " == *" 1.6 "* ]]; then \
+		$(MAKE) signoff-pair-lp || current=1; \
+		$(MAKE) lef-pins-lp || current=1; \
+		$(MAKE) signoff-top-lp || current=1; \
+		$(MAKE) checks-lp || current=1; \
+		$(MAKE) equivalence-pair-lp || current=1; \
+		$(MAKE) equivalence-top-lp selftest-equivalence-top || current=1; \
+		$(MAKE) check-lockstep selftest-lockstep check-read-use selftest-read-use selftest-power-table || current=1; \
+		$(MAKE) prove-survivors selftest-survivors || current=1; \
+		echo "signoff: release 1.6 $$( [ $$current -eq 0 ] && echo PASS || echo FAIL)"; \
 	fi; \
-	grade=0; \
-	if [[ " $(RELEASES) " == *" 1.2 "* ]]; then \
-		$(MAKE) signoff-pair-1100 || grade=1; \
-		$(MAKE) lef-pins-1100 || grade=1; \
-		$(MAKE) signoff-top-1100 || grade=1; \
-		$(MAKE) checks-1100 || grade=1; \
-		$(MAKE) equivalence-pair-1100 || grade=1; \
-		echo "signoff: release 1.2 $$( [ $$grade -eq 0 ] && echo PASS || echo FAIL)"; \
-	fi; \
-	spare=0; \
-	if [[ " $(RELEASES) " == *" 1.3 "* ]]; then \
-		$(MAKE) signoff-pair-spare || spare=1; \
-		$(MAKE) lef-pins-spare || spare=1; \
-		$(MAKE) signoff-top-spare || spare=1; \
-		$(MAKE) checks-spare || spare=1; \
-		echo "signoff: release 1.3 $$( [ $$spare -eq 0 ] && echo PASS || echo FAIL)"; \
-	fi; \
-	metal=0; \
-	if [[ " $(RELEASES) " == *" 1.4 "* ]]; then \
-		$(MAKE) signoff-pair-eco2 || metal=1; \
-		$(MAKE) lef-pins-eco2 || metal=1; \
-		$(MAKE) signoff-top-eco2 || metal=1; \
-		$(MAKE) checks-eco2 || metal=1; \
-		$(MAKE) equivalence-pair-eco2 || metal=1; \
-		$(MAKE) equivalence-top-eco2 || metal=1; \
-		$(MAKE) eco2-mutants selftest-eco2-mutants || metal=1; \
-		echo "signoff: release 1.4 $$( [ $$metal -eq 0 ] && echo PASS || echo FAIL)"; \
-	fi; \
-	power=0; \
-	if [[ " $(RELEASES) " == *" 1.5 "* ]]; then \
-		$(MAKE) signoff-pair-lp || power=1; \
-		$(MAKE) lef-pins-lp || power=1; \
-		$(MAKE) signoff-top-lp || power=1; \
-		$(MAKE) checks-lp || power=1; \
-		$(MAKE) equivalence-pair-lp || power=1; \
-		$(MAKE) equivalence-top-lp selftest-equivalence-top || power=1; \
-		$(MAKE) check-lockstep selftest-lockstep check-read-use selftest-read-use selftest-power-table || power=1; \
-		$(MAKE) prove-survivors selftest-survivors || power=1; \
-		echo "signoff: release 1.5 $$( [ $$power -eq 0 ] && echo PASS || echo FAIL)"; \
-	fi; \
-	exit $$((status | eco | grade | spare | metal | power))
+	exit $$((status | current))
 
 # Hand-off views: the GDS of both levels, the partition's abstract, the final
 # netlists, parasitics at each corner, one resolved SDC per level and mode,
@@ -399,8 +370,8 @@ HANDOFF_PAIR_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rfc_pair.$(co
 HANDOFF_TOP_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rfc_top.$(corner).spef)
 HANDOFF_PAIR_LIBS = $(foreach corner,$(PAIR_CORNERS),$(PAIR_VIEWS)/rfc_pair_$(corner).lib)
 
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-views handoff-check pin-orders selftest-handoff selftest-views selftest-pins
-handoff handoff-1.0 handoff-1.1 handoff-views handoff-check pin-orders selftest-handoff selftest-views selftest-pins: THREADS = 4
+.PHONY: handoff handoff-1.0 handoff-views handoff-check pin-orders selftest-handoff selftest-views selftest-pins
+handoff handoff-1.0 handoff-views handoff-check pin-orders selftest-handoff selftest-views selftest-pins: THREADS = 4
 
 # parasitics at each corner, by the flow's extraction
 $(HANDOFF_PAIR_SPEF) &: $(PAIR)/6_final.odb scripts/handoff_spef.tcl
@@ -428,8 +399,7 @@ $(HANDOFF_TABLES)/rfc_pair_views.rst: $(HANDOFF_PAIR_LIBS) scripts/view_arcs.py 
 	@mkdir -p $(@D)
 	$(VIEW_ARCS) --libs $(HANDOFF_PAIR_LIBS) --out $@
 
-# RELEASE=1.1 builds the views of ECO 1 instead (eco/eco1.mk), and RELEASE=1.2
-# those of the speed grade (grade/grade1100.mk).
+# RELEASE=1.6 builds the views of release 1.6 instead (lowpower/lowpower.mk).
 RELEASE ?= 1.0
 
 handoff: handoff-$(RELEASE)
@@ -576,22 +546,12 @@ bus-plan: buses-top scripts/bus_table.py
 	python3 scripts/bus_table.py --func $(TOP)/reports/buses.func.tsv --shift $(TOP)/reports/buses.shift.tsv \
 		--run $(HANDOFF_TOP_RUN) --partition-def $(PAIR)/6_final.def --out $(HANDOFF_TABLES)/buses.rst
 
-# ECO 1 of release 1.1, on release 1.0's databases
-include eco/eco1.mk
-
-# release 1.2, the speed grade of 1,100 MHz
-include grade/grade1100.mk
-include grade/spare1100.mk
-
-# ECO 2 of release 1.4, on release 1.3's databases
-include eco/eco2.mk
-include eco/eco2_bench.mk
-
-# Release 1.5: release 1.4's function laid out anew at lower power
+# Release 1.6: release 1.5's design with the step schedule mended, laid out
+# anew
 include lowpower/lowpower.mk
 
-# Release 1.5.1: the top's own equivalence proof of releases 1.4 and 1.5
+# the top's own equivalence proof of release 1.6
 include tools/equivalence_top.mk
 
-# Proofs of release 1.5's mutant survivors
+# proofs of the mutant survivors
 include verify/survivors.mk

@@ -11,7 +11,7 @@ READ_USE_JOBS ?= 1
 check-read-use selftest-read-use: THREADS = 1
 
 READ_USE_RUN = python3 scripts/read_use.py --src $(LP_SRC) --bind tests/read_use/read_use_bind.sv \
-	--design designs/rfc_pair_lp.json --simulator "$(SIMULATOR)" --period-ps $(GRADE1100_PERIOD_PS) \
+	--design designs/rfc_pair_lp.json --simulator "$(SIMULATOR)" --period-ps $(LP_PERIOD_PS) \
 	--jobs $(READ_USE_JOBS)
 
 # The bench's runs with the assertions bound into every partition. Sign-off's

@@ -70,81 +70,36 @@ fi
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# Check the lock, the design and the bench at both levels, side by side on
-# seven eighths of the jobs each
+# Make the patched copy of the sources, then check the lock, the design, the
+# bench, the mutants and coverage at both levels, side by side on seven
+# eighths of the jobs each
+step "sources" make lp-sources
 side_jobs=$(( jobs * 7 / 8 ))
 side_by_side \
-    "function rfc_pair" "signoff_partial build/ci/pair_function.log signoff/rfc_pair.toml -j ${side_jobs} \
+    "function rfc_pair_lp" "signoff_partial build/ci/pair_function.log signoff/rfc_pair_lp.toml -j ${side_jobs} \
         --only lock,design,bench,mutants,coverage --out build/ci/signoff_pair_function" \
-    "function rfc_top" "signoff_partial build/ci/top_function.log signoff/rfc_top.toml -j ${side_jobs} \
+    "function rfc_top_lp" "signoff_partial build/ci/top_function.log signoff/rfc_top_lp.toml -j ${side_jobs} \
         --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_function"
-
-# Release 1.1: the patched copy of the sources, and the lock, design and
-# bench of its two configurations, side by side
-step "sources eco1" make eco1-sources
-side_by_side \
-    "function rfc_pair_eco1" "signoff_partial build/ci/pair_eco1_function.log signoff/rfc_pair_eco1.toml \
-        -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_pair_eco1_function" \
-    "function rfc_top_eco1" "signoff_partial build/ci/top_eco1_function.log signoff/rfc_top_eco1.toml \
-        -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_top_eco1_function"
-
-# Release 1.2: the lock, design and bench of both speed-grade configurations,
-# on the same patched sources
-side_by_side \
-    "function rfc_pair_1100" "signoff_partial build/ci/pair_1100_function.log signoff/rfc_pair_1100.toml \
-        -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_pair_1100_function" \
-    "function rfc_top_1100" "signoff_partial build/ci/top_1100_function.log signoff/rfc_top_1100.toml \
-        -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_top_1100_function"
-
-# Release 1.3: the lock and design of both configurations with spares,
-# which share release 1.2's bench. The lock alone judges nothing where the
-# checkout has no lock beside it, and such a run fails.
-side_by_side \
-    "design rfc_pair_spare" "signoff_partial build/ci/pair_spare_design.log signoff/rfc_pair_spare.toml \
-        -j ${side_jobs} --only lock,design --out build/ci/signoff_pair_spare_design" \
-    "design rfc_top_spare" "signoff_partial build/ci/top_spare_design.log signoff/rfc_top_spare.toml \
-        -j ${side_jobs} --only lock,design --out build/ci/signoff_top_spare_design"
-
-# Release 1.4: the copy of the sources with ECO 2's patches after ECO 1's,
-# and the lock, design and bench of both ECO 2 configurations, side by side
-step "sources eco2" make eco2-sources
-side_by_side \
-    "function rfc_pair_eco2" "signoff_partial build/ci/pair_eco2_function.log signoff/rfc_pair_eco2.toml \
-        -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_pair_eco2_function" \
-    "function rfc_top_eco2" "signoff_partial build/ci/top_eco2_function.log signoff/rfc_top_eco2.toml \
-        -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_top_eco2_function"
-
-# Release 1.5: the copy of the sources with the clock gates after ECO 2's
-# patches, and the lock, design and bench of both lp configurations
-step "sources lp" make lp-sources
-side_by_side \
-    "function rfc_pair_lp" "signoff_partial build/ci/pair_lp_function.log signoff/rfc_pair_lp.toml \
-        -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_pair_lp_function" \
-    "function rfc_top_lp" "signoff_partial build/ci/top_lp_function.log signoff/rfc_top_lp.toml \
-        -j ${side_jobs} --only lock,design,bench --out build/ci/signoff_top_lp_function"
 step "lockstep" make check-lockstep selftest-lockstep
 step "read use" make check-read-use selftest-read-use
 
-# The project's own checks that need no layout: reset X on the RTL, and the
-# self-tests of the reset-X and SLVT checks on their bad inputs
-step "own checks" make check-xprop-rtl selftest-xprop selftest-slvt
+# The project's own checks that need no layout: reset X on the patched RTL,
+# and the self-tests of the reset-X and SLVT checks on their bad inputs
+step "own checks" make ci-xprop-lp selftest-xprop selftest-slvt
 
-# Run the partition through global placement
-step "flow rfc_pair" make ci-pair THREADS="${jobs}"
-
-# Run release 1.3's partition through its spare stage and the spare rules,
-# with the rules' self-test
-step "spares rfc_pair" make ci-spare THREADS="${jobs}"
+# Run the partition through global placement and its spare stage, with the
+# spare rules and their self-test
+step "flow rfc_pair" make ci-lp THREADS="${jobs}"
 
 # Prove the last netlist equal to the RTL
-step "equivalence rfc_pair" make equivalence-pair THREADS="${jobs}"
+step "equivalence rfc_pair" make equivalence-pair-lp THREADS="${jobs}"
 
 # Hold each level's constraints to the limits early
-step "early rfc_pair" signoff_partial build/ci/pair_early.log signoff/rfc_pair.toml -j "${jobs}" \
-    --early build/rfc_pair/global_place.def --out build/ci/signoff_pair_early
-step "synthesis rfc_top" make synth-top THREADS="${jobs}"
-step "early rfc_top" signoff_partial build/ci/top_early.log signoff/rfc_top.toml -j "${jobs}" \
-    --early build/synth/rfc_top/rfc_top.v --out build/ci/signoff_top_early
+step "early rfc_pair" signoff_partial build/ci/pair_early.log signoff/rfc_pair_lp.toml -j "${jobs}" \
+    --early build/lp/rfc_pair/global_place.def --out build/ci/signoff_pair_early
+step "synthesis rfc_top" make synth-top-lp THREADS="${jobs}"
+step "early rfc_top" signoff_partial build/ci/top_early.log signoff/rfc_top_lp.toml -j "${jobs}" \
+    --early build/lp/synth/rfc_top/rfc_top.v --out build/ci/signoff_top_early
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"

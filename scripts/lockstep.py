@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lockstep check of the gated partition against release 1.4"""
+"""Lockstep check of the gated partition against the ungated one"""
 
 import argparse
 import os
@@ -196,8 +196,8 @@ def judge(result):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--new", required=True, help="patched copy of release 1.5 (build/lp/src)")
-    parser.add_argument("--old", required=True, help="patched copy of release 1.4 (build/eco2/src)")
+    parser.add_argument("--new", required=True, help="patched copy with the clock gates (build/lp/src)")
+    parser.add_argument("--old", required=True, help="patched copy without them (build/lockstep/src)")
     parser.add_argument("--out", required=True, help="work folder, emptied first")
     parser.add_argument("--simulator", required=True, help="the simulator's command (SIMULATOR in tools/tools.mk)")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4])
@@ -206,7 +206,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="seeds run at once")
     parser.add_argument("--limit", type=int, default=600, help="seconds a seed may take")
     parser.add_argument("--edit", nargs=3, metavar=("FILE", "OLD", "NEW"),
-                        help="one edit of the release 1.5 copy, which must then fail (self-test)")
+                        help="one edit of the gated copy, which must then fail (self-test)")
     arguments = parser.parse_args()
 
     simulator = shlex.split(arguments.simulator)
@@ -216,22 +216,22 @@ def main():
         fail(f"missing bench {BENCH}")
     for root in (arguments.new, arguments.old):
         if not os.path.isfile(os.path.join(root, "applied")):
-            fail(f"{root} holds no patched copy (make lp-sources eco2-sources)")
+            fail(f"{root} holds no patched copy (make check-lockstep makes both)")
     out = os.path.abspath(arguments.out)
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(out)
 
-    # Copy release 1.5, and make the self-test's edit in the copy
+    # Copy the gated partition, and make the self-test's edit in the copy
     new_files = copy_sources(arguments.new, os.path.join(out, "r15"), partition_files(arguments.new))
-    say(f"release 1.5: {len(new_files)} files from {arguments.new}")
+    say(f"gated: {len(new_files)} files from {arguments.new}")
     if arguments.edit:
         break_copy(os.path.join(out, "r15"), *arguments.edit)
-        say(f"release 1.5 copy edited in {arguments.edit[0]}: '{arguments.edit[1]}' to '{arguments.edit[2]}'")
+        say(f"gated copy edited in {arguments.edit[0]}: '{arguments.edit[1]}' to '{arguments.edit[2]}'")
 
-    # Copy release 1.4 with its modules renamed, so that both elaborate together
+    # Copy the ungated partition with its modules renamed, so that both elaborate together
     old_files = copy_sources(arguments.old, os.path.join(out, "r14"), partition_files(arguments.old))
     renamed = rename_modules(old_files, PREFIX)
-    say(f"release 1.4: {len(old_files)} files from {arguments.old}, {len(renamed)} modules renamed to {PREFIX}*")
+    say(f"ungated: {len(old_files)} files from {arguments.old}, {len(renamed)} modules renamed to {PREFIX}*")
     clash = defined_modules(new_files) & defined_modules(old_files)
     if clash or f"{PREFIX}rfc_pair" not in defined_modules(old_files):
         fail(f"the two copies do not elaborate apart: {' '.join(sorted(clash)) or 'no ' + PREFIX + 'rfc_pair'}")

@@ -104,7 +104,7 @@ module lockstep_tb;
   wire [7:0]  r14_ring_out_data;
   wire        r14_ring_out_frame;
 
-  // release 1.5, with the clock gates
+  // gated partition
   rfc_pair u_r15 (
     .clk             (clk),
     .ring_clk        (ring_clk),
@@ -133,7 +133,7 @@ module lockstep_tb;
     .ring_out_frame  (r15_ring_out_frame)
   );
 
-  // release 1.4
+  // ungated partition
   r14_rfc_pair u_r14 (
     .clk             (clk),
     .ring_clk        (ring_clk),
@@ -270,7 +270,7 @@ module lockstep_tb;
 
   // Compare every port at every edge of both clocks
   function automatic void differ(string port, string gated, string plain, ref string differences [$]);
-    differences.push_back($sformatf("%s release 1.5 %s, release 1.4 %s", port, gated, plain));
+    differences.push_back($sformatf("%s gated %s, ungated %s", port, gated, plain));
     port_mismatches[port]++;
   endfunction
 
@@ -534,7 +534,7 @@ module lockstep_tb;
     end
   end
 
-  // Count the cases met at the core side of release 1.5
+  // Count the cases met at the core side of the gated partition
   always @(negedge clk) begin
     if (u_r15.coefficient_start === 1'b1) begin
       coefficient_served[u_r15.coefficient_index][u_r15.coefficient_write]++;
