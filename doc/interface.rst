@@ -114,7 +114,10 @@ reset to 0. For each valid common-mode sample:
    ref  = sat8((dc * GAIN_r + 8) >>> 4)          sat8 limits to -128 to 127
 
 ``>>>`` is an arithmetic shift, which rounds toward minus infinity. ``GAIN_r``
-is unsigned, so a gain of 16 is unity. ``M`` holds its value for an invalid
+is unsigned, so a gain of 16 is unity. A write of ``GAIN_r`` takes effect at
+one ``clk`` edge within its completion window, and a common-mode sample that
+the partition captures at edge 1 is scaled with the ``GAIN_r`` value held
+after edge 3. ``M`` holds its value for an invalid
 sample, and the reference is then invalid too.
 
 ``DC_SHIFT.DC_HOLD`` (bit 4, release 1.4 and later) stops the tracking of every
@@ -158,7 +161,8 @@ so a coefficient copy of 512 cancels an interference equal to the reference,
 in differential units. ``y(t)`` leaves on ``eqP_sample`` at
 edge 11 of ``d(t)``, with ``eqP_sample_valid`` equal to the valid of ``d(t)``.
 The data path runs every cycle: ``eqP_sample`` follows the formula whether or
-not the sample is valid, once the pipeline holds known values.
+not the sample is valid, with ``d(t)`` the value on ``adcP_diff``, once the
+pipeline holds known values.
 
 Which coefficients a sample uses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,7 +292,7 @@ data on ``adcP_diff``           PAM-4, symbols -3, -1, 1 and 3 times 64
 slicer levels on ``eqP_sample`` -768, -256, 256 and 768, thresholds at -512, 0 and 512
 noise on ``adcP_diff``          uniform integer, -2 to 2
 ``adcP_cm``                     uniform integer, -100 to 100, valid every cycle
-coupling                        reference r reaches pair P at lag (P + r) mod 4 with gain G(P, r)
+coupling                        x_r(t), the conditioned reference r, reaches pair P at lag (P + r) mod 4 with gain G(P, r)
 ``GAIN_r`` and ``DC_SHIFT``     16 and 6, the reset values
 ``DELAY`` and round trip        0, 23, 64 and 128 for pairs 0 to 3
 step schedule                   ``STEP_INIT_P`` 7, ``STEP_FINAL_P`` 4, ``STEP_PERIOD_P`` 999
@@ -377,8 +381,9 @@ has one access in progress at most. A frame that asks for an access is refused,
 and has no effect, when the previous access is still in progress at the
 ``ring_clk`` edge that takes in the frame's byte 7, the edge at which its own
 access would start. The previous access is in progress until the node has
-seen the core side's answer and the handshake has returned to idle, about
-three ``ring_clk`` edges after the answer. PENDING gives the state of the
+recorded the core side's answer and the handshake has returned to idle two
+``ring_clk`` edges later, so a frame whose byte 7 comes 15 or more
+``ring_clk`` cycles after byte 6 of the previous access is never refused. PENDING gives the state of the
 answer as byte 3 left, so a frame can show PENDING and still be served, with
 REFUSED clear.
 
@@ -461,7 +466,12 @@ Writing ``STEP_CTRL_P`` with bit 0 set loads the current step with
 ``STEP_INIT_P`` and starts the schedule when the two ends differ. When they are
 equal the step is loaded and the schedule stays stopped. While it
 runs, the current step moves one toward ``STEP_FINAL_P`` every
-``STEP_PERIOD_P + 1`` cycles, and the schedule stops when it arrives. Writing
+``STEP_PERIOD_P + 1`` cycles, and the schedule stops when it arrives. A write
+of ``STEP_FINAL_P`` or ``STEP_PERIOD_P`` while the schedule runs is used from
+the next cycle: the next move comes ``STEP_PERIOD_P + 1`` cycles after the
+last move or the start, or at once where more have passed, and goes toward
+the new ``STEP_FINAL_P``. A schedule whose step already equals the new
+``STEP_FINAL_P`` stops at that move without changing the step. Writing
 bit 0 as 0 stops the schedule and keeps the current step. A start while running
 restarts from ``STEP_INIT_P``. The current step is pair P's step ``s``. It is
 0 after a core reset, which freezes adaptation.
@@ -510,7 +520,8 @@ K2 is K1 + 1, K3 is K1 + 2, Q2 is Q1 + 1 and Q3 is Q1 + 2 below. A core reset
 alone:
 
 - returns every core register of the top and the partitions to its reset value,
-  stops a capture and the step schedules, and sets every step to 0;
+  stops a capture and keeps the capture RAM's content, stops the step
+  schedules, and sets every step to 0;
 - clears the coefficient RAM and the copies by a sweep that writes word 0 to
   word ``2 x TAPS - 1`` at edges C3 to C3 + 2 x TAPS - 1, while zeros are
   shifted through the filter's tap lines;
@@ -549,7 +560,8 @@ Ring registers take their reset values up to Q2 and run from Q3. A ring reset
 alone clears only the ring transport: the bytes in flight, each node's frame
 state, read buffer and status. Configuration, coefficients and the sample path
 keep running. An access that a node had started still completes in the core,
-or not at all, never in part. The node starts no new access until the core has
+or not at all, never in part. Its read data never reaches the read buffer,
+which stays 0 until a read started after the reset completes. The node starts no new access until the core has
 finished the old one. A frame arriving in that time is refused. ``ring_in_*``
 accepts a frame whose byte 0 is sampled at Q3 or later.
 
