@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=core_reset",
       "+test=ring_reset +then=capture",
-      "+test=ring",
+      "+test=ring +then=step_writes",
       "+test=coef",
       "+test=gaps +then=hold_resets",
       "+test=reset_phase",

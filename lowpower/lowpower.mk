@@ -14,7 +14,7 @@
 LP = build/lp
 LP_SRC = $(LP)/src
 LP_PATCHES = eco/eco1_rtl.patch eco/eco1_tb.patch eco/eco2_rtl.patch eco/eco2_tb.patch lowpower/gated_clocks.patch \
-	fixes/step_period_rtl.patch
+	fixes/step_period_rtl.patch fixes/step_period_tb.patch
 LP_TABLES = doc/tables/1.6
 # The partition keeps release 1.0's outline (core and die in um).
 LP_PERIOD_PS = 909
