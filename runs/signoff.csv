@@ -195,19 +195,19 @@ rfc_top_lp,bench_loop_residual_peak,20
 rfc_top_lp,bench_loop_settle_samples,2816
 rfc_top_lp,bench_pair_samples_per_cycle,1
 rfc_top_lp,bench_sample_latency_cycles,11
-rfc_top_lp,cell_area_um2,1085.8
+rfc_top_lp,cell_area_um2,1112.56
 rfc_top_lp,core_area_um2,31793.7
 rfc_top_lp,die_area_um2,31931.4
 rfc_top_lp,excepted_endpoints,384
 rfc_top_lp,exceptions,13
-rfc_top_lp,hold_slack_ns,0.009312
+rfc_top_lp,hold_slack_ns,0.007495
 rfc_top_lp,max_delays_ns,1.909
 rfc_top_lp,period_ns,0.909
 rfc_top_lp,power_mw,67.7408
-rfc_top_lp,setup_slack_ns,0.006417
-rfc_top_lp,synth_cells,5624
+rfc_top_lp,setup_slack_ns,0.015375
+rfc_top_lp,synth_cells,5601
 rfc_top_lp,timed_endpoints,5937
-rfc_top_lp,wire_length_um,71472.6
+rfc_top_lp,wire_length_um,72090
 rfc_top_spare,bench_error_latency_cycles,3
 rfc_top_spare,bench_loop_residual_ms,55.8
 rfc_top_spare,bench_loop_residual_peak,20
