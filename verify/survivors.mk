@@ -1,4 +1,4 @@
-# Proofs of release 1.5's mutant survivors
+# Proofs of the mutant survivors
 
 .PHONY: prove-survivors selftest-survivors
 

@@ -49,6 +49,15 @@ MUTANTS = {
         "change": ("u_cfg_port.start inverted as the condition of 'if (start) begin', "
                    "in the logic of u_cfg_port.bus_addr"),
     },
+    "top-3": {
+        "file": "rtl/top/rfc_step_schedule.sv",
+        "old": "      step    <= 4'd0;\n      running <= 1'b0;\n",
+        "new": ("      step    <= 4'd0;\n"
+                "      running <= start ? (step_init != step_final) : stop ? 1'b0 : "
+                "move ? (step_next != step_final) : running;\n"),
+        "change": ("u_cfg_port.u_request_sync.reset_n stuck at 1 in 'if (!reset_n) begin', "
+                   "in the logic of u_step2.running"),
+    },
     "top-93": {
         "file": "rtl/pair/rfc_lms.sv",
         "old": "assign read_enable  = move | fetch;",
@@ -117,6 +126,16 @@ SELFTESTS = {
         "ring_half": 1,
         "change": "the survivor with ring_clk at the rate of clk",
         "step": "comparison",
+    }],
+    "top-3": [{
+        "file": "rtl/top/rfc_step_schedule.sv",
+        "old": "      step    <= 4'd0;\n",
+        "new": "      step    <= 4'd1;\n",
+        "change": "reset value of the step changed to 1",
+    }, {
+        "survivor": True,
+        "defines": ["SHORT_RESET"],
+        "change": "the survivor with a core reset of one edge",
     }],
     "top-93": [{
         "file": "rtl/pair/rfc_lms.sv",
@@ -193,6 +212,17 @@ CASES = {
         "steps": ["comparison"],
         "sources": PAIR_SOURCES,
         "cut": [],
+    },
+    "top-3": {
+        "level": "rfc_step_schedule",
+        "kind": "miter",
+        "harness": "step_reset.sv",
+        "held": "a core reset of two edges or more",
+        "top": "step_reset",
+        "sources": ["rtl/top/rfc_step_schedule.sv"],
+        "multiclock": False,
+        "depth": 4,
+        "selftest_depth": 12,
     },
     "top-93": {
         "level": "rfc_lms",
