@@ -345,7 +345,7 @@ signoff:
 		$(MAKE) signoff-pair-lp || current=1; \
 		$(MAKE) lef-pins-lp || current=1; \
 		$(MAKE) signoff-top-lp || current=1; \
-		$(MAKE) checks-lp || current=1; \
+		$(MAKE) checks-lp check-selftest-lp || current=1; \
 		$(MAKE) equivalence-pair-lp || current=1; \
 		$(MAKE) equivalence-top-lp selftest-equivalence-top || current=1; \
 		$(MAKE) check-lockstep selftest-lockstep check-read-use selftest-read-use selftest-power-table || current=1; \

@@ -9,7 +9,8 @@
 # set and with the top's setup repair limited to paths that miss its margin.
 
 .PHONY: lp-sources flow-lp signoff-pair-lp signoff-top-lp checks-lp spares-final-lp lef-pins-lp \
-	equivalence-pair-lp handoff-1.6 picture-lp ci-lp ci-xprop-lp synth-top-lp spare-table-lp
+	equivalence-pair-lp handoff-1.6 picture-lp ci-lp ci-xprop-lp synth-top-lp spare-table-lp \
+	check-selftest-lp
 
 LP = build/lp
 LP_SRC = $(LP)/src
@@ -77,6 +78,13 @@ checks-lp: $(LP_SRC)/applied selftest-spares spares-final-lp
 		CHECK_TOP_NETLIST=$(LP)/rfc_top/6_final.v \
 		CHECK_PAIR_STITCH_LOG=$(LP)/rfc_pair/logs/spares.log \
 		CHECK_TOP_STITCH_LOG=$(LP)/rfc_top/logs/spares.log
+
+# Each own check's self-test on bad copies of release 1.6's layouts and
+# sign-off runs; the reset-X check's on release 1.0's RTL.
+check-selftest-lp: $(LP_SRC)/applied
+	$(MAKE) --no-print-directory check-selftest CHECKS=$(LP)/checks CHECK_PAIR_NETLIST=$(LP)/rfc_pair/6_final.v \
+		CHECK_PAIR_STITCH_LOG=$(LP)/rfc_pair/logs/spares.log CHECK_PRECTS_DEF=$(LP)/rfc_pair/spares.def \
+		CHECK_PAIR_SIGNOFF=build/signoff/rfc_pair_lp CHECK_TOP_SIGNOFF=build/signoff/rfc_top_lp
 
 # The abstract keeps release 1.0's pins, shape for shape.
 lef-pins-lp: $(PAIR_VIEWS)/rfc_pair.lef
