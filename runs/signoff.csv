@@ -203,7 +203,7 @@ rfc_top_lp,exceptions,13
 rfc_top_lp,hold_slack_ns,0.007495
 rfc_top_lp,max_delays_ns,1.909
 rfc_top_lp,period_ns,0.909
-rfc_top_lp,power_mw,67.7408
+rfc_top_lp,power_mw,67.8997
 rfc_top_lp,setup_slack_ns,0.015375
 rfc_top_lp,synth_cells,5601
 rfc_top_lp,timed_endpoints,5937
