@@ -1187,7 +1187,7 @@ the new phase on. The survivor proofs of the same release gave DR-73.
      - The top's step schedule compared its cycle count for equality with
        ``STEP_PERIOD_P``. With ``STEP_PERIOD_1`` lowered from 400 to 3 at step
        11, about 100 cycles into the period, the next step came about 65,536
-       cycles late, when the 16-bit count had wrapped (releases 1.0 to 1.5.1).
+       cycles late, when the 16-bit count had wrapped.
      - The schedule moves once the count reaches the period (release 1.6), so
        a period written below the count moves the step at once. The
        interface document states the rule for writes of ``STEP_FINAL_P`` and

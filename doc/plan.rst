@@ -1339,12 +1339,13 @@ partition and its leaves are already 24 sinks each), hold buffers (0.3 mW of
 repair buffers of every kind in the partition), and clock gates on registers
 that load with most valid samples or errors, where a gate saves little.
 
-Layout of release 1.5
-~~~~~~~~~~~~~~~~~~~~~
+Layout of releases 1.5 and 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The flow is release 1.3's with spares, in ``build/lp``, with these settings
 on make's command line (``lowpower/lowpower.mk``), each of which enters every
-stage's stamp:
+stage's stamp. Release 1.6 lays out its copy of the sources, with the step
+schedule's mend, in the same way:
 
 .. list-table::
    :header-rows: 1

@@ -2,9 +2,10 @@ Titicaca-RFC releases
 =====================
 
 Each release below names its commit and the clean rebuild that its figures
-come from. The README gives the targets and results of releases 1.0 and 1.4
-side by side, and the section "Figures of releases 1.1 to 1.3" below those of
-the releases between them.
+come from. The README gives the targets and results of releases 1.0 and 1.6
+side by side, and the sections "Figures of release 1.5", "Figures of release
+1.4" and "Figures of releases 1.1 to 1.3" below those of the releases between
+them.
 
 Release 1.0
 -----------
@@ -533,6 +534,173 @@ when the top is placed (README, "What is closed and what is open"); the
 stamp of a patched copy was shared by flows side by side, which commit
 f9ac940, after the release, gives a file of its own per make, with no stamp's
 content changed.
+
+Release 1.6
+-----------
+
+Release 1.6 mends the top's step schedule (DR-80; run record of
+step_schedule). The schedule now compares its cycle count with
+``STEP_PERIOD_P`` by ``>=`` (``fixes/step_period_rtl.patch`` after the patches
+of release 1.5), so a period written below the count moves the step at once.
+The integration notes (section "Release 1.6") say which earlier releases
+hold the step instead and what software must do on them, and the interface
+document states how a running schedule takes writes of ``STEP_FINAL_P`` and
+``STEP_PERIOD_P``. The bench's new case ``step_writes``
+(``fixes/step_period_tb.patch``) checks such writes to the edge, and fails on
+release 1.5's RTL.
+
+The partition's RTL is release 1.5's, and its layout came out byte for byte
+(``3e9b3dc8``). The top was laid out anew with the settings of release 1.5
+(``eb14fde5``) and keeps release 1.0's outline and pins. The configurations
+``rfc_pair_lp`` and ``rfc_top_lp`` and the build folder ``build/lp`` now
+carry release 1.6, as they carry release 1.5 at commit 36521d1. The build now
+carries releases 1.0 and 1.6 alone. Releases 1.1 to 1.5.1 are built and
+signed off at commit 36521d1, whose makefiles include ECO 1's stage, ECO 2's
+metal-only change, the spare trial and the flows of releases 1.2 to 1.4.
+
+Release 1.6 is commit f23021f. Run release-1.6 rebuilt it in a clean clone
+with an empty HOME and sign-off 1.6d, with ``make signoff
+SIGNOFF_ARGS=--release``, and gave:
+
+- ``rfc_pair_lp`` and ``rfc_top_lp``: SIGNOFF PASS with the release bars, 30
+  checks each. Power at the workload is 14.447 and 67.900 mW, setup +39.2
+  and +15.4 ps, hold +5.6 and +7.5 ps.
+- The project's own checks, each passing: reset X, scan shift, SLVT share,
+  clock trees, flat timing in both modes at SS and FF, the spare rules, each
+  check's self-test, the abstract's pins, equivalence of the partition and
+  of the top, lockstep, read use and the survivor proofs. The run record of
+  step_schedule quotes them.
+- The final DEFs ``3e9b3dc8`` and ``eb14fde5``, and release 1.0's
+  ``824a4768`` and ``f7166ea5`` as the frozen start.
+
+``make handoff RELEASE=1.6`` builds the views of both levels into
+``build/lp/handoff``, with the tables of views, pin orders, spares and power
+under ``doc/tables/1.6``.
+
+Closed and open in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Closed: the step schedule's stall of DR-80, with a bench case that checks
+  writes of a running schedule's registers to the edge, and the seven gaps of
+  the interface document that a reader of the ports had to guess. The top's
+  placement now stops where the partition's views are missing, so release
+  1.0's top always comes out as ``f7166ea5``.
+- Open: the top's SLVT share rose from 3.2% to 14.4% through the setup
+  repair on global routes (run record of step_schedule), within the limit of
+  35%. The new survivor 3 is proved equal to the RTL under a core reset of
+  two edges or more, and remains a survivor, as do the six of release 1.5.
+- The items open in releases 1.0 to 1.5.1 stay open.
+
+Figures of release 1.5
+----------------------
+
+The column comes from run release-1.5 and the whole sign-off of each level on
+it, the partition's figure first where the levels differ. Run release-1.5.1
+rebuilt the same layouts and read the same figures. It stood in the README
+until release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 38 12
+
+   * - Target
+     - Limit
+     - Release 1.5, partition and top
+     - Met
+   * - run
+     -
+     - release-1.5
+     -
+   * - setup at SS, 0.63 V, 100 C
+     - 1.0 GHz (1.1 GHz in release 1.5), 0 ps or better
+     - +39.2 ps, +6.4 ps at 909 ps
+     - yes
+   * - hold at FF
+     - 0 ps or better
+     - +5.6 ps, +9.3 ps
+     - yes
+   * - flat timing across both levels, func and shift at SS and FF
+     - 0 ps or better
+     - setup +13.3, hold +5.6 ps; across the boundary +66.0, +15.2 ps
+     - yes
+   * - sample latency
+     - at most 18 cycles
+     - 11 on the RTL and both netlists
+     - yes
+   * - error latency
+     - at most 7 cycles
+     - 3 on the RTL and both netlists
+     - yes
+   * - throughput
+     - 1 sample per pair a cycle
+     - 1.000 on the RTL and both netlists
+     - yes
+   * - closed-loop convergence (``converge`` run)
+     - residual mean square at most 150 within 5,120 samples
+     - 55.8 after 2,816 samples on the RTL; ``converge``,
+       ``converge_inverted`` and ``adapt_hold`` pass on both netlists
+     - yes
+   * - static IR drop per rail at 0.7 V
+     - 0.6% partition, 1.4% top
+     - 0.18% (1.3 mV); 0.64% VDD (4.5 mV), 0.47% VSS (3.3 mV)
+     - yes
+   * - die area (outline at RTL freeze)
+     - 4,024 and 31,932 um2
+     - the outlines of release 1.0 (frozen check)
+     - yes
+   * - placed cells and SRAM macros
+     - about 115,000 cells and 10 macros (estimate)
+     - without spares 11,217 cells each, 7,414 in the top, 52,282 in the
+       block; with them 11,525, 7,700 and 53,800
+     - see below
+   * - partition utilization
+     - 54%
+     - 54.7% without spares, 55.8% with them (53.2% at placement)
+     - yes
+   * - channels between partitions
+     - at most 12 um
+     - 4.428 um
+     - yes
+   * - SLVT share per level
+     - at most 35%
+     - 13.4%, 3.2%
+     - yes
+   * - scan chain length
+     - at most 500 flops
+     - 357, spare flops included
+     - yes
+   * - spare cells (plan document, section "Spare cells")
+     -
+     - 308 in 14 clusters, 2.7% of the partition's cells; 286 in 11
+       clusters, 3.9% of the top's; every cell within 14.7 um and 50.9 um of
+       a cluster, where the plan allows 15 and 55 um
+     -
+   * - power at the workload, TT (goal of release 1.5)
+     - 18.2 mW and 82.1 mW in release 1.5
+     - 14.45 mW, 67.74 mW with the partitions (release 1.4: 19.38 and
+       87.40 mW)
+     - yes
+   * - power of the partition by group (``doc/tables/1.5/power_pair.rst``)
+     -
+     - regfiles 7.454 (est.), product tree 2.612, clock tree 1.169, tap
+       lines 1.121, LMS read-modify-write 0.644, reference delay line 0.418,
+       coefficient copies 0.298, error path 0.256, adder tree 0.240,
+       register ring 0.190, spares and other 0.045 mW
+     -
+   * - power of the top by group (``doc/tables/1.5/power_top.rst``)
+     -
+     - partitions 57.789 (est.), capture RAMs 6.258 (est.), buses and
+       repeaters 1.265, DC lanes 1.117, clock tree 0.794, register block
+       0.430, capture, spares and other 0.088 mW
+     -
+   * - uncertainty and OCV
+     - 30 ps setup, 10 ps hold, 5%
+     - in both levels' SDC, held by sign-off's sdc check
+     - yes
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, SIGNOFF PASS
+     - yes
 
 Figures of release 1.4
 ----------------------

@@ -75,3 +75,10 @@ release-1.6a,rfc_top_lp,signoff shift,273.6,,7.5,58.68,8031,1112.6,,0
 release-1.6a,rfc_top,placed,-26.0,-26.0,-6.0,8.63,6928,973.0,,
 release-1.6a,rfc_top,repaired,16.0,0.0,6.7,9.79,8011,1110.6,0,
 release-1.6a,rfc_top,6_final,18.9,0.0,7.6,9.81,8031,1112.6,0,0
+release-1.6,rfc_top,placed,-26.0,-26.0,-6.0,8.63,6928,973.0,,
+release-1.6,rfc_top,repaired,16.0,0.0,6.7,9.79,8011,1110.6,0,
+release-1.6,rfc_top,6_final,18.9,0.0,7.6,9.81,8031,1112.6,0,0
+release-1.6,rfc_pair_lp,signoff func,39.2,,5.6,55.77,11525,1812.2,,0
+release-1.6,rfc_pair_lp,signoff shift,589.1,,5.6,55.77,11525,1812.2,,0
+release-1.6,rfc_top_lp,signoff func,15.4,,7.5,58.68,8031,1112.6,,0
+release-1.6,rfc_top_lp,signoff shift,273.6,,7.5,58.68,8031,1112.6,,0
