@@ -192,6 +192,24 @@ The project's own checks in the same run, each passing:
 - each own check's self-test on release 1.6's layouts (run release-1.6
   alone).
 
+Lines of run release-1.6's log::
+
+    SIGNOFF PASS rfc_pair_lp: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    PASS  slack        42 of 42 items passed, 41 s
+    PASS  drc          3 of 3 items passed, 697 s
+            note: 122471 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  rtl          7 of 7 items passed, 441 s
+            note: not a full proof: 19 of 4152 compare points rest on 20000 random cycles (u_lane0.reference[2], u_lane0.reference[3], u_lane0.reference[4] and 16 more)
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rfc_top_lp: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    signoff: release 1.6 PASS
+
+The lock check had nothing to compare in the clones, which have no lock
+beside them (``N/A lock``); it compares in the working checkout. The ``rtl``
+note is the top's: 19 points of the DC lanes' references rest on random
+cycles (18 in releases 1.3 and 1.4, DR-57). The top's own proof, which
+concluded EQUIVALENT, covers them.
+
 The mutant draws of release 1.6's partition are release 1.5's, with the same
 four survivors. The top's draw changed with the lines of
 ``rfc_step_schedule.sv`` and holds survivor 3 (above) beside 93 and 103.
