@@ -217,9 +217,10 @@ four survivors. The top's draw changed with the lines of
 Retried 'tool:' rows
 --------------------
 
-The frozen check of ``rfc_top_eco1`` ran again at commit e27e387 with
-sign-off 1.6d (``--only frozen``, after ECO 1's partition and views were
-built with release 1.1's makefile), and stopped as before::
+The frozen check of ``rfc_top_eco1`` ran again in the working build of
+release 1.6 with sign-off 1.6d (``--only frozen``, after ECO 1's partition
+and views were built by a make that included ``eco/eco1.mk``), and stopped
+as before::
 
     error run: frozen.start is the final layout itself
 
